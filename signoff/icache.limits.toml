@@ -86,7 +86,7 @@ load_ff = 20
 
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 5123503
 
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
