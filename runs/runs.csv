@@ -77,3 +77,9 @@ icache_27_place,RTL after freeze (99686 cells) committed flow by make layout,3_p
 icache_27_grt,RTL after freeze (99686 cells) committed flow by make layout,5_1_grt,0.164,0.0,0.030,1,,5.124,2282150,68.3,icache_refetch_walker.rst
 icache_27_route,RTL after freeze (99686 cells) committed flow by make layout,5_route,,,,,0,5.124,,,icache_refetch_walker.rst
 icache_27_eco2,RTL after freeze (99686 cells) committed flow by make layout,6_final,0.028,0.0,0.083,,0,5.124,,,icache_refetch_walker.rst
+icache_28_place,RTL after freeze (99686 cells) with slice regions of named cells,3_place,-2.56,-5840.7,,,,5.124,,,icache_slices.rst
+icache_28_grt,RTL after freeze (99686 cells) with slice regions of named cells,5_1_grt,0.10,0.0,,430,,5.124,,,icache_slices.rst
+icache_28_finish,RTL after freeze (99686 cells) with slice regions of named cells,6_finish,-0.64,-7.0,,,0,5.124,,,icache_slices.rst
+icache_29_place,RTL after freeze (99686 cells) with suggested slice regions,3_place,-2.56,-5840.7,,,,5.124,,,icache_slices.rst
+icache_30_place,RTL after freeze (99686 cells) with slice regions of the slices' logic,3_place,-2.47,-5623.8,,,,5.124,,,icache_slices.rst
+icache_30_grt,RTL after freeze (99686 cells) with slice regions of the slices' logic,5_1_grt,-0.50,-182.0,,47,,5.124,,,icache_slices.rst
