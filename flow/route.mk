@@ -13,6 +13,14 @@ export WIRE_CAPACITANCE_SCALE = slow 1.12 fast 0.88
 export CORNER_RC_TCL          = $(FLOW_DIR)/corner_rc.tcl
 export CORNER_SPEF_TCL        = $(FLOW_DIR)/corner_spef.tcl
 
+# Sign-off extracts each via with the technology LEF's resistance (20 ohms
+# on Via1 to Via4); the database holds the platform's estimate values, a
+# tenth of that. Each extraction of the flow (final report, ECO, views)
+# sets the LEF's values first (record Timing correlation of the flow and
+# sign-off).
+export CUT_RESISTANCE_TCL     = $(FLOW_DIR)/cut_resistance.tcl
+export PRE_FINAL_REPORT_TCL   = $(CUT_RESISTANCE_TCL)
+
 # Percent of Liberty's slew and capacitance limits kept in hand by repair,
 # and the setup slack (ns) aimed for at the clock tree and global route
 export REPAIR_CAP_MARGIN   = 15

@@ -74,7 +74,9 @@ if {$step eq "corner"} {
   set_propagated_clock [all_clocks]
 
   # The platform's rules hold one model. As in sign-off, each corner's
-  # capacitance is the nominal one scaled through the SPEF's C_UNIT line.
+  # capacitance is the nominal one scaled through the SPEF's C_UNIT line,
+  # and each via has the technology LEF's resistance.
+  source $::env(CUT_RESISTANCE_TCL)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $work_dir/icache_${corner}_nominal.spef
