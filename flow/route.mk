@@ -21,6 +21,14 @@ export CORNER_SPEF_TCL        = $(FLOW_DIR)/corner_spef.tcl
 export CUT_RESISTANCE_TCL     = $(FLOW_DIR)/cut_resistance.tcl
 export PRE_FINAL_REPORT_TCL   = $(CUT_RESISTANCE_TCL)
 
+# Factor on each corner's capacitance for the early side of the final report
+# and the ECO (flow/corner_spef.tcl). The flow's extraction reads 3.4 % more
+# capacitance than sign-off's, which made hold at the fast corner up to
+# 0.08 ns optimistic at SRAM inputs; these are the largest factors tried
+# (1, 0.97, 0.95, 0.90) under which no setup end at the slow corner and no
+# hold end at the fast one reads more than 3 ps better than sign-off.
+export EARLY_CAPACITANCE_SCALE = slow 0.97 fast 0.90
+
 # Percent of Liberty's slew and capacitance limits kept in hand by repair,
 # and the setup slack (ns) aimed for at the clock tree and global route
 export REPAIR_CAP_MARGIN   = 15
