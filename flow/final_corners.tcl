@@ -8,6 +8,13 @@ source $::env(CORNER_SPEF_TCL)
 read_corner_spef $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)
 report_corners "final"
 
+# The flow check judges the final report's metrics, which the flow wrote on
+# the nominal extraction; they are written again on the corners' parasitics
+report_tns_metric
+report_tns_metric -hold
+report_worst_slack_metric
+report_worst_slack_metric -hold
+
 set report $::env(REPORTS_DIR)/6_corners.rpt
 file delete -force $report
 foreach corner $::env(CORNERS) {
