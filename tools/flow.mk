@@ -9,3 +9,8 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/syn/icache_synth.v
 # the default price left undersized drivers on long wires
 export PNR_AREA_PER_PERIOD ?= 20
 export PNR_CLOSE_REACHABLE ?= 1
+
+# Port delays stand on a reference register's clock latency, which
+# sign-off takes once for both sides; with the derates on that latency the
+# tool read port-to-port paths 0.375 ns worse than sign-off
+export PNR_PORT_DERATES    ?= data
