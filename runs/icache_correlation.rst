@@ -219,19 +219,43 @@ report, before the change (``correlate_14``: -0.002, 0.277, 0.795 and
 0.084 ns, as in the round's own log) and after it (``correlate_16``, on the
 new extraction ``correlate_15``: -0.052, 0.231, 0.740 and 0.035 ns).
 
-6 Open points
+6 Port references and the ECO rounds
+------------------------------------
+
+The layout tool applies the clock derates to the reference register's
+latency on which the port delays stand, late at inputs and early at
+outputs, where sign-off takes that latency once for both sides. On the
+clock tree's 3.75 ns of latency at the slow corner that is 2 x 5 % x
+3.75 = 0.375 ns on every port-to-port path. The tool's setting that leaves
+the derates off port clock paths is now set with the layout tool's other
+settings, so that the flow reads these paths as sign-off does.
+
+Run ``icache_31`` took the routed layout of ``icache_27`` (``5_route.odb``,
+copied to a variant of its own) through the finish stage, the two ECO
+rounds and the final stage with all these changes. The following table
+gives the flow's own final report after each round.
+
+==============================  ==========  ==========  ==========
+Figure (ns)                     Round 1     Round 2     Final
+==============================  ==========  ==========  ==========
+Slow setup                      -0.098      +0.006      +0.023
+Slow setup TNS                  -0.55       0.00        0.00
+Slow hold                       +0.045      +0.164      +0.164
+Fast setup                      +0.822      +0.771      +0.778
+Fast hold                       -0.060      +0.013      +0.012
+==============================  ==========  ==========  ==========
+
+The first round found the misses that the optimistic extraction had hidden
+(fast hold -0.060 ns into the SRAMs, slow setup -0.098 ns), and the second
+repaired them by its own report. The flow check passed on ``icache_31``
+(setup 0.023 ns, hold 0.012 ns, with the overflow item of ``icache_27``
+listed). No sign-off check was run on ``icache_31``.
+
+7 Open points
 -------------
 
-- The change acts on the final report and the ECO of the next layout;
-  ``icache_27``'s own results folder was not rewritten, and no ECO round
-  was run with it.
 - Estimates before routing (``flow/corner_rc.tcl``) still give vias the
   platform's 2 ohms.
-- The port-to-port pessimism of 0.43 ns at slow setup remains; it comes
-  from the layout tool's treatment of reference-pin clock latency and
-  would need that tool's own setting. With the metrics change the flow
-  check fails ``icache_27`` on it (setup -0.052 ns on the four
-  ``fetch*_req_ready`` outputs), where sign-off reads +0.378 ns.
 - Shift mode is not timed by the flow, and its SRAM address inputs read up
   to 0.018 ns better than sign-off at the fast corner.
 - The typical corner was not compared.

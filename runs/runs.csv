@@ -83,3 +83,5 @@ icache_28_finish,RTL after freeze (99686 cells) with slice regions of named cell
 icache_29_place,RTL after freeze (99686 cells) with suggested slice regions,3_place,-2.56,-5840.7,,,,5.124,,,icache_slices.rst
 icache_30_place,RTL after freeze (99686 cells) with slice regions of the slices' logic,3_place,-2.47,-5623.8,,,,5.124,,,icache_slices.rst
 icache_30_grt,RTL after freeze (99686 cells) with slice regions of the slices' logic,5_1_grt,-0.50,-182.0,,47,,5.124,,,icache_slices.rst
+icache_31_eco1,RTL after freeze (99686 cells) routed layout of icache_27 with the flow's LEF via resistance,6_final,-0.098,-0.55,-0.060,,,5.124,,,icache_correlation.rst
+icache_31_eco2,RTL after freeze (99686 cells) routed layout of icache_27 with the flow's LEF via resistance,6_final,0.023,0.0,0.012,,0,5.124,,,icache_correlation.rst
