@@ -152,14 +152,24 @@ equivalence-final:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout to GDS, the hand-off views, the whole
-# sign-off and the project's own checks.
+# Every level from a clean checkout to GDS, the hand-off views, the
+# project's own checks and, last, the release run of sign-off. Each own
+# check logs to the sign-off folder; one that fails is listed and fails the
+# target, but the release run still goes ahead.
+OWN_CHECKS := checks clock-report check-floorplan xprop-rtl xprop-netlist model
+
 signoff: layout views
-	$(MAKE) signoff-full
-	$(MAKE) checks
-	$(MAKE) clock-report check-floorplan
-	$(MAKE) xprop-rtl xprop-netlist
-	$(MAKE) model
+	mkdir -p $(SIGNOFF_DIR)/own
+	rm -f $(SIGNOFF_DIR)/own/results.txt
+	@for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/own/$$step.log 2>&1; then \
+	    echo "PASS $$step" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
+	  else \
+	    echo "FAIL $$step (log $(SIGNOFF_DIR)/own/$$step.log)" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
+	  fi; \
+	done
+	signoff run $(CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/icache
+	! grep '^FAIL' $(SIGNOFF_DIR)/own/results.txt
 
 # ------------------------------------------------------------------------------
 # Sign-off
