@@ -332,6 +332,8 @@ module refill
   logic [NUM_SLOTS-1:0]         queued_first;
   logic [NUM_SLOTS*(NUM_SLOTS-1)/2-1:0] slot_before;
   logic [NUM_SLOTS*(NUM_SLOTS-1)/2-1:0] slot_before_d;
+  logic [1:0][NUM_SLOTS-1:0]    allocated;
+  logic [1:0][NUM_SLOTS-1:0]    allocated_d;
   logic                         assign_fill;
   logic [NUM_SLOTS-1:0]         issue_ready;
   logic [NUM_SLOTS-1:0]         issue_first;
@@ -379,20 +381,37 @@ module refill
   end
 
   // Miss queue order
-  // slot_before holds, for each pair of slots, which one was allocated
+  // slot_before_d gives, for each pair of slots, which one was allocated
   // first; pipe 0's allocation counts as older than pipe 1's at one edge.
   // The oldest queued slot takes the next free fill buffer.
+  // The allocations of an edge are registered and enter the order one edge
+  // later, because the allocation decision leaves no time for the pair
+  // update. slot_before lags by that edge, and slot_before_d adds them.
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_allocated
+    assign allocated_d[pipe] = allocate_onehot[pipe] & {NUM_SLOTS{do_allocate[pipe]}};
+  end
+
+  tmr_reg #(
+    .WIDTH (2 * NUM_SLOTS)
+  ) u_allocated (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .d       (allocated_d),
+    .q       (allocated),
+    .copy0_q (),
+    .copy1_q (),
+    .copy2_q ()
+  );
+
+  // Pair update, pipe 1 last
   always_comb begin
-    slot_before_d = slot_before;
-    for (int pipe = 0; pipe < 2; pipe++) begin
-      if (do_allocate[pipe]) begin
-        for (int other = 0; other < NUM_SLOTS; other++) begin
-          if (SLOT_W'(other) < allocate_slot[pipe]) begin
-            slot_before_d[slot_pair(SLOT_W'(other), allocate_slot[pipe])] = 1'b1;
-          end else if (SLOT_W'(other) > allocate_slot[pipe]) begin
-            slot_before_d[slot_pair(allocate_slot[pipe], SLOT_W'(other))] = 1'b0;
-          end
-        end
+    for (int low = 0; low < NUM_SLOTS; low++) begin
+      for (int high = low + 1; high < NUM_SLOTS; high++) begin
+        slot_before_d[slot_pair(SLOT_W'(low), SLOT_W'(high))] =
+            allocated[1][high]
+            || (!allocated[1][low]
+                && (allocated[0][high]
+                    || (!allocated[0][low] && slot_before[slot_pair(SLOT_W'(low), SLOT_W'(high))])));
       end
     end
   end
@@ -402,11 +421,11 @@ module refill
       queued_first[index] = queued[index];
       for (int other = 0; other < NUM_SLOTS; other++) begin
         if (other < index) begin
-          if (queued[other] && slot_before[slot_pair(SLOT_W'(other), SLOT_W'(index))]) begin
+          if (queued[other] && slot_before_d[slot_pair(SLOT_W'(other), SLOT_W'(index))]) begin
             queued_first[index] = 1'b0;
           end
         end else if (other > index) begin
-          if (queued[other] && !slot_before[slot_pair(SLOT_W'(index), SLOT_W'(other))]) begin
+          if (queued[other] && !slot_before_d[slot_pair(SLOT_W'(index), SLOT_W'(other))]) begin
             queued_first[index] = 1'b0;
           end
         end
