@@ -413,7 +413,10 @@ its line has been delivered, and after an install for seven more cycles, as
 a record of the install (section 7.3). Slots that wait for a fill buffer form
 the miss queue. The oldest of them takes the lowest-numbered free buffer, one
 slot per cycle, and its read is issued with the buffer's number as
-``axi_arid``. Reads are issued in the order in which the buffers were given
+``axi_arid``. Of two slots taken at one edge, pipe 0's is the older. The order
+register takes the allocations of an edge one edge later, and the choice of
+the oldest slot adds them, so the choice is the same as from an order updated
+at the allocation. Reads are issued in the order in which the buffers were given
 their lines, and a buffer that reads its line again after a snoop keeps its
 place in that order. A slot in the miss queue whose waiting bits have all been
 cleared by flushes, and that is neither a walker fill nor a refetch, is
@@ -1512,6 +1515,12 @@ period (-0.40 ns). In ``icache_27`` its worst path runs from a refill slot
 register through 34 levels of logic to the slot order register, and in
 earlier runs from tag pipe 0's stage 5 registers to the refill engine's
 message register, with single-drive gates on long wires before any repair.
+The slot order register has since been loaded one edge after the allocation
+(section 7.1). In a placement trial of that netlist (flow variant
+``slotorder``) the slot order register has 4.51 ns of slack, the refill
+engine's worst endpoint is the message register at -0.79 ns, and the worst
+placed path, at -1.36 ns, runs from tag pipe 1's stage 1 register through a
+buffer tree of 33 repair buffers to the valid array.
 Sign-off's own figures for the routed layout are given
 in the README. An earlier independent check of the routed layout of run
 ``tree_6`` had found 221 spacing and width markers at via pads one track
