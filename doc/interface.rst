@@ -452,15 +452,45 @@ Counting rules
 
 The log keeps the first error reported while VALID is 0. A further error while
 VALID is 1 sets OVERFLOW and changes nothing else. When two errors are
-reported at one edge and VALID is 0, one is logged and the other sets
-OVERFLOW. ERRLOG_ADDR holds the line address of the request or fill that found
-the error. SET is bits 7 to 0 of that line address. For types 4, 5 and 7, WAY
-is 0.
+reported at one edge and VALID is 0, the one whose source comes first in
+section 8.3 is logged and the other sets OVERFLOW. ERRLOG_ADDR holds the line
+address of the request or fill that found the error. SET is bits 7 to 0 of
+that line address. For types 4, 5 and 7, WAY is 0.
 
 The cache reports at most two errors per ``clk`` cycle. Each error source holds
 one error until it is reported. An error that finds its source still holding
 an earlier one is neither counted nor logged. A testbench can therefore check
 exact counts only for errors at least 16 cycles apart.
+
+Order of the error sources
+--------------------------
+
+Errors of one edge are reported in the order of their sources, which is
+given in the following table. Where more than two sources hold an error, the
+first two in this order are reported and the others wait for a later edge.
+Of two errors reported at one edge with VALID at 0, the first is logged and
+the second sets OVERFLOW. Both are counted, and two errors of one counter
+add 2. Two fetch-queue parity errors at one edge are therefore logged as the
+error of the port with the lower number.
+
+=====  ============================================  ==============
+Order  Source                                        Types
+=====  ============================================  ==============
+1      Lookup in tag pipe 0                          0, 1, 6
+2      Replacement state read in tag pipe 0          4
+3      Data and predecode check of tag pipe 0        2, 3
+4      Lookup in tag pipe 1                          0, 1, 6
+5      Replacement state read in tag pipe 1          4
+6      Data and predecode check of tag pipe 1        2, 3
+7      Tag repair of pipe 0                          1
+8      Tag repair of pipe 1                          1
+9      Snoop check of tag copy 2                     0
+10     AXI4 read                                     5
+11     Fetch queue of port 0                         7
+12     Fetch queue of port 1                         7
+13     Fetch queue of port 2                         7
+14     Fetch queue of port 3                         7
+=====  ============================================  ==============
 
 
 Requests that meet
@@ -568,8 +598,8 @@ edge of the snoop, flush or write named in the first column, which is edge 0.
    * - A counter or log clear and an error at one edge
      - The error is counted and logged.
    * - Two errors at one edge
-     - Both are counted. With the log empty, one is logged and the other sets
-       OVERFLOW, and which one is logged is free.
+     - Both are counted. With the log empty, the error whose source comes
+       first in section 8.3 is logged and the other sets OVERFLOW.
    * - An APB access while ``rst_n`` is low
      - Completed by the bridge with ``apb_pslverr`` = 1 and no effect
        (section 5.2).

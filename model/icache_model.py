@@ -57,6 +57,15 @@ COUNTER_OF_TYPE = {
 
 COUNTER_MAX = 0xFFFF
 
+# Error sources in the order in which errors of one edge are reported; of two
+# at one edge with the log empty, the first is logged
+ERROR_SOURCES = (
+    "lookup0", "replacement0", "data0",
+    "lookup1", "replacement1", "data1",
+    "repair0", "repair1", "snoop", "axi",
+    "queue0", "queue1", "queue2", "queue3",
+)
+
 # a snooped store may still be delivered up to this many edges after arrival
 STALE_EDGES = 3
 
@@ -254,6 +263,16 @@ class IcacheModel:
         self.log_way = way
         self.log_line = line
 
+    def report_at_one_edge(self, events):
+        """Errors reported at one edge, each as (source, kind, line, way).
+
+        Every one is counted. They are taken in ERROR_SOURCES order, so with
+        the log empty the first source's error is logged and the others set
+        OVERFLOW.
+        """
+        for _, kind, line, way in sorted(events, key=lambda event: ERROR_SOURCES.index(event[0])):
+            self.report(kind, line, way)
+
     # -------------------------------------------------------------------------
     # Replacement
     # -------------------------------------------------------------------------
@@ -424,18 +443,31 @@ class IcacheModel:
             allowed.append(version.data)
         return allowed
 
+    def queue_check(self, port):
+        """A queue parity error at the head: withheld and looked up again, so
+        the port still gets the line. Returns the error event or None."""
+        if not self.queue_errors[port]:
+            return None
+        self.queue_errors[port] -= 1
+        request = self.queues[port][0]
+        request.error = self.serve(request.line)
+        return (f"queue{port}", ERR_QUEUE, request.line, 0)
+
     def deliver(self, port, edge=None):
         """The head response is taken by the core."""
         self.tick()
-        if self.queue_errors[port]:
-            # withheld, counted and looked up again: the port still gets the line
-            self.queue_errors[port] -= 1
-            request = self.queues[port][0]
-            self.report(ERR_QUEUE, request.line)
-            request.error = self.serve(request.line)
+        event = self.queue_check(port)
+        if event:
+            self.report_at_one_edge([event])
         response = self.expected(port, edge)
         self.queues[port].popleft()
         return response
+
+    def deliver_at_one_edge(self, ports, edge=None):
+        """Head responses of several ports whose queue errors meet at one edge."""
+        events = [event for event in (self.queue_check(port) for port in ports) if event]
+        self.report_at_one_edge(events)
+        return [self.deliver(port, edge) for port in ports]
 
     def check(self, port, data, predecode_bits, error, edge=None):
         """Scoreboard check of one delivery; returns a message or None."""

@@ -289,6 +289,32 @@ def test_queue_parity_refetch(cache):
     assert info(cache)["type"] == m.ERR_QUEUE
 
 
+def test_two_queue_errors_at_one_edge_log_lower_port(cache):
+    lines = {1: m.line_of(address(5, 7)), 2: m.line_of(address(6, 9))}
+    for port in (2, 1):
+        cache.inject_queue_error(port)
+        cache.request(port, lines[port] << 4)
+    responses = cache.deliver_at_one_edge([2, 1])
+    for response, port in zip(responses, (2, 1)):
+        assert response.data == m.group_of(pattern(lines[port]))
+    assert cache.apb_read(m.ERR_DATA) == (2, False)
+    log = info(cache)
+    assert (log["valid"], log["overflow"], log["type"]) == (1, 1, m.ERR_QUEUE)
+    assert log["set"] == lines[1] & 0xFF
+    assert cache.apb_read(m.ERRLOG_ADDR) == (lines[1] << 4, False)
+
+
+def test_errors_at_one_edge_follow_source_order(cache):
+    cache.report_at_one_edge([("queue0", m.ERR_QUEUE, 0x123, 0),
+                              ("axi", m.ERR_AXI_RESPONSE, 0x456, 0),
+                              ("lookup1", m.ERR_TAG_PARITY, 0x789, 2)])
+    log = info(cache)
+    assert (log["type"], log["way"], log["overflow"]) == (m.ERR_TAG_PARITY, 2, 1)
+    assert cache.apb_read(m.ERR_TAG) == (1, False)
+    assert cache.apb_read(m.ERR_DATA) == (1, False)
+    assert cache.apb_read(m.ERR_AXI) == (1, False)
+
+
 def test_log_keeps_first_and_clears(cache):
     for tag in (1, 2):
         cache.memory.error_lines.add(m.line_of(address(tag, 0)))
