@@ -17,6 +17,7 @@ BENCH_TB       := tb/icache_tb_pkg.sv $(sort $(wildcard tb/sram/*.sv)) \
 BENCH_FILES    := $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 
 .PHONY: bench bench-build bench-poppy bench-upset bench-depth bench-check
+.PHONY: bench-upset-poppy bench-upset-planted bench-upset-netlist bench-upset-mutant
 
 # Verilator, as sign-off builds the bench
 $(BENCH_DIR)/verilator/Vicache_tb: $(BENCH_FILES)
@@ -73,3 +74,71 @@ bench-check: $(BENCH_DIR)/poppy.f
 	    --seed $(BENCH_SEED) > $(BENCH_DIR)/check_$$test.log 2>&1; \
 	  echo "checked $$test: $$(grep -E '^BENCH' $(BENCH_DIR)/check_$$test.log | tail -1), $$(grep -c '^ERROR' $(BENCH_DIR)/check_$$test.log) errors"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Upset bench in Poppy: RTL, a netlist, and sign-off's mutant netlist
+# ------------------------------------------------------------------------------
+# The netlist runs take their flips from tb/icache_upset_map.py, which reads
+# the netlist beside the target list. A run passes only with exit 0 and BENCH
+# PASS. UPSET_ARGS adds plusargs, such as +upset_skip=replacement.
+UPSET_DIR      ?= $(BENCH_DIR)/upset_poppy
+UPSET_SEED     ?= $(BENCH_SEED)
+UPSET_THREADS  ?= 2
+UPSET_ARGS     ?=
+UPSET_NETLIST  ?= build/flow/results/ihp-sg13g2/icache/base/6_final.v
+UPSET_MUTANTS  ?= build/signoff/icache/mutants
+UPSET_MUTANT   ?= 150
+UPSET_TARGETS  := tb/icache_upset_targets.svh
+UPSET_TB       := $(filter-out tb/icache_tb_pkg.sv $(wildcard tb/sram/*.sv),$(BENCH_TB)) tb/icache_upset_tb.sv
+UPSET_SIM       = poppy sim --threads $(UPSET_THREADS) --build-threads $(UPSET_THREADS) --timescale 1ns/1ps --seed $(UPSET_SEED) \
+                  --top icache_upset_tb +test=external +period_ns=$(BENCH_PERIOD) $(UPSET_ARGS)
+
+define upset_verdict
+status=$$?; \
+grep -E '^(ERROR|UPSET|BENCH)' $(1) | head -20; \
+if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(1); then \
+  echo "upset bench FAIL: exit $$status, log $(1)"; exit 1; \
+fi; \
+echo "upset bench PASS: log $(1)"
+endef
+
+bench-upset-poppy: $(BENCH_DIR)/poppy.f
+	mkdir -p $(UPSET_DIR)
+	$(UPSET_SIM) -f $(BENCH_DIR)/poppy.f -I tb tb/icache_upset_tb.sv > $(UPSET_DIR)/rtl.log 2>&1; \
+	$(call upset_verdict,$(UPSET_DIR)/rtl.log)
+
+# Planted case: two copies of each register flipped at once must fail
+bench-upset-planted: $(BENCH_DIR)/poppy.f
+	mkdir -p $(UPSET_DIR)
+	$(UPSET_SIM) +upset_planted +upset_skip=queue -f $(BENCH_DIR)/poppy.f -I tb tb/icache_upset_tb.sv \
+	  > $(UPSET_DIR)/planted.log 2>&1; \
+	status=$$?; grep -E '^BENCH' $(UPSET_DIR)/planted.log; \
+	if grep -q "^BENCH FAIL" $(UPSET_DIR)/planted.log && ! grep -q "^BENCH PASS" $(UPSET_DIR)/planted.log; then \
+	  echo "planted case two copies flipped: failed as expected"; \
+	else \
+	  echo "planted case two copies flipped: not caught (exit $$status, log $(UPSET_DIR)/planted.log)"; exit 1; \
+	fi
+
+# Netlist with the kit's cell models, without timing
+bench-upset-netlist: $(BENCH_CELLS)
+	test -f $(UPSET_NETLIST) || (echo "upset bench FAIL: no netlist $(UPSET_NETLIST)"; exit 1)
+	mkdir -p $(UPSET_DIR)/netlist
+	python3 tb/icache_upset_map.py --netlist $(UPSET_NETLIST) --targets $(UPSET_TARGETS) --out $(UPSET_DIR)/netlist
+	$(UPSET_SIM) -nospecify +define+FUNCTIONAL +define+UPSET_NETLIST -I tb -I $(UPSET_DIR)/netlist \
+	  $(BENCH_CELLS) tb/icache_tb_pkg.sv $(sort $(wildcard tb/sram/*.sv)) $(UPSET_NETLIST) $(UPSET_TB) \
+	  > $(UPSET_DIR)/netlist/run.log 2>&1; \
+	$(call upset_verdict,$(UPSET_DIR)/netlist/run.log)
+
+# One mutant of sign-off's netlist, chosen as sign-off chooses it (150: none).
+# The verdict is printed; a failing run is what a caught mutant gives.
+bench-upset-mutant: $(BENCH_CELLS)
+	test -f $(UPSET_MUTANTS)/mutated.v || (echo "upset bench FAIL: no $(UPSET_MUTANTS)/mutated.v"; exit 1)
+	mkdir -p $(UPSET_DIR)/mutant_map $(UPSET_DIR)/mutant
+	python3 tb/icache_upset_map.py --netlist $(UPSET_MUTANTS)/mutated.v --targets $(UPSET_TARGETS) \
+	  --out $(UPSET_DIR)/mutant_map
+	$(UPSET_SIM) +signoff_mutant=$(UPSET_MUTANT) +define+FUNCTIONAL +define+UPSET_NETLIST \
+	  -I tb -I $(UPSET_DIR)/mutant_map $(BENCH_CELLS) rtl/icache_pkg.sv tb/icache_tb_pkg.sv \
+	  $(sort $(wildcard tb/sram/*.sv)) $(UPSET_MUTANTS)/mutated.v $(UPSET_TB) \
+	  > $(UPSET_DIR)/mutant/$(UPSET_MUTANT).log 2>&1; \
+	status=$$?; grep -E '^(UPSET|BENCH)' $(UPSET_DIR)/mutant/$(UPSET_MUTANT).log; \
+	echo "mutant $(UPSET_MUTANT): exit $$status, $$(grep -c '^ERROR' $(UPSET_DIR)/mutant/$(UPSET_MUTANT).log) errors, log $(UPSET_DIR)/mutant/$(UPSET_MUTANT).log"
