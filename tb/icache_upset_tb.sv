@@ -305,27 +305,36 @@ module icache_upset_tb;
   // ---------------------------------------------------------------------------
   // Single copies while a reset is held
   // ---------------------------------------------------------------------------
-  // Each reset falls in mid-traffic. Copy c of every target is flipped before
-  // the first edge in reset, and again after each edge while the reset is
-  // held. The bench checks that every output stays 0.
+  // Each reset falls in mid-traffic, then with every port idle. Copy c of
+  // every target is flipped before the first edge in reset, and again after
+  // each edge while the reset is held. The bench checks that every output
+  // stays 0.
+  task automatic held_clk_reset(int copy);
+    @(posedge u_bench.clk);
+    #(u_bench.clk_period_ns * 0.3);
+    u_bench.rst_n = 1'b0;
+    #(u_bench.clk_period_ns * 0.2);
+    flip_all(copy);
+    repeat (6) begin
+      @(posedge u_bench.clk);
+      #1.0;
+      flip_all(copy);
+    end
+    u_bench.release_clk_reset();
+  endtask
+
   task automatic clk_reset_upsets();
     start_traffic(16'h40);
     for (int copy = 0; copy < 3; copy++) begin
       u_bench.cycles(300);
-      @(posedge u_bench.clk);
-      #(u_bench.clk_period_ns * 0.3);
-      u_bench.rst_n = 1'b0;
-      #(u_bench.clk_period_ns * 0.2);
-      flip_all(copy);
-      repeat (6) begin
-        @(posedge u_bench.clk);
-        #1.0;
-        flip_all(copy);
-      end
-      u_bench.release_clk_reset();
+      held_clk_reset(copy);
     end
     u_bench.cycles(600);
     u_bench.stop_traffic();
+    for (int copy = 0; copy < 3; copy++) begin
+      held_clk_reset(copy);
+      u_bench.cycles(40);
+    end
     for (int port = 0; port < PORTS; port++) begin
       u_bench.fetch_expect(port, u_bench.line_at(16'h840, 8'h10 + port), 0, "fetch after upsets in clk reset");
       u_bench.fetch_expect(port, u_bench.line_at(16'h840, 8'h10 + port), 1, "fetch after upsets in clk reset");
