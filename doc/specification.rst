@@ -1683,25 +1683,30 @@ Run               Figures                                              Result
 ================  ===================================================  ==========
 
 Three benches outside sign-off wrap the testbench. The upset bench forces
-bit flips into each port's delivery register while ``rsp_ready`` is low and
-into the replacement state of two sets, which are flops that the sign-off
-testbench cannot reach. The depth bench runs every test at ``FQ_DEPTH`` = 3.
-The check bench binds a checker into every queue entry, which reports any hit
-group or refill message of an old generation that reaches an entry, and runs
-every test. On the RTL of this revision the depth bench passes every run
-and gives 500 groups per 1000 cycles for one port alone, which is 3/6, and
-the check bench passes every run without a report. The upset bench
-passed on the RTL of freeze and was not run after the change that followed,
-because its Verilator build takes over half an hour.
-The depth and check benches run in the four-state simulator. The depth
-bench's parameter override does not build in the two-state one.
+bit flips into flops that the sign-off testbench cannot reach. It inverts one
+copy of each of the 111 triplicated registers, 2 voted synchronizers and 4
+reset synchronizers for one clock, in traffic, while either reset is held and,
+for the reset synchronizers, at the release. It also flips a data bit of each
+port's delivery register while ``rsp_ready`` is low, alone and on two ports at
+one edge, and one bit of the replacement state of two sets. The depth bench
+runs every test at ``FQ_DEPTH`` = 3. The check bench binds a checker into
+every queue entry, which reports any hit group or refill message of an old
+generation that reaches an entry, and runs every test. On the RTL of this
+revision the depth bench passes every run and gives 500 groups per 1000
+cycles for one port alone, which is 3/6, and the check bench passes every run
+without a report. The upset bench passes on the RTL of this revision and on
+the final netlist of layout ``icache_27``, and fails on sign-off's mutants 9,
+13, 21 and 23, as the run record Upsets of single register copies gives.
+The three benches run in the four-state simulator. The depth bench's
+parameter override does not build in the two-state one, and the upset bench's
+two-state build takes over half an hour.
 Sign-off's own runs of the testbench, of coverage and of mutants, and
 simulation of the final netlist, are not reported here. Which run covers
 which review finding is given in the Instruction cache design review.
 
 The following are not covered by any run. Counter saturation at 0xFFFF would
-need 65,535 errors. Upsets of a single copy of a triplicated register are not
-injected. A hit that meets the clear of a counter at the same edge cannot be
+need 65,535 errors. Upsets of two copies of one register are not injected. A
+hit that meets the clear of a counter at the same edge cannot be
 timed from the ports with certainty.
 
 

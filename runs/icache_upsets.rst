@@ -1,0 +1,208 @@
+Upsets of single register copies
+================================
+
+Sign-off's mutant check of whole run ``signoff_5`` left four mutants that
+break one copy of a triplicated register or synchronizer: 13 (copy 0 of port
+1's queue pointers never reset), 21 (stage 1 of copy 0 of the ``clk`` reset
+synchronizer inverted), 23 (stage 2 of copy 1 of the register request
+synchronizer stuck at 0) and, in the control draw, 108 (copy 1 of the
+register acknowledge never reset). The voters hide such a fault until a
+second copy is upset, and the sign-off testbench reaches nothing inside the
+design. Mutant 9 (``'!found'`` stuck at 0 in the error collection) changes
+which of two errors of one edge is logged, an order that the interface left
+free. The upset bench was extended to reach all five.
+
+What is flipped
+---------------
+
+The bench flips one copy of every triplicated register, voted synchronizer
+and reset synchronizer of the design, 117 in all, which are listed in
+``tb/icache_upset_targets.svh``. The kinds are given in the following table.
+
+================================  ======  ===================================================
+Block                             Count   Registers
+================================  ======  ===================================================
+Fetch port, 4                     12      Snoop line, delivery valid, queue pointers
+Fetch queue entry, 20             20      Control
+Tag pipe, 2                       14      Snoop, stages 1 to 5, stage 3 way
+Data bank, 2                      2       Read register
+Tag sequencer, 2                  8       Check, state, pending, record
+Lookup arbiter                    1       Pointer
+Refill engine                     10      Snoop, message, slot order, fill order, AR,
+                                          outstanding, beat, fill state, offer, slots
+Snoop                             2       Intake, stages
+Valid array                       1       Valid bits
+Preload walker                    2       Request, state
+Error collection                  2       Held events, reports
+Registers                         31      Acknowledge, response error and data, enable,
+                                          invalidate, walk start, window, window write,
+                                          lock, log status, log entry, descriptor line
+                                          and control (8 each), counters (4)
+APB bridge                        6       Request, write, address, write data, state,
+                                          read data
+Voted synchronizers               2       Register request (``clk``), acknowledge (``pclk``)
+Reset synchronizers               4       ``rst_n`` and ``prst_n`` into ``clk``, ``prst_n``
+                                          and ``rst_n`` into ``pclk``
+================================  ======  ===================================================
+
+A flip inverts every bit of one copy of a register, or one stage of one
+copy of a synchronizer, for one clock of that copy's own domain. The copy is
+forced to the inverted value and released at once, 1 ns after an edge of its
+clock, so it keeps that value until its next edge writes it again. The bench
+checks after each flip that the copy holds the inverted value. On the RTL
+the forced object is the copy's variable (``copy0_q`` to ``copy2_q``, the
+element ``stage1_q[c]`` or ``stage2_q[c]`` of a voted synchronizer, bit c of
+a reset synchronizer's ``stage1_q`` or ``stage2_q``). On a netlist it comes
+from ``tb/icache_upset_map.py``, which is described below.
+
+The sequences are given in the following table. All of them run with random
+fetch traffic on every port, with flushes and snoops and without AXI4 error
+responses, unless the table says otherwise, and the testbench's own checks
+run throughout.
+
+==============  ============================================================  ==========
+Sequence        Flips and checks                                              Flips
+==============  ============================================================  ==========
+Traffic         Each copy of each target once (both stages of the             369
+                synchronizers), 4 to 12 cycles apart, beside descriptor
+                writes and reads over APB. Counters 0, log empty,
+                descriptors as written
+``rst_n`` held  Three resets in traffic and three with every port idle.       5,166
+                Copy c of every target is flipped before the first edge
+                in reset and after each of six edges in reset. Every
+                output 0 in reset, lines miss and then hit afterwards
+``prst_n``      Three resets of the APB domain alone, with copy c of every    1,845
+held            target flipped as above. ``LOCK`` keeps its value
+Release         After the first edge that follows the release, stage 1 of     24
+                one copy back to 0 or stage 2 of one copy set to 1, for
+                every copy of each reset synchronizer (24 resets)
+Request         An INVALIDATE write is the held command, a line is            12
+                installed, one copy and stage of the request synchronizer
+                is flipped with each value of the request toggle, and the
+                line must still hit
+Queue           A data bit of a delivery register waiting with ``rsp_ready``  12
+                low, on each port alone, and on ports 0 and 1, 1 and 2, 2
+                and 3, and 0 and 3 at one edge
+Replacement     One bit of the pseudo-LRU state of sets 0x35 and 0x48         2
+==============  ============================================================  ==========
+
+The bench's total of 7,428 flips leaves out the two replacement flips.
+
+The two-error case checks the rule now given in the Instruction cache
+interface, section 8.3. Of two errors reported at one edge with the log
+empty, the error whose source comes first in a fixed order is logged and the
+other sets OVERFLOW, and both are counted, so two queue parity errors add 2
+to ``ERR_DATA`` and the port of lower number is logged. The error collection
+takes the two lowest-numbered pending sources each cycle and the registers
+log the first, which is where that order comes from. The reference model
+gained ``report_at_one_edge`` and ``deliver_at_one_edge`` with two tests,
+which fail when the events are logged in the order given.
+
+``+upset_planted`` flips the next copy of each target as well, so that two
+copies of one register are inverted. That run must fail, and it does.
+
+Netlist map
+-----------
+
+In the routed netlist every flop is a cell named after its register bit, for
+example ``\g_port[1].u_fetch_port.u_pointers.copy1_q[4]$_DFF_PP1_``. The map
+takes, for copy c of register R, every cell named ``R.copyc_q[b]`` or
+``R.copyc_q``, and for a synchronizer the cell ``R.stageN_q[c]``. Each bit is
+flipped through the state variable ``IQ`` of the cell model, forced and
+released at once, which keeps the RTL's timing. A delivery register bit is
+the cell ``out_group[26 + b]``, and a replacement bit the cell ``state_q[b]``
+of its set. Every part was found: 14,238 copy flops, the 36 synchronizer
+flops, 512 delivery register bits and 1,024 replacement bits.
+
+Sign-off's mutant netlist names no register. There a copy of a register or
+synchronizer is the net at its voter (``u_pair`` A and B for copies 0 and 1,
+``u_third`` B1 for copy 2), traced through plain assignments and through
+other mutants' selectors to the variable that holds it, and stage 1 of a
+synchronizer is the variable that stage 2 loads. The delivery register's
+data is the port's ``rsp_data`` variable. Every register and synchronizer
+copy was found, but no replacement state bit, so the mutant runs leave out
+the replacement sequence and say so in their log (``UPSET SKIPPED
+replacement``).
+
+Runs
+----
+
+Each run is one simulation in the four-state simulator, seed 1 unless given,
+on bench commit 75b698d. The RTL is that of HEAD, which includes the change
+of commit d296a09. The mutant runs read sign-off's ``mutated.v`` of run
+``signoff_5`` and choose the mutant with ``+signoff_mutant=N`` as sign-off
+does (150 chooses none). Sign-off ran each mutant on its two-state build of
+the ``workload`` run, which passed for all five. Log folders are below
+``/var/cache/h_upset/build/tb/upset_poppy``.
+
+=====================  ====================  ======  ===========  ==========================
+Run                    Design                Seed    Result       Log
+=====================  ====================  ======  ===========  ==========================
+RTL                    RTL                   1       passes       ``rtl.log``
+RTL                    RTL                   2       passes       ``seed2/rtl.log``
+Planted                RTL, two copies       1       fails        ``planted.log``
+Final netlist          ``icache_27``         1       passes       ``netlist/run.log``
+Final netlist          ``icache_27``         2       passes       ``seed2/netlist/run.log``
+No mutant              mutant netlist, 150   1       passes       ``m150/mutant/150.log``
+Mutant 13              mutant netlist        1       fails        ``m13/mutant/13.log``
+Mutant 21              mutant netlist        1       fails        ``m21/mutant/21.log``
+Mutant 23              mutant netlist        1       fails        ``m23/mutant/23.log``
+Mutant 9               mutant netlist        1       fails        ``m9/mutant/9.log``
+Mutant 108             mutant netlist        1       passes       ``m108/mutant/108.log``
+=====================  ====================  ======  ===========  ==========================
+
+The passing runs end with::
+
+  UPSET flips 7428, not applied 0, not mapped 0
+  BENCH PASS
+
+Mutant 13 keeps copy 0 of port 1's pointers out of reset, and since its next
+state always sets the running bit, that copy reads running while the other
+two are reset. With copy 1 or 2 flipped during a reset with the ports idle,
+the vote takes copy 0, and port 1 offers ``req_ready`` in reset::
+
+  ERROR 52068.0 ns cycle 6508: outputs not 0 at edge 0 after rst_n: arvalid 0 rready 0 snoop_ready 0 req_ready 0100 rsp_valid 0000
+
+The first version of the bench held its resets only in traffic, where port
+1's queue was full when each reset fell, and mutant 13 passed. The idle
+resets were added for that reason.
+
+Mutant 21 leaves copy 0 of the ``clk`` reset synchronizer asserting reset,
+so a flip of another copy's stage in traffic resets the cache for a cycle::
+
+  ERROR 22076.0 ns cycle 2759: axi_rready low out of reset
+  ERROR 22084.0 ns cycle 2760: snoop_ready low in two cycles in a row
+
+Mutant 23 makes one flip of copy 0 or 2 of the request synchronizer, while
+the toggle is 1, repeat the held command. In traffic a read of ``ERR_TAG``
+returned the value of a descriptor control register, and in the request
+sequence each INVALIDATE was performed again::
+
+  ERROR 12112.9 ns cycle 1514: ERR_TAG beside upsets: register 060 reads 000200b6, expected 00000000 (mask ffffffff)
+  ERROR 111060.0 ns cycle 13882: line kept after a request synchronizer upset, trial 0: line 0087040 was read from memory, expected a hit
+
+Mutant 9 never gives port 1's queue error the first report, so with ports 1
+and 2 at one edge port 2's error was logged. Only that check failed::
+
+  ERROR 142455.1 ns cycle 17807: queue upsets of ports 1 and 2 at one edge: error log set 79, expected 71
+
+Mutant 108 passes. Copy 1 of the acknowledge differs from the others only
+between the fall of the handshake reset and the next ``clk`` edge, which
+loads it from the request toggle, and the reset synchronizers hold the reset
+for at least two edges. The held resets flip copies 0 and 2 in that window,
+so the vote then gives a spurious access, but every register it could write
+is held in reset by ``rst_n``, or, under ``prst_n`` alone, the bridge's held
+command is reset to a read of ``CTRL``, which changes nothing. The mutant
+cannot be seen at the ports under a single upset.
+
+Not run
+-------
+
+The extended bench was not built in Verilator, whose build of this bench
+takes over 30 minutes. The mutant runs did not run the replacement
+sequence, and they ran the upset bench in the four-state simulator, not
+sign-off's two-state ``workload`` build. Sign-off's mutant check was not run
+again, so its draw still lists these mutants as survivors. The synthesized
+netlist was not run. Upsets of two copies of one register, and upsets of the
+flops that are not triplicated other than the delivery registers and the
+replacement state, are outside this bench.
