@@ -308,8 +308,12 @@ module icache_upset_tb;
   // Each reset falls in mid-traffic, then with every port idle. Copy c of
   // every target is flipped before the first edge in reset, and again after
   // each edge while the reset is held. The bench checks that every output
-  // stays 0.
+  // stays 0. A reset returns the register request toggle to 0, so the read
+  // before each later reset leaves it at 1 when the reset falls.
   task automatic held_clk_reset(int copy);
+    logic [31:0] status;
+    u_bench.reg_read(u_bench.REG_STATUS, status);
+    u_bench.cycles(4);
     @(posedge u_bench.clk);
     #(u_bench.clk_period_ns * 0.3);
     u_bench.rst_n = 1'b0;
@@ -342,16 +346,19 @@ module icache_upset_tb;
     check_quiet_registers("upsets in clk reset");
   endtask
 
-  // prst_n alone, between register accesses, with fetch traffic
+  // prst_n alone, between register accesses, with fetch traffic. It falls
+  // just after a clk edge, so the first flips come before the next one.
   task automatic apb_reset_upsets();
+    logic [31:0] status;
     start_traffic(16'h50);
     for (int copy = 0; copy < 3; copy++) begin
       u_bench.reg_write(u_bench.REG_LOCK, 32'h3);
+      u_bench.reg_read(u_bench.REG_STATUS, status);
       u_bench.cycles(100);
-      @(posedge u_bench.pclk);
-      #7.0;
+      @(posedge u_bench.clk);
+      #1.0;
       u_bench.prst_n = 1'b0;
-      #5.0;
+      #2.0;
       flip_all(copy);
       repeat (4) begin
         @(posedge u_bench.pclk);
