@@ -17,7 +17,7 @@ BENCH_TB       := tb/icache_tb_pkg.sv $(sort $(wildcard tb/sram/*.sv)) \
 BENCH_FILES    := $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 
 .PHONY: bench bench-build bench-poppy bench-upset bench-depth bench-check
-.PHONY: bench-upset-poppy bench-upset-planted bench-upset-netlist bench-upset-mutant
+.PHONY: bench-upset-rtl bench-upset-planted bench-upset-netlist bench-upset-mutant
 
 # Verilator, as sign-off builds the bench
 $(BENCH_DIR)/verilator/Vicache_tb: $(BENCH_FILES)
@@ -81,7 +81,7 @@ bench-check: $(BENCH_DIR)/poppy.f
 # The netlist runs take their flips from tb/icache_upset_map.py, which reads
 # the netlist beside the target list. A run passes only with exit 0 and BENCH
 # PASS. UPSET_ARGS adds plusargs, such as +upset_skip=replacement.
-UPSET_DIR      ?= $(BENCH_DIR)/upset_poppy
+UPSET_DIR      ?= $(BENCH_DIR)/upset
 UPSET_SEED     ?= $(BENCH_SEED)
 UPSET_THREADS  ?= 2
 UPSET_ARGS     ?=
@@ -102,7 +102,7 @@ fi; \
 echo "upset bench PASS: log $(1)"
 endef
 
-bench-upset-poppy: $(BENCH_DIR)/poppy.f
+bench-upset-rtl: $(BENCH_DIR)/poppy.f
 	mkdir -p $(UPSET_DIR)
 	$(UPSET_SIM) -f $(BENCH_DIR)/poppy.f -I tb tb/icache_upset_tb.sv > $(UPSET_DIR)/rtl.log 2>&1; \
 	$(call upset_verdict,$(UPSET_DIR)/rtl.log)
