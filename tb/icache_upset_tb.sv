@@ -239,8 +239,8 @@ module icache_upset_tb;
   // starts, are written and read back, and the counters must read 0
   bit          apb_running = 1'b0;
   bit          apb_stop = 1'b0;
-  logic [31:0] desc_line_value [8];
-  logic [31:0] desc_control_value [8];
+  logic [31:0] desc_line_value [8] = '{default: '0};
+  logic [31:0] desc_control_value [8] = '{default: '0};
 
   task automatic apb_activity();
     logic [31:0] value;
