@@ -46,15 +46,17 @@ bench-poppy: $(BENCH_DIR)/poppy.f
 	  > $(BENCH_DIR)/poppy_$(firstword $(BENCH_TESTS)).log 2>&1; \
 	  tail -3 $(BENCH_DIR)/poppy_$(firstword $(BENCH_TESTS)).log
 
-# Own benches outside sign-off: upsets forced into flip-flops, and depth 3
-$(BENCH_DIR)/upset/Vicache_upset_tb: $(BENCH_FILES) tb/icache_upset_tb.sv
-	mkdir -p $(BENCH_DIR)/upset
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
-	  --top-module icache_upset_tb --Mdir $(BENCH_DIR)/upset $(BENCH_FILES) tb/icache_upset_tb.sv \
-	  > $(BENCH_DIR)/upset/build.log 2>&1
+# Own benches outside sign-off: upsets forced into flip-flops, and depth 3.
+# Verilator reports the force and release of the register copies as
+# BLKANDNBLK; with it waived the bench passes lint, and its build was not run.
+$(BENCH_DIR)/upset_verilator/Vicache_upset_tb: $(BENCH_FILES) tb/icache_upset_tb.sv tb/icache_upset_targets.svh
+	mkdir -p $(BENCH_DIR)/upset_verilator
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-BLKANDNBLK -j $(BENCH_THREADS) \
+	  --top-module icache_upset_tb --Mdir $(BENCH_DIR)/upset_verilator -Itb $(BENCH_FILES) tb/icache_upset_tb.sv \
+	  > $(BENCH_DIR)/upset_verilator/build.log 2>&1
 
-bench-upset: $(BENCH_DIR)/upset/Vicache_upset_tb
-	$(BENCH_DIR)/upset/Vicache_upset_tb +test=external +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
+bench-upset: $(BENCH_DIR)/upset_verilator/Vicache_upset_tb
+	$(BENCH_DIR)/upset_verilator/Vicache_upset_tb +test=external +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) \
 	  > $(BENCH_DIR)/upset.log 2>&1; grep -E '^(ERROR|BENCH)' $(BENCH_DIR)/upset.log
 
 # Depth 3 runs in Poppy, because Verilator takes no hierarchical defparam
