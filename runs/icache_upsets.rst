@@ -71,8 +71,9 @@ Traffic         Each copy of each target once (both stages of the             36
                 Copy c of every target is flipped before the first edge
                 in reset and after each of six edges in reset. Every
                 output 0 in reset, lines miss and then hit afterwards
-``prst_n``      Three resets of the APB domain alone, with copy c of every    1,845
-held            target flipped as above. ``LOCK`` keeps its value
+``prst_n``      Three resets of the APB domain alone, falling just after a    1,845
+held            ``clk`` edge, with copy c of every target flipped as above.
+                ``LOCK`` keeps its value
 Release         After the first edge that follows the release, stage 1 of     24
                 one copy back to 0 or stage 2 of one copy set to 1, for
                 every copy of each reset synchronizer (24 resets)
@@ -128,12 +129,23 @@ Runs
 ----
 
 Each run is one simulation in the four-state simulator, seed 1 unless given,
-on bench commit 75b698d. The RTL is that of HEAD, which includes the change
+on bench commit 8ee1326. The RTL is that of HEAD, which includes the change
 of commit d296a09. The mutant runs read sign-off's ``mutated.v`` of run
 ``signoff_5`` and choose the mutant with ``+signoff_mutant=N`` as sign-off
 does (150 chooses none). Sign-off ran each mutant on its two-state build of
 the ``workload`` run, which passed for all five. Log folders are below
-``/var/cache/h_upset/build/tb/upset_poppy``.
+``/var/cache/h_upset/build/tb/upset``, and the runs were made with the
+following commands, with ``UPSET_SEED=2 UPSET_DIR=build/tb/upset/seed2`` for
+seed 2 and ``UPSET_DIR=build/tb/upset/mN`` for mutant N::
+
+  make -f tools/bench.mk bench-upset-rtl
+  make -f tools/bench.mk bench-upset-planted
+  make -f tools/bench.mk bench-upset-netlist UPSET_NETLIST=FINAL/6_final.v
+  make -f tools/bench.mk bench-upset-mutant UPSET_MUTANTS=MUTANTS UPSET_MUTANT=N \
+    UPSET_ARGS=+upset_skip=replacement
+
+FINAL is the layout's results folder of the main build and MUTANTS the
+mutants folder of its run ``signoff_5``.
 
 =====================  ====================  ======  ===========  ==========================
 Run                    Design                Seed    Result       Log
@@ -161,7 +173,7 @@ state always sets the running bit, that copy reads running while the other
 two are reset. With copy 1 or 2 flipped during a reset with the ports idle,
 the vote takes copy 0, and port 1 offers ``req_ready`` in reset::
 
-  ERROR 52068.0 ns cycle 6508: outputs not 0 at edge 0 after rst_n: arvalid 0 rready 0 snoop_ready 0 req_ready 0100 rsp_valid 0000
+  ERROR 53492.0 ns cycle 6686: outputs not 0 at edge 0 after rst_n: arvalid 0 rready 0 snoop_ready 0 req_ready 0100 rsp_valid 0000
 
 The first version of the bench held its resets only in traffic, where port
 1's queue was full when each reset fell, and mutant 13 passed. The idle
@@ -179,27 +191,32 @@ returned the value of a descriptor control register, and in the request
 sequence each INVALIDATE was performed again::
 
   ERROR 12112.9 ns cycle 1514: ERR_TAG beside upsets: register 060 reads 000200b6, expected 00000000 (mask ffffffff)
-  ERROR 111060.0 ns cycle 13882: line kept after a request synchronizer upset, trial 0: line 0087040 was read from memory, expected a hit
+  ERROR 113068.0 ns cycle 14133: line kept after a request synchronizer upset, trial 0: line 0087040 was read from memory, expected a hit
 
 Mutant 9 never gives port 1's queue error the first report, so with ports 1
 and 2 at one edge port 2's error was logged. Only that check failed::
 
-  ERROR 142455.1 ns cycle 17807: queue upsets of ports 1 and 2 at one edge: error log set 79, expected 71
+  ERROR 143498.5 ns cycle 17937: queue upsets of ports 1 and 2 at one edge: error log set 79, expected 71
 
 Mutant 108 passes. Copy 1 of the acknowledge differs from the others only
 between the fall of the handshake reset and the next ``clk`` edge, which
 loads it from the request toggle, and the reset synchronizers hold the reset
-for at least two edges. The held resets flip copies 0 and 2 in that window,
-so the vote then gives a spurious access, but every register it could write
-is held in reset by ``rst_n``, or, under ``prst_n`` alone, the bridge's held
-command is reset to a read of ``CTRL``, which changes nothing. The mutant
-cannot be seen at the ports under a single upset.
+for at least two edges. A read before each held reset leaves the request
+toggle at 1 when the reset falls, and the held resets flip copies 0 and 2 in
+that window. A probe of the acknowledge copies in a run of mutant 108 (a
+module kept in the build folder only) showed them at 010 when ``rst_n`` fell
+and at 110 after the flip, so the vote gave a spurious access. Every
+register that access could write is held in reset by ``rst_n``, and under
+``prst_n`` alone the bridge's held command is reset to a read of ``CTRL``,
+which changes nothing. The mutant cannot be seen at the ports under a single
+upset.
 
 Not run
 -------
 
-The extended bench was not built in Verilator, whose build of this bench
-takes over 30 minutes. The mutant runs did not run the replacement
+The extended bench passes Verilator's lint with BLKANDNBLK waived, which
+that tool reports for the forced copies. Its two-state build, which takes
+over 30 minutes, was not run. The mutant runs did not run the replacement
 sequence, and they ran the upset bench in the four-state simulator, not
 sign-off's two-state ``workload`` build. Sign-off's mutant check was not run
 again, so its draw still lists these mutants as survivors. The synthesized
