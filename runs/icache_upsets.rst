@@ -129,12 +129,12 @@ Runs
 ----
 
 Each run is one simulation in the four-state simulator, seed 1 unless given,
-on bench commit 8ee1326. The RTL is that of HEAD, which includes the change
-of commit d296a09. The mutant runs read sign-off's ``mutated.v`` of run
+with the bench of commit 99b38d1 on the RTL of commit 3d2c377, which includes
+the change of commit d296a09 but not the later slot order change. The mutant runs read sign-off's ``mutated.v`` of run
 ``signoff_5`` and choose the mutant with ``+signoff_mutant=N`` as sign-off
 does (150 chooses none). Sign-off ran each mutant on its two-state build of
 the ``workload`` run, which passed for all five. Log folders are below
-``/var/cache/h_upset/build/tb/upset``, and the runs were made with the
+``build/tb/upset``, and the runs were made with the
 following commands, with ``UPSET_SEED=2 UPSET_DIR=build/tb/upset/seed2`` for
 seed 2 and ``UPSET_DIR=build/tb/upset/mN`` for mutant N::
 
