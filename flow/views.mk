@@ -15,6 +15,8 @@ VIEWS_MODES    := func shift
 VIEWS_OUT      = $(abspath $(VIEWS_DIR))
 VIEWS_RESULTS  = $(abspath $(VIEWS_WORK))/results/ihp-sg13g2/icache/$(VIEWS_VARIANT)
 VIEWS_LAYOUT   = $(VIEWS_RESULTS)/$(VIEWS_SOURCE).odb $(VIEWS_RESULTS)/$(VIEWS_SOURCE).sdc
+VIEWS_NOMINAL  = $(VIEWS_DIR)/work/icache_nominal.spef
+VIEWS_OPENROAD ?= $(shell command -v openroad)
 
 # Each step is one session of the layout tool in the flow's environment;
 # its log goes to $(VIEWS_DIR)/logs
@@ -22,7 +24,7 @@ VIEWS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(VIEWS_WORK)) \
   FLOW_VARIANT=$(VIEWS_VARIANT) NUM_CORES=$(VIEWS_THREADS) \
   LOG_DIR=$(VIEWS_OUT)/logs REPORTS_DIR=$(VIEWS_OUT)/logs OBJECTS_DIR=$(VIEWS_OUT)/work \
-  VIEWS_DIR=$(VIEWS_OUT) VIEWS_SOURCE=$(VIEWS_SOURCE)
+  VIEWS_DIR=$(VIEWS_OUT) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_NOMINAL_SPEF=$(abspath $(VIEWS_NOMINAL))
 
 define views_step
 $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3) > /dev/null \
@@ -55,7 +57,12 @@ $(VIEWS_DIR)/icache.gds: $(VIEWS_RESULTS)/6_final.gds
 # Parasitics and timing model, one session a corner
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/icache_%.lib $(VIEWS_DIR)/icache_%.spef: $(VIEWS_LAYOUT) flow/views.tcl
+# One nominal extraction in OpenROAD from the final DEF, which is sign-off's
+# own extraction; each corner's session scales a copy of it
+$(VIEWS_NOMINAL): $(VIEWS_RESULTS)/$(VIEWS_SOURCE).def flow/views.tcl
+	$(call views_step,flow/views.tcl,views_extract,OPENROAD_EXE=$(VIEWS_OPENROAD) VIEWS_STEP=extract)
+
+$(VIEWS_DIR)/icache_%.lib $(VIEWS_DIR)/icache_%.spef: $(VIEWS_LAYOUT) $(VIEWS_NOMINAL) flow/views.tcl
 	$(call views_step,flow/views.tcl,views_$*,VIEWS_STEP=corner VIEWS_CORNERS=$*)
 
 # ------------------------------------------------------------------------------
@@ -82,7 +89,6 @@ $(VIEWS_DIR)/power_sources.toml: $(VIEWS_RESULTS)/$(VIEWS_SOURCE).odb scripts/po
 
 # OpenROAD reads the layout as DEF
 VIEWS_DEF      = $(VIEWS_DIR)/work/$(VIEWS_VARIANT)_$(VIEWS_SOURCE).def
-VIEWS_OPENROAD ?= $(shell command -v openroad)
 
 $(VIEWS_DEF): $(VIEWS_RESULTS)/$(VIEWS_SOURCE).odb flow/views.tcl
 	$(call views_step,flow/views.tcl,views_def,VIEWS_STEP=def VIEWS_CORNERS=typ_1p20V_25C)
@@ -93,3 +99,4 @@ ir-estimate: $(VIEWS_DIR)/power_sources.toml $(VIEWS_DEF) scripts/ir_estimate.tc
 	  IR_SOURCES=$(VIEWS_OUT)/power_sources.toml)
 	grep -E 'Net  |Worstcase IR drop|Percentage drop|^Total' $(VIEWS_DIR)/logs/ir_estimate.log \
 	  | tee $(VIEWS_DIR)/ir_estimate.rpt
+

@@ -7,13 +7,37 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 set step      $::env(VIEWS_STEP)
-if {$step ni {abstract corner mode def}} {
-  error "VIEWS_STEP must be abstract, corner, mode or def, not $step"
+if {$step ni {extract abstract corner mode def}} {
+  error "VIEWS_STEP must be extract, abstract, corner, mode or def, not $step"
 }
 set stem      $::env(VIEWS_SOURCE)
 set views_dir $::env(VIEWS_DIR)
 set work_dir  $views_dir/work
 file mkdir $views_dir $work_dir
+
+# ------------------------------------------------------------------------------
+# Nominal extraction, as sign-off makes it
+# ------------------------------------------------------------------------------
+
+# Sign-off reads the final DEF into OpenROAD and extracts it there with the
+# platform's rules and the technology LEF's cut resistances. The layout
+# tool's own extraction of the same layout gave 3.4% more wire capacitance
+# (1644.8 against 1590.8 pF), so this step runs in OpenROAD on the DEF and
+# its nominal SPEF is the start of every corner's copy. On layout icache_27
+# it equals sign-off's typical SPEF apart from the date line.
+if {$step eq "extract"} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(RESULTS_DIR)/$stem.def
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(VIEWS_NOMINAL_SPEF)
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Libraries and layout
@@ -73,14 +97,8 @@ if {$step eq "corner"} {
   read_sdc $work_dir/icache_$corner.sdc
   set_propagated_clock [all_clocks]
 
-  # The platform's rules hold one model. As in sign-off, each corner's
-  # capacitance is the nominal one scaled through the SPEF's C_UNIT line,
-  # and each via has the technology LEF's resistance.
-  source $::env(CUT_RESISTANCE_TCL)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $work_dir/icache_${corner}_nominal.spef
-
+  # As in sign-off, each corner's capacitance is the nominal one scaled
+  # through the SPEF's C_UNIT line, resistance unchanged
   set scale 1.0
   foreach {name factor} $::env(WIRE_CAPACITANCE_SCALE) {
     if {$name eq [lindex [split $corner _] 0]} {
@@ -88,11 +106,13 @@ if {$step eq "corner"} {
     }
   }
   source $::env(CORNER_SPEF_TCL)
-  write_scaled_spef $work_dir/icache_${corner}_nominal.spef $views_dir/icache_$corner.spef $scale
-  file delete $work_dir/icache_${corner}_nominal.spef
+  write_scaled_spef $::env(VIEWS_NOMINAL_SPEF) $views_dir/icache_$corner.spef $scale
   read_spef $views_dir/icache_$corner.spef
+  report_parasitic_annotation
 
-  # The cluster top adds its own source latency
+  # The cluster top adds its own source latency. The model's delay arcs
+  # leave out the constraints' derates and its setup and hold arcs hold
+  # them, so the top derates cell delays alone (make views-check).
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -scene $corner -library_name icache_$corner \
     $views_dir/icache_$corner.lib
