@@ -29,6 +29,7 @@ help:
 	@echo "make synth      synthesized netlist in build/syn"
 	@echo "make layout     floorplan to GDS in build/flow"
 	@echo "make views      hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) in build/views"
+	@echo "make views-check  timing model and abstract against the final layout"
 	@echo "make checks     the project's own checks"
 	@echo "make ci         what CI runs"
 	@echo "make signoff    every level from a clean checkout to sign-off"
@@ -131,7 +132,7 @@ clock-report:
 	done
 
 checks: check-planted xprop-planted check-floorplan-planted scan-planted equivalence-planted \
-  check-removed-cells check-tmr scan-shift-final equivalence-final
+  check-removed-cells check-tmr scan-shift-final equivalence-final views-check views-check-planted
 
 # ------------------------------------------------------------------------------
 # Equivalence of the final netlist
