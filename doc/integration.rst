@@ -4,141 +4,488 @@ Instruction cache integration notes
 
 .. sectnum::
 
-The instruction cache is delivered as one hardened block for the cluster top
-of the payload processor. These notes give what the cluster must provide and
-keep at the block's boundary. The ports themselves are specified in the
-Instruction cache interface.
+The instruction cache is delivered as one hardened block, ``icache``, for the
+cluster top of the payload processor. The cores sit on its north side and the
+cluster fabric on its south side. These notes give what the cluster top needs
+to place, connect, power and time the block without its RTL. The ports and
+their behaviour are specified in the Instruction cache interface.
 
-
-Clocks and resets
-=================
-
-The block takes the clocks and resets below.
-
-==========  ==========================  =============================================
-Pin         Source                      Requirement
-==========  ==========================  =============================================
-``clk``     Cluster core clock          125 MHz, twice the SDRAM clock
-``pclk``    Cluster peripheral clock    25 MHz, no phase relation to ``clk`` assumed
-``rst_n``   Cluster core reset          Active low, asynchronous assert
-``prst_n``  Cluster peripheral reset    Active low, asynchronous assert
-==========  ==========================  =============================================
-
-Every port of the block is timed to ``clk`` or ``pclk`` as listed in the
-Instruction cache interface, section 1. No port runs on a divided clock, so
-the cluster must present the AXI4 and snoop interfaces on ``clk`` itself. A
-bridge to a fabric on the SDRAM clock belongs to the cluster.
-
-``rst_n`` must also reset the AXI4 interconnect between the block and memory,
-and the snoop source, so that no read or snoop issued before a reset is
-answered after it. Either reset may be asserted alone at any time. Both are
-released inside the block through its own synchronizers. The effect of each
-reset alone is given in the Instruction cache specification, section 3.2, and
-what the ports show during and after it in the Instruction cache interface,
-sections 5.2 and 6. In functional operation ``scan_mode`` and ``scan_en`` are
-tied to 0.
-
-The block's constraints assume the external delays below, with a
-``sg13g2_buf_4`` driver and a 20 fF load on every signal port. The cluster
-must keep its side of each path within them.
-
-===================  ===========  ======================================
-Ports                Delay        Note
-===================  ===========  ======================================
-``fetch*``           3.2 ns       Inputs and outputs
-``axi_*``            4.0 ns       Inputs and outputs
-``snoop_*``          4.0 ns       Inputs and outputs
-``apb_*``            18.0 ns      Inputs and outputs, on ``pclk``
-===================  ===========  ======================================
-
-When ``FQ_DEPTH`` is below 7, as at the default of 5, each fetch port has a
-path from ``rsp_ready`` to ``req_ready`` through the block, with 1.35 ns of the
-cycle inside the block. The core's side of that path must fit in the two
-budgets of 3.2 ns, from its own register to ``rsp_ready`` and from
-``req_ready`` to its own register. The core must not make ``rsp_ready``
-depend on ``req_ready``, which would close a loop.
-
-
-Snoop and AXI4 ordering
-=======================
-
-The block removes a snooped line from the cache and reads it again over AXI4
-when it is next fetched. This is correct only if the read sees the write, so
-the cluster must keep the following rule.
-
-``snoop_valid`` may rise only when every AXI4 read issued from that edge on
-returns the written data.
-
-A snoop must therefore not be sent when the fabric accepts a write that still
-sits in a write buffer or in a path that a later read can overtake. It is sent
-when the write has reached the point that every later read of the line sees.
-The block's reads are normal, non-cacheable and non-bufferable
-(``axi_arcache`` = 0010), so they are answered from the final destination.
-``snoop_valid`` must stay high with a stable address until ``snoop_ready`` is
-high.
-
-
-Pins and placement
-==================
-
-The pins are placed for a block that has the cores on its north side and the
-cluster fabric on its south side.
-
-=======  ======================================  =======  ======
-Edge     Pins                                    Count    Layer
-=======  ======================================  =======  ======
-North    Fetch ports 0 to 3, west to east        696      Metal2
-South    AXI4 read and snoop                     158      Metal2
-West     APB3, clocks, resets, scan              119      Metal3
-East     None                                    0
-=======  ======================================  =======  ======
-
-The outline is a 3:1 rectangle with its long side east-west, within 7 mm2.
-It was fixed at RTL freeze, with a die of 3872.64 x 1323.00 um (5.124 mm2).
-The block routes signals on Metal1 to Metal5 and uses TopMetal1 and
-TopMetal2 for its supply. Its layout holds filler cells but no metal fill,
-so the density rules apply once the chip is filled.
-
-
-Power supply and IR drop
-========================
-
-The block's grid has TopMetal1 straps running north-south and TopMetal2 straps
-running east-west over the whole core. The cluster's grid meets the block on
-the TopMetal2 straps, at their ends on the east and west edges. These are the
-connection points, and the cluster must connect to every one of them for both
-VDD and VSS.
-
-The static IR drop limit of 3% per rail is divided between the two levels as
-follows. The block takes the whole 3%, measured from ideal sources at the
-connection points, and is signed off that way. The drop in the cluster's grid
-from its supply to the connection points is outside the block's 3%. The
-cluster top must hold it within its own limit, because a cell in the block
-sees the sum of both drops. The frozen outline has 17 straps of each supply,
-so 34 connection points for VDD and 34 for VSS, listed by position in the
-sign-off configuration. From these points, sign-off's static analysis of
-the final layout gives a worst drop of 1.37% on VDD and 1.39% on VSS inside
-the block, with the activity of the sustained workload.
+Figures are taken from layout ``icache_27``, the whole sign-off run
+``signoff_5`` on it, and the views runs ``views_1`` and ``views_2``
+(``make views`` and ``make views-check`` on that layout). Each figure names
+its run. Each kind of figure stands in one table, so that the tables can be
+refreshed from the final layout.
 
 
 Hand-off views
 ==============
 
-The block is handed over with the views below. They are built from the
-repository by its Makefile.
+``make views`` builds the views below into ``build/views`` from the final
+routed database (``6_final.odb``, ``.def``, ``.sdc`` and ``.gds`` of the
+layout). From an empty folder, run ``views_2`` took 3 min 32 s on three
+threads in 1.0 GB, about two minutes of it the extraction.
 
-================  =============================================================
-View              Contents
-================  =============================================================
-GDS               Final layout, merged with the standard cell and macro layouts
-LEF               Abstract with pins, supply straps and routing obstructions
-Liberty           Timing model of the block for each of ``slow_1p08V_125C``,
-                  ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-Netlist           Final Verilog netlist, including scan and the voter cells
-SPEF              Extracted parasitics for each corner
-SDC               Constraints for the ``func`` and ``shift`` modes
-================  =============================================================
+==========================  =================================================================
+File                        Contents
+==========================  =================================================================
+``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
+``icache.v``                Final netlist with scan and voter cells, without physical-only
+                            cells (154,693 filler cells and 44 antenna diodes left out,
+                            131,703 instances kept)
+``icache.lef``              Abstract: outline, signal and supply pins, obstructions
+``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
+``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
+``icache_func.sdc``         Constraints of the functional mode
+``icache_shift.sdc``        Constraints of the scan shift mode
+==========================  =================================================================
 
-The library-derivation script that builds the approved cell views from the
-installed kit is part of the hand-off. The final netlist holds no instance of
-a removed cell.
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. Each corner's Liberty and SPEF are written in a session
+with that corner alone, because a session with several corners loaded gives
+every model the slow corner's clock-to-output delays.
+
+The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
+the platform's rules, which is how sign-off extracts it. For layout
+``icache_27`` it equals sign-off's typical SPEF apart from the date line. Each
+corner's file scales that capacitance through its ``C_UNIT`` line (1.12 at
+slow, 1.0 at typical, 0.88 at fast), with resistance unchanged, as sign-off
+does. The layout tool's own extraction, which run ``views_1`` used, gave 3.4%
+more wire capacitance (1644.8 against 1590.8 pF at typical) and is no longer
+used.
+
+The SPEF holds the 44 antenna diodes (``ANTENNA_1`` to ``ANTENNA_44``) that
+the netlist leaves out, so a timer that reads both warns about them and drops
+their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics, because
+their nets have no load: unused inputs (``fetchP_req_addr[3:0]``,
+``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``), the three unused outputs of
+each companion macro, and five clock buffers whose outputs are unloaded.
+
+The two SDC files are written from the constraints of the repository with
+the final clock tree in place. Their port delays count from the clock pin of
+one register near the mean clock arrival (``-reference_pin``), so they apply
+to the flat netlist only. With the timing model, the top uses the budgets of
+section 6.
+
+``make views-check`` checks the views against the layout (section 8.3 and
+the pin comparison of section 2), in 3 min 42 s with ``-j 2`` and 3.1 GB
+(``views_2``). ``make views-check-planted`` shows each kind of its checks
+failing on a planted fault.
+
+
+Outline, pins and layers
+========================
+
+The outline is the one fixed at RTL freeze, listed below.
+
+===========================  ============================================
+Item                         Value
+===========================  ============================================
+Die                          3872.64 x 1323.00 um (5.124 mm2), 3:1
+Core                         20.16, 22.68 to 3852.48, 1300.32 um
+Signal layers                Metal1 to Metal5
+Supply layers                TopMetal1 (vertical), TopMetal2 (horizontal)
+Abstract obstructions        Metal1 to TopMetal2, each over the whole die
+Signal pins                  973, each 0.20 x 0.72 um on its edge
+===========================  ============================================
+
+Every signal pin lies on the north, south or west edge. The north edge
+carries the fetch ports in core order, port 0 westmost, each within its own
+quarter of the edge. The south edge carries AXI4 and snoop near the middle,
+and the west edge APB3, the clocks, the resets and the test pins. The east
+edge has no pins. The full map by edge, interface and position is the
+Instruction cache pin map, which ``make pin-table`` generates from the
+abstract.
+
+The abstract blocks every layer over the whole die, so the cluster's wires
+reach the block only at its pins. ``make views-check`` compares every pin of
+the abstract with the final DEF (name, direction, layer, shapes within
+0.005 um and edge), the outline and the obstructions. Run ``views_2`` passed
+all 975 pins, the two supply pins included.
+
+The layout holds filler cells but no metal fill, so the density rules apply
+once the chip is filled.
+
+
+Clocks
+======
+
+The clocks enter on the west edge at the pins below, on Metal3.
+
+==========  =============  ===========  ==============================================
+Pin         Position (um)  Frequency    Relation
+==========  =============  ===========  ==============================================
+``clk``     y = 1005.48    125 MHz      Core clock, twice the SDRAM clock
+``pclk``    y = 1123.92    25 MHz       Asynchronous to ``clk``
+==========  =============  ===========  ==============================================
+
+Both clocks run at 20 MHz in scan shift. No port runs on a divided clock, so
+the cluster presents the AXI4 and snoop interfaces on ``clk`` itself. A bridge
+to a fabric on the SDRAM clock belongs to the cluster.
+
+Each clock has its own tree inside the block. The insertion delay from the
+pin and its spread are listed below by region, as ``make clock-report``
+measures them on layout ``icache_27`` with each corner's scaled extraction.
+Each entry gives the mean arrival and, in brackets, the spread from the
+earliest to the latest sink, in ns. Port registers are those that a fetch
+port reaches or is reached from. The macros are clocked about 0.45 ns ahead
+of the registers on purpose (Instruction cache specification, section 18).
+
+=======================  ======  ===============  ===============  ===============
+Region                   Sinks   Slow             Typical          Fast
+=======================  ======  ===============  ===============  ===============
+``clk`` port 0           1581    3.303 (0.181)    2.013 (0.119)    1.289 (0.073)
+``clk`` port 1           1581    3.302 (0.190)    2.012 (0.124)    1.290 (0.077)
+``clk`` port 2           1581    3.321 (0.330)    2.019 (0.203)    1.287 (0.125)
+``clk`` port 3           1581    3.330 (0.202)    2.026 (0.127)    1.294 (0.068)
+``clk`` port registers   7366    3.282 (0.321)    1.997 (0.199)    1.279 (0.122)
+``clk`` middle band      13601   3.303 (0.423)    2.010 (0.262)    1.287 (0.157)
+``clk`` macros           11      2.833 (0.059)    1.723 (0.050)    1.110 (0.042)
+``pclk``                 261     0.783 (0.023)    0.493 (0.012)    0.334 (0.009)
+=======================  ======  ===============  ===============  ===============
+
+The block's port budgets (section 6) count from the mean arrival of its own
+registers, not from the clock pin. The cluster's tree must therefore reach
+the block's ``clk`` pin earlier than the cores' registers by the port
+register mean above (3.282 ns at slow, 1.279 ns at fast), within the skew that
+the cluster allows for a core-to-block path. The timing model carries the
+same latency as clock tree arcs (section 8.2), so a top that balances its
+tree against the model meets this. ``pclk`` needs the same treatment with its
+own figure, and no relation between ``clk`` and ``pclk`` is assumed.
+
+
+Power supply and IR drop
+========================
+
+The block's grid has a ring and straps on TopMetal1 (north-south) and
+TopMetal2 (east-west) over the whole core. The cluster's grid meets the block
+at the west and east ends of the TopMetal2 straps. The feed points are listed
+below. Each strap is 2.2 um wide and ends 3.66 um inside the west and east
+edges (x = 3.66 and 3868.98 um), and the points lie half a strap width in
+from its ends.
+
+=======  ==========  ==============  =================================  =====
+Net      Layer       x (um)          y (um)                             Count
+=======  ==========  ==============  =================================  =====
+VDD      TopMetal2   4.76, 3867.88   74.08 + 75.6 k, k = 0 to 16        34
+VSS      TopMetal2   4.76, 3867.88   36.28 + 75.6 k, k = 0 to 16        34
+=======  ==========  ==============  =================================  =====
+
+The cluster must connect every strap end of both nets, with a strap of at
+least the same width in line with it. The abstract's obstruction on TopMetal2
+covers the 3.66 um between each strap end and the edge, although the layout
+holds no metal there, so the cluster's power-grid script must draw these
+short joins as fixed shapes rather than leave them to the router.
+
+The static IR-drop limit of the specification is 3% per rail at every cell,
+for the sum of the drop in the cluster's grid up to the feed points and the
+drop in the block behind them, because the two add. The block's own share is
+its measured drop from ideal sources at the feed points, and the rest is left
+to the cluster's grid, as below (1.20 V supply, activity of the sustained
+workload, sign-off run ``signoff_5``).
+
+=====  ============  ====================  ==========================
+Rail   Limit         Block, ``signoff_5``  Left to the cluster's grid
+=====  ============  ====================  ==========================
+VDD    3% (36.0 mV)  1.37% (16.4 mV)       1.63% (19.6 mV)
+VSS    3% (36.0 mV)  1.40% (16.8 mV)       1.60% (19.2 mV)
+=====  ============  ====================  ==========================
+
+The block's figures are estimates, because the eleven SRAM macros are seen
+through their LEF abstracts and the drop inside their own grids is not
+included. The worst points lie in clock buffers near x = 2005 um in the north
+half of the core (16.4 mV at (2003.98, 1152.41) on VDD, 16.8 mV at
+(2008.20, 1073.90) on VSS).
+
+
+Resets
+======
+
+``rst_n`` resets the ``clk`` domain and ``prst_n`` the ``pclk`` domain. Both
+are active low, assert asynchronously and are released inside the block
+through its own synchronizers, two edges after they rise, so the clocks must
+run for a release to take effect. Either may be asserted alone at any time.
+What each does alone, and what the cluster must hold while it is low, is
+given below.
+
+==========  ===========================================  ==========================================
+Reset       Effect alone                                 The cluster holds during it
+==========  ===========================================  ==========================================
+``rst_n``   Every line invalid, every request, miss and  The AXI4 interconnect and the snoop
+            fill discarded with no response, registers   source in reset as well, so that no read
+            at reset values. ``req_ready``,              or snoop issued before is answered after.
+            ``rsp_valid``, ``snoop_ready``,              ``pclk`` running, so that the bridge can
+            ``axi_arvalid`` and ``axi_rready`` are 0.    refuse APB accesses. No response is to
+            APB accesses complete at once with           be expected for any fetch request made
+            ``apb_pslverr`` = 1 and no effect            before or during the reset
+``prst_n``  The APB3 bridge alone is reset and takes no  The APB master in reset or idle, since an
+            access. Fetch, AXI4 and snoop go on, and     access is held with ``apb_pready`` low
+            the registers keep their values              until the bridge is released
+==========  ===========================================  ==========================================
+
+After ``rst_n`` rises, ``req_ready``, ``snoop_ready`` and ``axi_rready`` rise
+at the third ``clk`` edge, or at the fourth when the rise falls close to an
+edge. The APB3 bridge refuses accesses until its copy of ``rst_n`` is released
+at the second or third ``pclk`` edge after the rise. After ``prst_n`` rises,
+the bridge takes accesses from the second or third ``pclk`` edge. The
+Instruction cache specification, section 3.2, and the Instruction cache
+interface, sections 5.2 and 6, give these rules in full. In functional
+operation ``scan_mode`` and ``scan_en`` are tied to 0, since ``scan_mode`` = 1
+bypasses the reset synchronizers.
+
+
+Port timing
+===========
+
+The block's constraints assume the external delays below on every signal
+port, counted from the mean clock arrival at the block's registers (section
+3), with a ``sg13g2_buf_4`` driver and a 20 fF load. The cluster must keep its
+side of each path within them.
+
+==================  ==========  ===========  ======================================
+Ports               Clock       Delay        Note
+==================  ==========  ===========  ======================================
+``fetch*``          ``clk``     3.2 ns       Inputs and outputs
+``axi_*``           ``clk``     4.0 ns       Inputs and outputs
+``snoop_*``         ``clk``     4.0 ns       Inputs and outputs
+``apb_*``           ``pclk``    18.0 ns      Inputs and outputs
+``scan_*``          both        20.0 ns      Shift mode, at 50 ns
+==================  ==========  ===========  ======================================
+
+At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
+from ``rsp_ready`` to ``req_ready`` through the block, planned at about
+1.35 ns of the cycle (0.84 ns in the slow timing model with its 5% derate, run
+``views_2``). The core's side of
+that path must fit in the two budgets of 3.2 ns, from its own register to
+``rsp_ready`` and from ``req_ready`` to its own register. The core must not
+make ``rsp_ready`` depend on ``req_ready``, which would close a loop.
+
+``rst_n`` and ``prst_n`` reach only the reset synchronizers. Their delay is
+bounded to one ``clk`` period (8 ns, 20 ns in shift), and their removal is not
+timed.
+
+
+Snoop and AXI4 ordering
+=======================
+
+The block removes a snooped line and reads it again over AXI4 when it is
+next fetched. This is correct only if that read sees the store, so the
+cluster must keep the following rule.
+
+A snoop may be sent (``snoop_valid`` raised) only when every AXI4 read issued
+from that edge on returns the stored data.
+
+A snoop must therefore not be sent when the fabric accepts a write that still
+sits in a write buffer, or in a path that a later read can overtake, but only
+once the write has reached the point that every later read of the line sees.
+The block's reads are normal, non-cacheable and non-bufferable
+(``axi_arcache`` = 0010), so they are answered from the final destination.
+``snoop_valid`` must stay high with a stable address until ``snoop_ready`` is
+high, which takes at most one edge after arrival.
+
+
+Timing model
+============
+
+Use
+---
+
+Each ``icache_CORNER.lib`` models the block as one cell, ``icache``, with the
+pins of the abstract, for the functional mode. It holds setup and hold arcs
+to ``clk`` or ``pclk`` on 284 inputs, setup arcs to both clocks on ``rst_n``
+and ``prst_n``, clock-to-output arcs on 639 outputs, the combinational arc
+from ``rsp_ready`` to ``req_ready`` of each fetch port, and the clock tree,
+pulse width and period arcs of both clocks. The tables
+are indexed by input transition and output load, and hold no driver or load
+of their own.
+
+The delay arcs leave out the constraints' on-chip variation, and the setup
+and hold arcs include it. The cluster must therefore derate cell delays as
+the block's constraints do (``set_timing_derate -early 0.95`` and ``-late
+1.05``, which do not act on timing checks), and must not derate the model's
+checks again. Early delays stand in the timing groups that carry an
+``sdf_cond``, late delays in the others, so a timer takes the earliest of
+both for hold and the latest for setup, as OpenSTA does.
+
+Clock arcs
+----------
+
+The clock arcs of the model, in ns, are listed below (run ``views_2``). The
+clock tree arcs give the earliest and latest arrival at a sink of the tree,
+the macros included.
+
+====================================  ========  ========  ========
+Arc                                   Slow      Typical   Fast
+====================================  ========  ========  ========
+``clk`` min clock tree path           2.621     1.611     1.072
+``clk`` max clock tree path           3.473     2.166     1.433
+``clk`` minimum period                7.921     4.841     3.149
+``pclk`` min clock tree path          0.730     0.458     0.310
+``pclk`` max clock tree path          0.765     0.481     0.327
+====================================  ========  ========  ========
+
+The minimum period is the layout tool's own figure, without clock
+uncertainty. The block's internal timing is signed off by ``signoff_5``
+(setup slack 0.122 ns at slow with 0.25 ns uncertainty, hold slack 0.113 ns at
+fast), and the top does not need to time inside the block.
+
+Check against flat timing
+-------------------------
+
+``make views-check`` times one input and one output of each interface in the
+final netlist with each corner's SPEF and the constraints that the model was
+written from, and the same ports at the model, both in OpenROAD. Inputs get an ideal edge and no
+clock uncertainty, and outputs a 20 fF load. The figures are the input's
+setup and hold arcs to its first register and the output's late and early
+delay from ``clk`` or ``pclk``, in ns. A model figure may be at most 20 ps
+optimistic, the error that would hide a miss at the top, and at most 0.25 ns
+pessimistic. Run ``views_2`` gave the figures below, and every one passed.
+
+===============  ========================  ==========  ===============  ===============
+Interface        Port                      Figure      Slow model/flat  Fast model/flat
+===============  ========================  ==========  ===============  ===============
+Fetch request    ``fetch0_req_addr[31]``   setup       -0.578/-0.579    -0.344/-0.344
+Fetch request    ``fetch0_req_addr[31]``   hold        1.451/1.451      0.674/0.674
+Fetch request    ``fetch0_req_ready``      late out    7.243/7.233      2.951/2.949
+Fetch request    ``fetch0_req_ready``      early out   5.296/5.400      2.136/2.175
+Fetch response   ``fetch3_rsp_ready``      setup       0.454/0.453      0.226/0.226
+Fetch response   ``fetch3_rsp_ready``      hold        2.349/2.350      0.957/0.957
+Fetch response   ``fetch3_rsp_data[127]``  late out    4.891/4.891      1.933/1.933
+Fetch response   ``fetch3_rsp_data[127]``  early out   4.246/4.247      1.670/1.670
+AXI4 address     ``axi_arready``           setup       0.051/0.048      0.005/0.004
+AXI4 address     ``axi_arready``           hold        2.492/2.494      1.002/1.002
+AXI4 address     ``axi_araddr[31]``        late out    4.962/4.915      1.984/1.962
+AXI4 address     ``axi_araddr[31]``        early out   3.920/4.111      1.562/1.633
+AXI4 data        ``axi_rdata[63]``         setup       -1.962/-1.966    -0.748/-0.751
+AXI4 data        ``axi_rdata[63]``         hold        2.550/2.551      0.998/0.999
+AXI4 data        ``axi_rready``            late out    4.824/4.783      1.934/1.916
+AXI4 data        ``axi_rready``            early out   3.877/4.055      1.546/1.613
+Snoop            ``snoop_addr[27]``        setup       -1.797/-1.798    -0.737/-0.737
+Snoop            ``snoop_addr[27]``        hold        2.360/2.361      0.971/0.971
+Snoop            ``snoop_ready``           late out    4.828/4.784      1.960/1.940
+Snoop            ``snoop_ready``           early out   3.895/4.044      1.576/1.631
+APB3             ``apb_pwdata[31]``        setup       0.378/0.378      0.103/0.103
+APB3             ``apb_pwdata[31]``        hold        -0.076/-0.077    0.014/0.014
+APB3             ``apb_prdata[31]``        late out    1.826/1.784      0.753/0.734
+APB3             ``apb_prdata[31]``        early out   1.331/1.433      0.548/0.587
+===============  ========================  ==========  ===============  ===============
+
+Setup and hold arcs agree within 4 ps, and no figure is more than 2 ps
+optimistic. The output delays of the model are up to 0.19 ns pessimistic
+(``axi_araddr[31]`` early at slow), because the model is written by the layout
+tool's timer, whose delays for a weak voter gate driving a long port wire
+differ from OpenROAD's. The same check shows that the model's delay arcs
+carry no derate (section 8.1). Only these 12 ports were compared.
+
+Limits
+------
+
+The model has these limits.
+
+* It covers the functional mode only. ``scan_mode`` and ``scan_en`` are held
+  at 0 and have no arcs, and shift timing at the top needs the flat netlist,
+  its SPEF and ``icache_shift.sdc``.
+* The exceptions between ``clk`` and ``pclk`` are left out of the model. No
+  port path crosses between the clocks, except the reset inputs, which have
+  recovery arcs to both.
+* 46 pins have no arcs: inputs that no register reads (``fetchP_req_addr[3:0]``,
+  ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``), outputs tied to
+  constants (``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_arcache``,
+  ``axi_arprot``, ``axi_arlock``, ``axi_araddr[3:0]``), and the two test mode
+  inputs.
+* It holds no crosstalk and no effect of IR drop, like the block's sign-off.
+
+No port arc passes through an SRAM macro, since every macro pin is registered
+inside the block (a query of every input to every macro pin, and of every
+macro pin to every output, found no path on layout ``icache_27``). The port
+arcs therefore rest on standard cell views alone. The clock tree and period
+arcs include the macros. At the fast corner they rest on the kit's fast SRAM
+views, which are characterized at -55 C rather than -40 C, so those figures
+are estimates. The kit has slow, typical and fast views of all three macro
+types, so no figure rests on a typical-only SRAM view.
+
+
+Test mode and scan chains
+=========================
+
+Full scan uses 16 chains. Chain k runs from ``scan_in[k]`` to
+``scan_out[k]``, and no chain crosses between the clocks. The test pins are
+listed below, all on the west edge.
+
+=================  ===  =====  ===================================================
+Pin                Dir  Width  Use
+=================  ===  =====  ===================================================
+``scan_mode``      in   1      1 in scan test, bypasses the reset synchronizers
+``scan_en``        in   1      1 while the chains shift, test enable of clock gates
+``scan_in``        in   16     Chain inputs
+``scan_out``       out  16     Chain outputs
+=================  ===  =====  ===================================================
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
+and the resets are driven directly. The chain lengths of layout ``icache_27``
+are given below. The longest chain shifts in 66.45 us at 20 MHz.
+
+=========  =========  ===================
+Chains     Clock      Flops in each chain
+=========  =========  ===================
+0 to 14    ``clk``    1,328 or 1,329
+15         ``pclk``   261
+=========  =========  ===================
+
+The SRAM enables are not held while ``scan_en`` is 1, so shifting can write
+the macros, and their contents are not kept through a scan test.
+
+
+Approved cell list
+==================
+
+The block uses only cells of the approved list, which is the installed kit's
+standard cell library with cells removed and nothing added or recharacterized,
+so the kit's DRC and LVS decks apply unchanged. ``make library`` builds it
+(``scripts/library.mk``), running ``tclsh scripts/derive_library.tcl`` on the
+kit under ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell``. The script writes
+``build/lib``: the LEF, the Liberty of the three corners, the Verilog models
+and the CDL without the removed cells, a copy of the platform's Liberty
+likewise restricted for the flow, and ``removed_cells.txt``. It removes 23 of
+the kit's 89 cells by the rules below.
+
+=========================================  ===============================================
+Rule                                       Cells removed
+=========================================  ===============================================
+Combinational, four or more inputs         ``a221oi_1``, ``a22oi_1``, ``and4_1``, ``and4_2``,
+                                           ``mux4_1``, ``nand4_1``, ``nor4_1``, ``nor4_2``,
+                                           ``or4_1``, ``or4_2``
+Three-state output                         ``ebufn_2``, ``ebufn_4``, ``ebufn_8``,
+                                           ``einvn_2``, ``einvn_4``, ``einvn_8``
+Latch other than a clock gate              ``dlhq_1``, ``dlhr_1``, ``dlhrq_1``, ``dllr_1``,
+                                           ``dllrq_1``
+Buffer or inverter of drive 16             ``buf_16``, ``inv_16``
+=========================================  ===============================================
+
+Every name carries the prefix ``sg13g2_``. The final netlist holds no
+instance of a removed cell, counting clock, hold, tie and filler cells
+(``make check-removed-cells``).
+
+
+Estimates and open items
+========================
+
+The figures below rest on an abstract or on SRAM views away from the corner,
+and are estimates.
+
+=========================================  ===============================================
+Figure                                     Reason
+=========================================  ===============================================
+Static IR drop (section 4)                 Drop inside the SRAM macros not included
+Fast corner clock tree and period arcs     SRAM views at -55 C for the -40 C corner
+of the model (section 8.2)
+=========================================  ===============================================
+
+The following are not delivered yet.
+
+* The TopMetal2 straps stop 3.66 um short of the west and east edges, and
+  the abstract blocks that gap, so the joins must be drawn by the cluster's
+  grid script (section 4). Straps that reach the edges need a new layout.
+* There is no timing model of the shift mode (section 8.4).
+* Five clock buffers drive no load (``clk_tree_4_5``, ``clk_tree_4_9``,
+  ``clk_tree_4_21``, ``clk_tree_4_25`` and ``clk_tree_4_28``). They are part
+  of the layout that sign-off passed, and cost only their area and leakage.

@@ -1609,12 +1609,12 @@ straps 2.0 um wide at a pitch of 15.12 um cross every supply pin and are
 joined to TopMetal1. The pitch leaves at least two pairs of straps over the
 38.8 um of the macro periphery's supply pin.
 
-Static IR drop is at most 3% per rail. The block is signed off against the
-whole 3%, measured from ideal supply sources at the points where the cluster's
-grid meets the block's TopMetal2 straps. The drop in the cluster's grid up to
-those points is not part of this 3%. It belongs to the cluster top, whose own
-limit must cover it, because a cell sees the sum of both drops. The
-Instruction cache integration notes, section 4, state the sources and the
+Static IR drop is at most 3% per rail at every cell. A cell sees the sum of
+the drop in the cluster's grid up to the points where it meets the block's
+TopMetal2 straps and the drop in the block behind them, so the 3% is divided
+between the two levels. The block's share is its drop measured from ideal
+supply sources at those points, and the rest is left to the cluster's grid.
+The Instruction cache integration notes, section 4, state the sources and the
 share. For the present outline the sources are listed in the sign-off
 configuration, one at each end of every TopMetal2 strap, at the frozen
 outline's west and east edges. Sign-off's static analysis of ``icache_27``

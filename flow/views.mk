@@ -215,3 +215,15 @@ views-check-planted: $(VIEWS_CHECK_DIR)/flat_$(VIEWS_PLANTED_CORNER).tsv $(VIEWS
 	$(call views_planted_verdict,model_missing,no_such_model.lib); \
 	test $$caught -eq 1
 
+
+# ------------------------------------------------------------------------------
+# Pin map of the integration notes
+# ------------------------------------------------------------------------------
+
+# doc/pin_map.rst is generated from the abstract and committed with this
+# rule; PIN_MAP_SOURCE names the layout in its first line
+PIN_MAP_SOURCE ?= the abstract of layout icache_27
+
+.PHONY: pin-table
+pin-table: $(VIEWS_DIR)/icache.lef scripts/pin_table.tcl
+	tclsh scripts/pin_table.tcl $< "$(PIN_MAP_SOURCE)" > doc/pin_map.rst
