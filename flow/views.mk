@@ -106,7 +106,7 @@ ir-estimate: $(VIEWS_DIR)/power_sources.toml $(VIEWS_DEF) scripts/ir_estimate.tc
 
 # Timing model against flat timing of the final netlist with its SPEF, for
 # one input and one output of each interface at the slow and fast corners,
-# and the abstract's pins against the final DEF. OpenROAD runs every part,
+# and the abstract's pins and the netlist's instances against the final DEF. OpenROAD runs every part,
 # so the check does not rest on the tool that wrote the views.
 #
 # A model figure may be at most 20 ps optimistic, the error that hides a
@@ -140,7 +140,7 @@ VIEWS_CHECK_PART=model VIEWS_CHECK_CORNER=$(1) VIEWS_CHECK_MODEL=$(abspath $(2))
 endef
 
 define views_check_pins
-VIEWS_CHECK_PART=pins VIEWS_CHECK_LEF=$(abspath $(1)) \
+VIEWS_CHECK_PART=pins VIEWS_CHECK_LEF=$(abspath $(1)) VIEWS_CHECK_NETLIST=$(abspath $(2)) \
   VIEWS_CHECK_DEF=$(VIEWS_RESULTS)/$(VIEWS_SOURCE).def
 endef
 
@@ -158,9 +158,10 @@ $(VIEWS_CHECK_DIR)/flat_%.tsv: $(VIEWS_DIR)/icache.v $(VIEWS_DIR)/icache_%.spef 
 
 # Every part runs; the check fails if any part failed or did not run
 views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(corner).tsv) \
-    $(VIEWS_DIR)/icache.lef
+    $(VIEWS_DIR)/icache.lef $(VIEWS_DIR)/icache.v
 	status=0; \
-	$(call views_check_part,pins,$(call views_check_pins,$(VIEWS_DIR)/icache.lef)) || status=1; \
+	$(call views_check_part,pins,$(call views_check_pins,$(VIEWS_DIR)/icache.lef,$(VIEWS_DIR)/icache.v)) \
+	  || status=1; \
 	for corner in $(VIEWS_CHECK_CORNERS); do \
 	  $(call views_check_part,model_$$corner,$(call views_check_model,$$corner,$(VIEWS_DIR)/icache_$$corner.lib)) \
 	    || status=1; \
@@ -175,14 +176,15 @@ views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(c
 # ------------------------------------------------------------------------------
 
 # Each case is a copy of one view with a fault planted by a script under
-# tests/cases: a pin mirrored to the opposite edge, one setup arc scaled by
-# 1.5, and a model file that does not exist. The check must exit 1 with a
+# tests/cases: a pin mirrored to the opposite edge, a filler cell in the
+# netlist, one setup arc scaled by 1.5, and a model file that does not exist. The check must exit 1 with a
 # FAIL line that names the planted item, and any other outcome fails the
 # target.
 VIEWS_PLANTED_DIR      = $(VIEWS_CHECK_DIR)/planted
 VIEWS_PLANTED_PIN      ?= axi_rdata[7]
 VIEWS_PLANTED_ARC      ?= snoop_addr[27]
 VIEWS_PLANTED_CORNER   ?= fast_1p32V_m40C
+VIEWS_PLANTED_CELL     ?= sg13g2_fill_1
 
 define views_planted_verdict
 if [ $$status -ne 0 ] && grep '^FAIL' $(VIEWS_PLANTED_DIR)/$(1).log | grep -qF '$(2)'; then \
@@ -195,16 +197,24 @@ fi
 endef
 
 views-check-planted: $(VIEWS_CHECK_DIR)/flat_$(VIEWS_PLANTED_CORNER).tsv $(VIEWS_DIR)/icache.lef \
-    tests/cases/views_pin_moved.awk tests/cases/views_arc_scaled.awk
+    $(VIEWS_DIR)/icache.v tests/cases/views_pin_moved.awk tests/cases/views_netlist_fill.awk \
+    tests/cases/views_arc_scaled.awk
 	mkdir -p $(VIEWS_PLANTED_DIR)
 	awk -v pin='$(VIEWS_PLANTED_PIN)' -f tests/cases/views_pin_moved.awk $(VIEWS_DIR)/icache.lef \
 	  > $(VIEWS_PLANTED_DIR)/icache_pin_moved.lef
+	awk -v cell='$(VIEWS_PLANTED_CELL)' -f tests/cases/views_netlist_fill.awk $(VIEWS_DIR)/icache.v \
+	  > $(VIEWS_PLANTED_DIR)/icache_fill.v
 	awk -v pin='$(VIEWS_PLANTED_ARC)' -v factor=1.5 -f tests/cases/views_arc_scaled.awk \
 	  $(VIEWS_DIR)/icache_$(VIEWS_PLANTED_CORNER).lib > $(VIEWS_PLANTED_DIR)/icache_arc_scaled.lib
 	caught=1; \
 	$(VIEWS_CHECK_RUN) LOG_DIR=$(abspath $(VIEWS_PLANTED_DIR)) RUN_LOG_NAME_STEM=pin_moved \
-	  $(call views_check_pins,$(VIEWS_PLANTED_DIR)/icache_pin_moved.lef) > /dev/null; status=$$?; \
+	  $(call views_check_pins,$(VIEWS_PLANTED_DIR)/icache_pin_moved.lef,$(VIEWS_DIR)/icache.v) \
+	  > /dev/null; status=$$?; \
 	$(call views_planted_verdict,pin_moved,pin $(VIEWS_PLANTED_PIN)); \
+	$(VIEWS_CHECK_RUN) LOG_DIR=$(abspath $(VIEWS_PLANTED_DIR)) RUN_LOG_NAME_STEM=netlist_fill \
+	  $(call views_check_pins,$(VIEWS_DIR)/icache.lef,$(VIEWS_PLANTED_DIR)/icache_fill.v) \
+	  > /dev/null; status=$$?; \
+	$(call views_planted_verdict,netlist_fill,netlist $(VIEWS_PLANTED_CELL)); \
 	$(VIEWS_CHECK_RUN) LOG_DIR=$(abspath $(VIEWS_PLANTED_DIR)) RUN_LOG_NAME_STEM=arc_scaled \
 	  $(call views_check_model,$(VIEWS_PLANTED_CORNER),$(VIEWS_PLANTED_DIR)/icache_arc_scaled.lib) \
 	  > /dev/null; status=$$?; \

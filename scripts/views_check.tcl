@@ -2,8 +2,9 @@
 # views_check.tcl : hand-off views against the final layout
 # ------------------------------------------------------------------------------
 
-# Run in OpenROAD with VIEWS_CHECK_PART set to flat, model or pins. Every
-# failed or unrunnable item prints FAIL, and the script then exits with 1.
+# Run in OpenROAD with VIEWS_CHECK_PART set to flat, model or pins (the
+# abstract and the netlist against the DEF). Every failed or unrunnable item
+# prints FAIL, and the script then exits with 1.
 set failures 0
 
 proc result {name ok detail} {
@@ -536,6 +537,66 @@ proc check_pins {} {
 }
 
 # ------------------------------------------------------------------------------
+# Netlist against the final DEF
+# ------------------------------------------------------------------------------
+
+# The netlist must hold every instance of the layout except the physical-only
+# ones (filler, decap, antenna diode, tap and end cells), and none of those
+proc check_netlist {} {
+  set netlist [input_file VIEWS_CHECK_NETLIST]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+
+  set layout_counts {}
+  set physical {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    dict incr layout_counts $name
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
+        || [string match ENDCAP* [$master getType]]} {
+      dict set physical $name 1
+    }
+  }
+
+  set netlist_counts {}
+  set channel [open $netlist]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\(} $line match cell instance]
+        && [$db findMaster $cell] ne "NULL"} {
+      dict incr netlist_counts $cell
+    }
+  }
+  close $channel
+  if {![dict size $netlist_counts]} {
+    error "no cell instances found in $netlist"
+  }
+
+  set kept 0
+  set left_out 0
+  foreach name [lsort [concat [dict keys $layout_counts] [dict keys $netlist_counts]]] {
+    if {[info exists seen($name)]} {
+      continue
+    }
+    set seen($name) 1
+    set in_layout [expr {[dict exists $layout_counts $name] ? [dict get $layout_counts $name] : 0}]
+    set in_netlist [expr {[dict exists $netlist_counts $name] ? [dict get $netlist_counts $name] : 0}]
+    if {[dict exists $physical $name]} {
+      incr left_out $in_layout
+      if {$in_netlist} {
+        result "netlist $name" 0 "$in_netlist instances of a physical-only cell in the netlist"
+      }
+    } elseif {$in_netlist != $in_layout} {
+      result "netlist $name" 0 "$in_netlist instances in the netlist, $in_layout in the DEF"
+    } else {
+      incr kept $in_layout
+    }
+  }
+  result netlist [expr {$kept > 0}] \
+    "$kept instances as in the DEF, $left_out physical-only instances left out"
+}
+
+# ------------------------------------------------------------------------------
 # Part
 # ------------------------------------------------------------------------------
 
@@ -544,7 +605,7 @@ if {[catch {
   switch -- $part {
     flat    { check_flat }
     model   { check_model }
-    pins    { check_pins }
+    pins    { check_pins; check_netlist }
     default { error "VIEWS_CHECK_PART must be flat, model or pins, not $part" }
   }
 } message]} {
