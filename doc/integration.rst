@@ -55,10 +55,10 @@ used.
 
 The SPEF holds the 44 antenna diodes (``ANTENNA_1`` to ``ANTENNA_44``) that
 the netlist leaves out, so a timer that reads both warns about them and drops
-their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics, because
-their nets have no load: unused inputs (``fetchP_req_addr[3:0]``,
-``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``), the three unused outputs of
-each companion macro, and five clock buffers whose outputs are unloaded.
+their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics,
+because their nets have no load: unused inputs (``fetchP_req_addr[3:0]``,
+``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``), the three unused outputs
+of each companion macro, and five clock buffers whose outputs are unloaded.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -66,8 +66,10 @@ one register near the mean clock arrival (``-reference_pin``), so they apply
 to the flat netlist only. With the timing model, the top uses the budgets of
 section 6.
 
-``make views-check`` checks the views against the layout (section 8.3 and
-the pin comparison of section 2), in 3 min 42 s with ``-j 2`` and 3.1 GB
+``make views-check`` checks the views against the layout: the timing model
+against flat timing (section 8.3), the abstract's pins (section 2), and the
+netlist's instances against the DEF, with every physical-only cell left out
+and every other instance kept. It took 3 min 36 s with ``-j 2`` and 3.1 GB
 (``views_2``). ``make views-check-planted`` shows each kind of its checks
 failing on a planted fault.
 

@@ -5,8 +5,8 @@ Two views runs were made on layout ``icache_27`` with ``make views``, reading
 the final database of the main build read-only. Run ``views_1`` used the
 views scripts as they stood, and run ``views_2`` the scripts after the fix
 below, from an empty views folder. ``make -j 2 views-check`` was then run
-on ``views_2`` (3 min 42 s), and ``make views-check-planted`` on its planted
-cases (15 s).
+on ``views_2`` (3 min 36 s), and ``make views-check-planted`` on its planted
+cases (44 s).
 
 Parasitics
 ----------
@@ -56,6 +56,9 @@ crashed OpenROAD (signal 11 in ``enqueueRefPinInputDelays``), so they are
 left out when the constraints are read.
 
 With these changes every figure passed, no figure more than 2 ps optimistic.
+The netlist held 131,703 instances, each master as often as in the DEF, and
+none of the 154,737 physical-only instances (154,693 filler cells and 44
+antenna diodes).
 Output delays are up to 0.192 ns pessimistic (``axi_araddr[31]`` early at
 slow), because the layout tool's timer, which writes the model, gives a
 voter gate driving a long port wire a wider spread between early and late
@@ -73,6 +76,8 @@ Case                                Failing line
 ==================================  ==============================================================
 ``axi_rdata[7]`` mirrored north     ``FAIL pin axi_rdata[7]`` ... edge north in the abstract,
                                     south in the DEF
+``sg13g2_fill_1`` in the netlist    ``FAIL netlist sg13g2_fill_1`` 1 instances of a physical-only
+                                    cell in the netlist
 Setup arc of ``snoop_addr[27]``     ``FAIL fast_1p32V_m40C setup snoop_addr[27]`` model -1.106
 scaled by 1.5                       flat -0.737 ns (-0.369, optimistic)
 Model file missing                  ``FAIL run`` VIEWS_CHECK_MODEL: no file ...
