@@ -176,8 +176,9 @@ views-check: $(foreach corner,$(VIEWS_CHECK_CORNERS),$(VIEWS_CHECK_DIR)/flat_$(c
 # ------------------------------------------------------------------------------
 
 # Each case is a copy of one view with a fault planted by a script under
-# tests/cases: a pin mirrored to the opposite edge, a filler cell in the
-# netlist, one setup arc scaled by 1.5, and a model file that does not exist. The check must exit 1 with a
+# tests/cases: a pin mirrored to the opposite edge, the strap end gaps
+# blocked, a filler cell in the netlist, one setup arc scaled by 1.5, and a
+# model file that does not exist. The check must exit 1 with a
 # FAIL line that names the planted item, and any other outcome fails the
 # target.
 VIEWS_PLANTED_DIR      = $(VIEWS_CHECK_DIR)/planted
@@ -197,11 +198,13 @@ fi
 endef
 
 views-check-planted: $(VIEWS_CHECK_DIR)/flat_$(VIEWS_PLANTED_CORNER).tsv $(VIEWS_DIR)/icache.lef \
-    $(VIEWS_DIR)/icache.v tests/cases/views_pin_moved.awk tests/cases/views_netlist_fill.awk \
-    tests/cases/views_arc_scaled.awk
+    $(VIEWS_DIR)/icache.v tests/cases/views_pin_moved.awk tests/cases/views_gap_closed.awk \
+    tests/cases/views_netlist_fill.awk tests/cases/views_arc_scaled.awk
 	mkdir -p $(VIEWS_PLANTED_DIR)
 	awk -v pin='$(VIEWS_PLANTED_PIN)' -f tests/cases/views_pin_moved.awk $(VIEWS_DIR)/icache.lef \
 	  > $(VIEWS_PLANTED_DIR)/icache_pin_moved.lef
+	awk -v layer=TopMetal2 -f tests/cases/views_gap_closed.awk $(VIEWS_DIR)/icache.lef \
+	  > $(VIEWS_PLANTED_DIR)/icache_gap_closed.lef
 	awk -v cell='$(VIEWS_PLANTED_CELL)' -f tests/cases/views_netlist_fill.awk $(VIEWS_DIR)/icache.v \
 	  > $(VIEWS_PLANTED_DIR)/icache_fill.v
 	awk -v pin='$(VIEWS_PLANTED_ARC)' -v factor=1.5 -f tests/cases/views_arc_scaled.awk \
@@ -211,6 +214,10 @@ views-check-planted: $(VIEWS_CHECK_DIR)/flat_$(VIEWS_PLANTED_CORNER).tsv $(VIEWS
 	  $(call views_check_pins,$(VIEWS_PLANTED_DIR)/icache_pin_moved.lef,$(VIEWS_DIR)/icache.v) \
 	  > /dev/null; status=$$?; \
 	$(call views_planted_verdict,pin_moved,pin $(VIEWS_PLANTED_PIN)); \
+	$(VIEWS_CHECK_RUN) LOG_DIR=$(abspath $(VIEWS_PLANTED_DIR)) RUN_LOG_NAME_STEM=gap_closed \
+	  $(call views_check_pins,$(VIEWS_PLANTED_DIR)/icache_gap_closed.lef,$(VIEWS_DIR)/icache.v) \
+	  > /dev/null; status=$$?; \
+	$(call views_planted_verdict,gap_closed,obstruction TopMetal2); \
 	$(VIEWS_CHECK_RUN) LOG_DIR=$(abspath $(VIEWS_PLANTED_DIR)) RUN_LOG_NAME_STEM=netlist_fill \
 	  $(call views_check_pins,$(VIEWS_DIR)/icache.lef,$(VIEWS_PLANTED_DIR)/icache_fill.v) \
 	  > /dev/null; status=$$?; \

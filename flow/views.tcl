@@ -60,10 +60,124 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 # Abstract and netlist
 # ------------------------------------------------------------------------------
 
+# The supply's TopMetal2 straps stop 3.66 um short of the west and east
+# edges, and the gap holds no metal of the block. The cluster's grid joins
+# each strap there, so the obstruction leaves that gap open in line with the
+# strap. Returns the open windows in microns, found as scripts/power_sources.tcl
+# finds the feed points.
+proc strap_end_windows {block layer_name} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set windows {}
+  foreach net_name {VDD VSS} {
+    set spans [dict create]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $layer_name} {
+          continue
+        }
+        if {[$wire getWireShapeType] ne "STRIPE" || [$wire getDX] <= [$wire getDY]} {
+          continue
+        }
+        set key [list [$wire yMin] [$wire yMax]]
+        set west [$wire xMin]
+        set east [$wire xMax]
+        if {[dict exists $spans $key]} {
+          lassign [dict get $spans $key] old_west old_east
+          set west [expr {min($west, $old_west)}]
+          set east [expr {max($east, $old_east)}]
+        }
+        dict set spans $key [list $west $east]
+      }
+    }
+    if {![dict size $spans]} {
+      error "$net_name has no $layer_name straps"
+    }
+    set grid_west [tcl::mathfunc::min {*}[lmap span [dict values $spans] {lindex $span 0}]]
+    set grid_east [tcl::mathfunc::max {*}[lmap span [dict values $spans] {lindex $span 1}]]
+    dict for {key span} $spans {
+      lassign $key bottom top
+      lassign $span west east
+      if {$west == $grid_west && $west > [$die xMin]} {
+        lappend windows [lmap value [list [$die xMin] $bottom $west $top] {expr {double($value) / $dbu}}]
+      }
+      if {$east == $grid_east && $east < [$die xMax]} {
+        lappend windows [lmap value [list $east $bottom [$die xMax] $top] {expr {double($value) / $dbu}}]
+      }
+    }
+  }
+  return $windows
+}
+
+# Rectangles of the die less the windows, which lie on its west and east
+# edges: the middle, and each edge strip cut at the windows
+proc die_less_windows {die_box windows} {
+  lassign $die_box die_x0 die_y0 die_x1 die_y1
+  set west_limit $die_x0
+  set east_limit $die_x1
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    if {$x0 == $die_x0} {
+      set west_limit [expr {max($west_limit, $x1)}]
+    } else {
+      set east_limit [expr {min($east_limit, $x0)}]
+    }
+  }
+  set rectangles [list [list $west_limit $die_y0 $east_limit $die_y1]]
+  foreach {strip_x0 strip_x1 side} [list $die_x0 $west_limit west $east_limit $die_x1 east] {
+    set cuts {}
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {($side eq "west") == ($x0 == $die_x0)} {
+        if {$x0 != $strip_x0 || $x1 != $strip_x1} {
+          error "strap end window $window does not span the edge strip"
+        }
+        lappend cuts [list $y0 $y1]
+      }
+    }
+    set bottom $die_y0
+    foreach cut [lsort -real -index 0 $cuts] {
+      lassign $cut y0 y1
+      if {$y0 > $bottom} {
+        lappend rectangles [list $strip_x0 $bottom $strip_x1 $y0]
+      }
+      set bottom [expr {max($bottom, $y1)}]
+    }
+    if {$bottom < $die_y1} {
+      lappend rectangles [list $strip_x0 $bottom $strip_x1 $die_y1]
+    }
+  }
+  return $rectangles
+}
+
 if {$step eq "abstract"} {
   # Every layer that the block uses is blocked over the whole die, so the
   # cluster top reaches the block only at its pins
-  write_abstract_lef -bloat_occupied_layers $views_dir/icache.lef
+  set abstract $views_dir/icache.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+
+  # Strap ends opened on TopMetal2, in place of its whole-die rectangle
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
+  set windows [strap_end_windows $block TopMetal2]
+  set rectangles [die_less_windows $die_box $windows]
+
+  set channel [open $abstract]
+  set text [read $channel]
+  close $channel
+  set pattern {(\n\s*LAYER TopMetal2 ;\n)(\s*RECT\s+}
+  append pattern [join [lmap value $die_box {format %g $value}] {\s+}] {\s*;\n)}
+  if {![regexp -indices $pattern $text match layer_line die_line]} {
+    error "$abstract: no TopMetal2 obstruction over the whole die"
+  }
+  set lines [join [lmap rectangle $rectangles {format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rectangle}] \n]
+  set text [string replace $text [lindex $die_line 0] [lindex $die_line 1] "$lines\n"]
+  set channel [open $abstract w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "abstract: [llength $windows] strap ends opened on TopMetal2, [llength $rectangles] obstruction rectangles"
 
   write_verilog -remove_cells [find_physical_only_masters] $views_dir/icache.v
 }

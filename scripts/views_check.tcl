@@ -439,18 +439,107 @@ proc check_pins {} {
   foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     dict set used $layer 1
   }
-  set blocked {}
+  set obstructions {}
   foreach obstruction [$master getObstructions] {
-    set layer [[$obstruction getTechLayer] getName]
-    set box [list [microns [$obstruction xMin]] [microns [$obstruction yMin]] \
-      [microns [$obstruction xMax]] [microns [$obstruction yMax]]]
-    if {[lindex $box 0] <= $tolerance && [lindex $box 1] <= $tolerance
-        && [lindex $box 2] >= $width - $tolerance && [lindex $box 3] >= $height - $tolerance} {
-      dict set blocked $layer 1
+    dict lappend obstructions [[$obstruction getTechLayer] getName] \
+      [list [microns [$obstruction xMin]] [microns [$obstruction yMin]] \
+        [microns [$obstruction xMax]] [microns [$obstruction yMax]]]
+  }
+
+  # The cluster's grid joins the TopMetal2 straps in the gap between each
+  # strap end and the west or east edge (integration notes, section 4), so
+  # that gap must be open and every other point blocked. The straps are the
+  # supply pin shapes of the DEF of the commonest height, which leaves out
+  # the wider ring.
+  set feed_layer TopMetal2
+  set shapes {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $feed_layer && [$box getDX] > [$box getDY]} {
+          lappend shapes [list [microns [$box xMin]] [microns [$box yMin]] \
+            [microns [$box xMax]] [microns [$box yMax]]]
+        }
+      }
     }
   }
+  set heights {}
+  foreach shape $shapes {
+    dict incr heights [format %.3f [expr {[lindex $shape 3] - [lindex $shape 1]}]]
+  }
+  set strap_height [lindex [lsort -stride 2 -index 1 -integer -decreasing $heights] 0]
+  set windows {}
+  foreach shape $shapes {
+    lassign $shape x0 y0 x1 y1
+    if {[format %.3f [expr {$y1 - $y0}]] ne $strap_height} {
+      continue
+    }
+    if {$x0 > 0 && $x0 < 10} {
+      lappend windows [list 0 $y0 $x0 $y1]
+    }
+    if {$x1 < $width && $x1 > $width - 10} {
+      lappend windows [list $x1 $y0 $width $y1]
+    }
+  }
+
+  # Sample points: a 20 um grid over the die, and every 0.5 um up the
+  # middle of the west and east gaps
+  set points {}
+  for {set x 10.0} {$x < $width} {set x [expr {$x + 20.0}]} {
+    for {set y 10.0} {$y < $height} {set y [expr {$y + 20.0}]} {
+      lappend points [list $x $y]
+    }
+  }
+  set gap_west [expr {[llength $windows] ? [lindex $windows 0 2] / 2.0 : 1.0}]
+  for {set y 0.25} {$y < $height} {set y [expr {$y + 0.5}]} {
+    lappend points [list $gap_west $y] [list [expr {$width - $gap_west}] $y]
+  }
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    lappend points [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+
   foreach layer [lsort [dict keys $used]] {
-    result "obstruction $layer" [dict exists $blocked $layer] "whole die blocked in the abstract"
+    set rectangles [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
+    set layer_windows [expr {$layer eq $feed_layer ? $windows : {}}]
+    set wrong {}
+    set open 0
+    foreach point $points {
+      lassign $point x y
+      set blocked 0
+      foreach rectangle $rectangles {
+        lassign $rectangle x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set blocked 1
+          break
+        }
+      }
+      set in_window 0
+      foreach window $layer_windows {
+        lassign $window x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set in_window 1
+          break
+        }
+      }
+      if {$blocked == $in_window} {
+        lappend wrong [format "%s at (%.2f, %.2f)" [expr {$blocked ? "blocked" : "open"}] $x $y]
+      } elseif {$in_window} {
+        incr open
+      }
+    }
+    if {$layer eq $feed_layer} {
+      set detail "die blocked but $open points in [llength $windows] strap end gaps"
+    } else {
+      set detail "die blocked"
+    }
+    if {[llength $wrong]} {
+      set detail "[llength $wrong] of [llength $points] points wrong: [join [lrange $wrong 0 3] {, }]"
+    }
+    result "obstruction $layer" [expr {![llength $wrong] && [llength $rectangles]}] $detail
   }
 
   # Pins: name, direction, shapes by layer and position, edge
