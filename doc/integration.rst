@@ -11,7 +11,7 @@ to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
 Figures are taken from layout ``icache_27``, the whole sign-off run
-``signoff_5`` on it, and the views runs ``views_1`` and ``views_2``
+``signoff_5`` on it, and the views runs ``views_1`` to ``views_3``
 (``make views`` and ``make views-check`` on that layout). Each figure names
 its run. Each kind of figure stands in one table, so that the tables can be
 refreshed from the final layout.
@@ -22,8 +22,8 @@ Hand-off views
 
 ``make views`` builds the views below into ``build/views`` from the final
 routed database (``6_final.odb``, ``.def``, ``.sdc`` and ``.gds`` of the
-layout). From an empty folder, run ``views_2`` took 3 min 32 s on three
-threads in 1.0 GB, about two minutes of it the extraction.
+layout). Run ``views_3`` took 3 min 31 s on three threads in 1.0 GB, about
+two minutes of it the extraction.
 
 ==========================  =================================================================
 File                        Contents
@@ -69,8 +69,8 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. It took 3 min 36 s with ``-j 2`` and 3.1 GB
-(``views_2``). ``make views-check-planted`` shows each kind of its checks
+and every other instance kept. It took 4 min 29 s with ``-j 2`` and 3.1 GB
+(``views_3``). ``make views-check-planted`` shows each kind of its checks
 failing on a planted fault.
 
 
@@ -86,7 +86,8 @@ Die                          3872.64 x 1323.00 um (5.124 mm2), 3:1
 Core                         20.16, 22.68 to 3852.48, 1300.32 um
 Signal layers                Metal1 to Metal5
 Supply layers                TopMetal1 (vertical), TopMetal2 (horizontal)
-Abstract obstructions        Metal1 to TopMetal2, each over the whole die
+Abstract obstructions        Metal1 to TopMetal2 over the whole die, except
+                             the TopMetal2 strap end gaps (section 4)
 Signal pins                  973, each 0.20 x 0.72 um on its edge
 ===========================  ============================================
 
@@ -98,11 +99,12 @@ edge has no pins. The full map by edge, interface and position is the
 Instruction cache pin map, which ``make pin-table`` generates from the
 abstract.
 
-The abstract blocks every layer over the whole die, so the cluster's wires
-reach the block only at its pins. ``make views-check`` compares every pin of
-the abstract with the final DEF (name, direction, layer, shapes within
-0.005 um and edge), the outline and the obstructions. Run ``views_2`` passed
-all 975 pins, the two supply pins included.
+The abstract blocks every layer over the whole die, except the gaps at the
+supply strap ends (section 4), so the cluster's wires reach the block only at
+its pins. ``make views-check`` compares every pin of the abstract with the
+final DEF (name, direction, layer, shapes within 0.005 um and edge), the
+outline, and the obstructions at 18,164 sample points of each layer. Run
+``views_3`` passed all 975 pins, the two supply pins included.
 
 The layout holds filler cells but no metal fill, so the density rules apply
 once the chip is filled.
@@ -173,10 +175,11 @@ VSS      TopMetal2   4.76, 3867.88   36.28 + 75.6 k, k = 0 to 16        34
 =======  ==========  ==============  =================================  =====
 
 The cluster must connect every strap end of both nets, with a strap of at
-least the same width in line with it. The abstract's obstruction on TopMetal2
-covers the 3.66 um between each strap end and the edge, although the layout
-holds no metal there, so the cluster's power-grid script must draw these
-short joins as fixed shapes rather than leave them to the router.
+least the same width in line with it that runs 3.66 um into the outline to
+the strap end. The layout holds no metal in these gaps, and the abstract
+leaves each of them open on TopMetal2 over the strap's width (68 gaps,
+0.00 to 3.66 um and 3868.98 to 3872.64 um in x), while the rest of the die is
+blocked on every layer.
 
 The static IR-drop limit of the specification is 3% per rail at every cell,
 for the sum of the drop in the cluster's grid up to the feed points and the
@@ -255,9 +258,9 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about
-1.35 ns of the cycle (0.84 ns in the slow timing model with its 5% derate, run
-``views_2``). The core's side of
-that path must fit in the two budgets of 3.2 ns, from its own register to
+1.35 ns of the cycle (0.84 ns in the slow timing model with its 5% derate,
+run ``views_3``). The core's side of that path must fit in the two budgets
+of 3.2 ns, from its own register to
 ``rsp_ready`` and from ``req_ready`` to its own register. The core must not
 make ``rsp_ready`` depend on ``req_ready``, which would close a loop.
 
@@ -311,7 +314,7 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (run ``views_2``). The
+The clock arcs of the model, in ns, are listed below (run ``views_3``). The
 clock tree arcs give the earliest and latest arrival at a sink of the tree,
 the macros included.
 
@@ -340,7 +343,7 @@ clock uncertainty, and outputs a 20 fF load. The figures are the input's
 setup and hold arcs to its first register and the output's late and early
 delay from ``clk`` or ``pclk``, in ns. A model figure may be at most 20 ps
 optimistic, the error that would hide a miss at the top, and at most 0.25 ns
-pessimistic. Run ``views_2`` gave the figures below, and every one passed.
+pessimistic. Run ``views_3`` gave the figures below, and every one passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
@@ -484,9 +487,9 @@ of the model (section 8.2)
 
 The following are not delivered yet.
 
-* The TopMetal2 straps stop 3.66 um short of the west and east edges, and
-  the abstract blocks that gap, so the joins must be drawn by the cluster's
-  grid script (section 4). Straps that reach the edges need a new layout.
+* The TopMetal2 straps stop 3.66 um short of the west and east edges, so
+  the cluster's grid must reach into the outline to join them (section 4).
+  Straps that reach the edges need a new layout.
 * There is no timing model of the shift mode (section 8.4).
 * Five clock buffers drive no load (``clk_tree_4_5``, ``clk_tree_4_9``,
   ``clk_tree_4_21``, ``clk_tree_4_25`` and ``clk_tree_4_28``). They are part

@@ -1,12 +1,14 @@
 Hand-off views of layout icache_27
 ==================================
 
-Two views runs were made on layout ``icache_27`` with ``make views``, reading
-the final database of the main build read-only. Run ``views_1`` used the
-views scripts as they stood, and run ``views_2`` the scripts after the fix
-below, from an empty views folder. ``make -j 2 views-check`` was then run
-on ``views_2`` (3 min 36 s), and ``make views-check-planted`` on its planted
-cases (44 s).
+Three views runs were made on layout ``icache_27`` with ``make views``,
+reading the final database of the main build read-only. Run ``views_1`` used
+the views scripts as they stood, run ``views_2`` the scripts after the
+extraction fix below, from an empty views folder, and run ``views_3`` added
+the open strap ends of the abstract. ``make -j 2 views-check`` was run on
+``views_2`` (3 min 36 s) and on ``views_3`` (4 min 29 s), and
+``make views-check-planted`` on its planted cases (1 min 26 s on
+``views_3``).
 
 Parasitics
 ----------
@@ -66,6 +68,19 @@ delay than OpenROAD does (0.103 against 0.213 ns early at the gate of that
 path). The
 tolerance is 20 ps optimistic and 0.25 ns pessimistic.
 
+Abstract
+--------
+
+The supply's TopMetal2 straps end 3.66 um inside the west and east edges,
+where the cluster's grid joins them, and the layout holds no metal in that
+gap. The abstract of ``views_2`` blocked TopMetal2 over the whole die, gap
+included, so the cluster's grid could not reach a strap end without crossing
+an obstruction. Run ``views_3`` opens the gap in line with each of the 34
+straps at both ends (68 windows, 71 obstruction rectangles on TopMetal2) and
+leaves every other layer blocked over the die. Its timing model, SPEF, SDC
+and netlist gave the same check figures as ``views_2``, every one of the 24
+rows of each corner equal.
+
 Planted cases
 -------------
 
@@ -76,6 +91,7 @@ Case                                Failing line
 ==================================  ==============================================================
 ``axi_rdata[7]`` mirrored north     ``FAIL pin axi_rdata[7]`` ... edge north in the abstract,
                                     south in the DEF
+TopMetal2 strap end gaps blocked    ``FAIL obstruction TopMetal2`` 372 of 18164 points wrong
 ``sg13g2_fill_1`` in the netlist    ``FAIL netlist sg13g2_fill_1`` 1 instances of a physical-only
                                     cell in the netlist
 Setup arc of ``snoop_addr[27]``     ``FAIL fast_1p32V_m40C setup snoop_addr[27]`` model -1.106
@@ -87,5 +103,5 @@ Not run
 -------
 
 No views of the shift mode were made beyond its SDC. The typical corner's
-model was not compared with flat timing. The abstract's TopMetal2
-obstruction over the strap ends was found, not changed.
+model was not compared with flat timing. The open strap ends were not tried
+in a cluster top.
