@@ -148,13 +148,16 @@ Region                   Sinks   Slow             Typical          Fast
 =======================  ======  ===============  ===============  ===============
 
 The block's port budgets (section 6) count from the mean arrival of its own
-registers, not from the clock pin. The cluster's tree must therefore reach
-the block's ``clk`` pin earlier than the cores' registers by the port
-register mean above (3.282 ns at slow, 1.279 ns at fast), within the skew that
-the cluster allows for a core-to-block path. The timing model carries the
-same latency as clock tree arcs (section 8.2), so a top that balances its
-tree against the model meets this. ``pclk`` needs the same treatment with its
-own figure, and no relation between ``clk`` and ``pclk`` is assumed.
+registers, not from the clock pin. For the budgets to hold as they stand,
+the cluster's tree must reach the block's ``clk`` pin earlier than the cores'
+registers by the port register mean above (3.282 ns at slow, 1.279 ns at
+fast), within the skew that the cluster allows for a core-to-block path.
+``pclk`` needs the same with its own figure, and no relation between ``clk``
+and ``pclk`` is assumed. The port arcs of the timing model already hold the
+block's internal clock latency, so a top timed with the model sees its true
+margins whatever its tree does. The model's clock tree arcs give the
+earliest and latest sink (section 8.2), the early macro branch included, so
+their midpoint is not the port register mean.
 
 
 Power supply and IR drop
@@ -257,12 +260,12 @@ Ports               Clock       Delay        Note
 ==================  ==========  ===========  ======================================
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
-from ``rsp_ready`` to ``req_ready`` through the block, planned at about
-1.35 ns of the cycle (0.84 ns in the slow timing model with its 5% derate,
-run ``views_3``). The core's side of that path must fit in the two budgets
-of 3.2 ns, from its own register to
-``rsp_ready`` and from ``req_ready`` to its own register. The core must not
-make ``rsp_ready`` depend on ``req_ready``, which would close a loop.
+from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
+ns of the cycle (0.84 ns in the slow timing model with its 5% derate, run
+``views_3``). The core's side of that path must fit in the two budgets of 3.2
+ns, from its own register to ``rsp_ready`` and from ``req_ready`` to its own
+register. The core must not make ``rsp_ready`` depend on ``req_ready``, which
+would close a loop.
 
 ``rst_n`` and ``prst_n`` reach only the reset synchronizers. Their delay is
 bounded to one ``clk`` period (8 ns, 20 ns in shift), and their removal is not
@@ -295,13 +298,12 @@ Use
 ---
 
 Each ``icache_CORNER.lib`` models the block as one cell, ``icache``, with the
-pins of the abstract, for the functional mode. It holds setup and hold arcs
-to ``clk`` or ``pclk`` on 284 inputs, setup arcs to both clocks on ``rst_n``
-and ``prst_n``, clock-to-output arcs on 639 outputs, the combinational arc
-from ``rsp_ready`` to ``req_ready`` of each fetch port, and the clock tree,
-pulse width and period arcs of both clocks. The tables
-are indexed by input transition and output load, and hold no driver or load
-of their own.
+pins of the abstract, for the functional mode. It holds setup and hold arcs to
+``clk`` or ``pclk`` on 284 inputs, setup arcs to both clocks on ``rst_n`` and
+``prst_n``, clock-to-output arcs on 639 outputs, the combinational arc from
+``rsp_ready`` to ``req_ready`` of each fetch port, and the clock tree, pulse
+width and period arcs of both clocks. The tables are indexed by input
+transition and output load, and hold no driver or load of their own.
 
 The delay arcs leave out the constraints' on-chip variation, and the setup
 and hold arcs include it. The cluster must therefore derate cell delays as
@@ -338,12 +340,13 @@ Check against flat timing
 
 ``make views-check`` times one input and one output of each interface in the
 final netlist with each corner's SPEF and the constraints that the model was
-written from, and the same ports at the model, both in OpenROAD. Inputs get an ideal edge and no
-clock uncertainty, and outputs a 20 fF load. The figures are the input's
-setup and hold arcs to its first register and the output's late and early
-delay from ``clk`` or ``pclk``, in ns. A model figure may be at most 20 ps
-optimistic, the error that would hide a miss at the top, and at most 0.25 ns
-pessimistic. Run ``views_3`` gave the figures below, and every one passed.
+written from, and the same ports at the model, both in OpenROAD. Inputs get an
+ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
+the input's setup and hold arcs to its first register and the output's late
+and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
+20 ps optimistic, the error that would hide a miss at the top, and at most
+0.25 ns pessimistic. Run ``views_3`` gave the figures below, and every one
+passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
