@@ -157,7 +157,7 @@ ci:
 # project's own checks and, last, the release run of sign-off. Each own
 # check logs to the sign-off folder; one that fails is listed and fails the
 # target, but the release run still goes ahead.
-OWN_CHECKS := checks clock-report check-floorplan xprop-rtl xprop-netlist model
+OWN_CHECKS := checks flow-check clock-report check-floorplan xprop-rtl xprop-netlist model
 
 signoff: layout views
 	mkdir -p $(SIGNOFF_DIR)/own

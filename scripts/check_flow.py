@@ -20,7 +20,11 @@ CHECKS = [
     "drc",
     "setup",
     "hold",
+    "placed",
 ]
+
+# Placed setup slack at the slow corner may miss by this share of the period
+PLACED_SHARE = 0.05
 
 
 def read_facts(path):
@@ -114,7 +118,29 @@ def judge(args):
             if metrics.get(f"{check}__tns") is not None:
                 detail += f", total {metrics[f'{check}__tns']:.1f} ns"
             results[check] = (slack >= 0, detail, [])
+
+    # Placed timing, before the clock tree, against a share of the clock's
+    # period from design.json
+    placed, source = read_metrics(args.logs, "3_place")
+    period = read_period(args.design)
+    if period is None:
+        results["placed"] = (False, f"no clock period in {args.design}", [])
+    elif placed.get("setup__ws") is None:
+        results["placed"] = (False, f"no placed setup slack in {args.logs}", [])
+    else:
+        bar = -PLACED_SHARE * period
+        slack = placed["setup__ws"]
+        results["placed"] = (slack >= bar, f"placed setup slack {slack:.3f} ns ({source}), bar {bar:.2f} ns", [])
     return results
+
+
+def read_period(path):
+    if not path.is_file():
+        return None
+    clocks = json.loads(path.read_text()).get("clocks") or []
+    if not clocks or not isinstance(clocks[0].get("period_ns"), (int, float)):
+        return None
+    return float(clocks[0]["period_ns"])
 
 
 # Slack figures that the flow wrote for the stage, from its metrics file;
@@ -148,6 +174,7 @@ def main():
     parser.add_argument("--reports", type=Path, required=True, help="the flow's reports folder")
     parser.add_argument("--logs", type=Path, required=True, help="the flow's logs folder")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--items", type=int, default=5, help="faults listed per check")
     args = parser.parse_args()
 
