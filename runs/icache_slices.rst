@@ -73,6 +73,14 @@ of all four slices. The worst placed path of ``icache_30`` ran from the
 preload walker's state register, pushed to the west edge, to tag pipe 0's
 first stage.
 
+Two more placements added regions in the middle band to the slice regions
+of ``icache_28``. Run ``icache_35`` held each tag pipe's named cells over
+its tag copy and the valid array with its padded logic (13,301 cells)
+between the tag copies; the valid array's region then overlapped the tag
+pipes'. Run ``icache_36`` held only the valid array there. Placed setup
+fell to -4.80 ns and -6.83 ns and the wire length rose to 12.1 and 13.8 m,
+so both were stopped after placement.
+
 Outcome
 -------
 

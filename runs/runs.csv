@@ -85,3 +85,5 @@ icache_30_place,RTL after freeze (99686 cells) with slice regions of the slices'
 icache_30_grt,RTL after freeze (99686 cells) with slice regions of the slices' logic,5_1_grt,-0.50,-182.0,,47,,5.124,,,icache_slices.rst
 icache_31_eco1,RTL after freeze (99686 cells) routed layout of icache_27 with the flow's LEF via resistance,6_final,-0.098,-0.55,-0.060,,,5.124,,,icache_correlation.rst
 icache_31_eco2,RTL after freeze (99686 cells) routed layout of icache_27 with the flow's LEF via resistance,6_final,0.023,0.0,0.012,,0,5.124,,,icache_correlation.rst
+icache_35_place,RTL after freeze (99686 cells) with slice tag pipe and valid array regions,3_place,-4.80,-14453.7,,,,5.124,,,icache_slices.rst
+icache_36_place,RTL after freeze (99686 cells) with slice and valid array regions,3_place,-6.83,-15439.0,,,,5.124,,,icache_slices.rst
