@@ -87,3 +87,9 @@ icache_31_eco1,RTL after freeze (99686 cells) routed layout of icache_27 with th
 icache_31_eco2,RTL after freeze (99686 cells) routed layout of icache_27 with the flow's LEF via resistance,6_final,0.023,0.0,0.012,,0,5.124,,,icache_correlation.rst
 icache_35_place,RTL after freeze (99686 cells) with slice tag pipe and valid array regions,3_place,-4.80,-14453.7,,,,5.124,,,icache_slices.rst
 icache_36_place,RTL after freeze (99686 cells) with slice and valid array regions,3_place,-6.83,-15439.0,,,,5.124,,,icache_slices.rst
+icache_32_place,RTL slot order (100318 cells) make layout of commit 1e7771d,3_place,-1.36,-1040.0,,,,5.124,,,icache_slot_order.rst
+icache_32_grt,RTL slot order (100318 cells) make layout of commit 1e7771d,5_1_grt,0.106,0.0,0.019,1,,5.124,,,icache_slot_order.rst
+icache_32_route,RTL slot order (100318 cells) make layout of commit 1e7771d,5_route,,,,,0,5.124,,,icache_slot_order.rst
+icache_32_eco2,RTL slot order (100318 cells) make layout of commit 1e7771d,6_final,0.004,0.0,0.003,,0,5.124,,,icache_slot_order.rst
+icache_33_grt,RTL slot order (100318 cells) global route of icache_32 with 100 congestion rounds,5_1_grt,,,,1,,5.124,,,icache_slot_order.rst
+icache_34_grt,RTL slot order (100318 cells) Metal2 reserve 0.25,5_1_grt,,,,5,,5.124,,,icache_slot_order.rst
