@@ -41,7 +41,7 @@ Preload                     8 descriptor regions into lockable ways
 Protection                  Triplicated control, parity on data and tags
 Memories                    11 single-port SRAM macros, 1.061 mm2
 Clocks                      ``clk`` 125 MHz, ``pclk`` 25 MHz asynchronous
-Size at ``FQ_DEPTH`` = 5    96,253 logic cells and 20,186 flops after synthesis
+Size at ``FQ_DEPTH`` = 5    96,758 logic cells and 20,234 flops after synthesis
 ==========================  ==================================================
 
 
@@ -52,8 +52,8 @@ The design has one parameter, ``FQ_DEPTH``, the number of entries of each
 fetch queue. Its range is 3 to 10 and its default 5. The default was set at
 the first synthesis to the depth whose count of logic cells comes nearest the
 planned 95,000, and is kept from then on. Depth 5 gave 95,735 logic cells
-at that count, 0.8% over the plan, 95,273 at RTL freeze and 96,253 after
-the change that followed it. Depth 4 gave
+at that count, 0.8% over the plan, 95,273 at RTL freeze and 96,758 after
+the two changes that followed it. Depth 4 gave
 3.0% under the plan and depth 6 3.5% over it (section 16).
 
 The range follows from the throughput rules. A lookup takes 6 cycles from
@@ -1389,6 +1389,13 @@ way, which a flush can free before it installs (sections 9.3 and 12). The
 netlist of that change has 99,686 cells, of which 96,253 are logic cells, and
 20,186 flops. The standard cells take 1,696,860 um2, 0.9% more than at
 freeze, and the outline is unchanged.
+
+A second change loads the slot order register one edge after the
+allocation, from a triplicated register of each pipe's allocated slot, so
+that the order no longer waits for the whole allocation decision (sections
+7.1 and 17.4). The choice of the oldest queued slot is unchanged. The netlist
+has 100,318 cells, of which 96,758 are logic cells, and 20,234 flops, in
+1,704,593 um2 of standard cells.
 
 Pins
 ----
