@@ -97,9 +97,8 @@ macro at x = 2,786 um, usage 28 of a capacity of 28, the same edge as in
 listed in ``signoff/pending``. The floorplan check still fails only its
 slice item, and the removed-cell check, the copy check (4,746 copied bits,
 4,830 voted bits), the scan shift through 16 chains and the routed netlist's
-equivalence to the RTL pass on ``icache_27``. The pictures
-``icache_floorplan.png``, ``icache_placement.png`` and ``icache_layout.png``
-show this run after the floorplan, after placement and after routing.
+equivalence to the RTL pass on ``icache_27``. The pictures of
+this run were replaced by those of ``icache_32`` (``icache_slot_order.rst``).
 
 Not checked
 -----------

@@ -62,6 +62,10 @@ The figures of ``icache_27`` were read on the old extraction, so its final
 rows are not comparable; on the corrected extraction its own routed layout
 read +0.023 ns and +0.012 ns after two rounds (``icache_31``).
 
+The pictures ``icache_floorplan.png``, ``icache_placement.png`` and
+``icache_layout.png`` show this run after the floorplan, after placement and
+after routing.
+
 The worst placed path now runs from tag pipe 1's stage 1 register through
 33 repair buffers to one bit of the valid array, which the placer puts in
 the north-west beside tag pipe 0, 1.6 mm away; the next valid array end is
