@@ -421,5 +421,27 @@ far.
        (section 8.1)
      - Decision 7 of the protocol models, so that a locked line never loses
        its way, and no line ends in two ways when a walker fill moves it.
-     - ``parity`` with errors in a locked way. No test yet for a refetch
-       that finds every miss slot busy
+     - ``parity`` with errors in a locked way, and a refetch while all eight
+       miss slots are busy
+   * - A refetch's slot is not freed by a flush, and the walker's clear of
+       its line's other way is cancelled by an install into that way, not by
+       a reservation (sections 7.1, 10 and 12; commit d296a09)
+     - Directed cases of ``flush`` and ``preload`` failed on the frozen RTL:
+       a flushed refetch lost a locked line, and a walker fill left a line
+       valid in two ways or cleared a newly installed line.
+     - ``flush`` and ``preload``, which pass; the upset bench on that RTL
+       (``runs/icache_upsets.rst``)
+   * - The slot order register is loaded one edge after the allocation, from
+       a triplicated register of each pipe's allocated slot (section 7.1;
+       commit 49452d4)
+     - At placement the order took the whole allocation decision in one
+       cycle, 34 logic levels at -1.34 ns (``runs/icache_slot_order.rst``).
+     - The twelve sign-off bench runs, the depth 3 and generation-check
+       runs, and a sequential equivalence proof of the old and new refill
+       engine at its ports, each passing
+   * - Of two errors reported at one edge, the source first in a fixed order
+       is logged and both are counted (Instruction cache interface, section
+       8.3)
+     - The interface had left that choice free, so no test could settle it.
+     - Two queue parity upsets at one edge in the upset bench, which passes;
+       the reference model's tests
