@@ -4,6 +4,8 @@
 // One line a register: index, clock (0 clk, 1 pclk), instance path below the
 // cache. UPSET_REG is a triplicated register, UPSET_SYNC a voted synchronizer
 // and UPSET_RESET a reset synchronizer. The netlist map reads these lines.
+// The two synchronizers and then the four reset synchronizers come last, in
+// this order, which the request and release sequences of the bench rely on.
 
 `UPSET_REG(  0, 0, g_port[0].u_fetch_port.g_entry[0].u_entry.u_control)
 `UPSET_REG(  1, 0, g_port[0].u_fetch_port.g_entry[1].u_entry.u_control)
@@ -116,11 +118,12 @@
 `UPSET_REG(108, 0, u_csr.u_walker_start)
 `UPSET_REG(109, 0, u_csr.u_window)
 `UPSET_REG(110, 0, u_csr.u_window_write)
+`UPSET_REG(111, 0, u_refill.u_allocated)
 
-`UPSET_SYNC(111, 0, u_csr.u_request_sync)
-`UPSET_SYNC(112, 1, u_csr.u_bridge.u_acknowledge_sync)
+`UPSET_SYNC(112, 0, u_csr.u_request_sync)
+`UPSET_SYNC(113, 1, u_csr.u_bridge.u_acknowledge_sync)
 
-`UPSET_RESET(113, 0, u_rst_sync)
-`UPSET_RESET(114, 0, u_csr.u_prst_sync)
-`UPSET_RESET(115, 1, u_csr.u_bridge.u_prst_sync)
-`UPSET_RESET(116, 1, u_csr.u_bridge.u_clk_side_sync)
+`UPSET_RESET(114, 0, u_rst_sync)
+`UPSET_RESET(115, 0, u_csr.u_prst_sync)
+`UPSET_RESET(116, 1, u_csr.u_bridge.u_prst_sync)
+`UPSET_RESET(117, 1, u_csr.u_bridge.u_clk_side_sync)

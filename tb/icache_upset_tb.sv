@@ -19,7 +19,7 @@ module icache_upset_tb;
   localparam int GROUP_BITS = 154;
   localparam int DATA_LSB   = 26;
 
-  localparam int TARGETS    = 117;
+  localparam int TARGETS    = 118;
   localparam int FLIP_BITS  = 2048;
 
   localparam int KIND_REG   = 0;
@@ -34,20 +34,44 @@ module icache_upset_tb;
   // ---------------------------------------------------------------------------
   // Targets
   // ---------------------------------------------------------------------------
+  // A listed path that the design does not hold stops the elaboration,
+  // because the flip task names each copy. The list must give every index
+  // from 0 to TARGETS - 1 once, and end with the synchronizers in the order
+  // that the request and release sequences take.
   string target_name [TARGETS];
   int    target_kind [TARGETS];
   int    target_clock [TARGETS];
+  int    targets_listed = 0;
+
+  function automatic void list_target(int index, int kind, int clock, string name);
+    targets_listed++;
+    if (index < 0 || index >= TARGETS) begin
+      fail($sformatf("upset target %0d (%s) outside 0 to %0d", index, name, TARGETS - 1));
+    end else if (target_name[index] != "") begin
+      fail($sformatf("upset target %0d listed twice: %s and %s", index, target_name[index], name));
+    end else begin
+      target_name[index] = name;
+      target_kind[index] = kind;
+      target_clock[index] = clock;
+    end
+  endfunction
+
+  function automatic void expect_target(int index, int kind, string name);
+    if (target_kind[index] != kind || target_name[index] != name) begin
+      fail($sformatf("upset target %0d is %s, expected %s", index, target_name[index], name));
+    end
+  endfunction
 
   initial begin
     for (int target = 0; target < TARGETS; target++) begin
       target_name[target] = "";
     end
 `define UPSET_REG(INDEX, CLOCK, PATH) \
-    target_name[INDEX] = `"PATH`"; target_kind[INDEX] = KIND_REG; target_clock[INDEX] = CLOCK;
+    list_target(INDEX, KIND_REG, CLOCK, `"PATH`");
 `define UPSET_SYNC(INDEX, CLOCK, PATH) \
-    target_name[INDEX] = `"PATH`"; target_kind[INDEX] = KIND_SYNC; target_clock[INDEX] = CLOCK;
+    list_target(INDEX, KIND_SYNC, CLOCK, `"PATH`");
 `define UPSET_RESET(INDEX, CLOCK, PATH) \
-    target_name[INDEX] = `"PATH`"; target_kind[INDEX] = KIND_RESET; target_clock[INDEX] = CLOCK;
+    list_target(INDEX, KIND_RESET, CLOCK, `"PATH`");
 `include "icache_upset_targets.svh"
 `undef UPSET_REG
 `undef UPSET_SYNC
@@ -57,6 +81,15 @@ module icache_upset_tb;
         fail($sformatf("upset target %0d missing from the list", target));
       end
     end
+    if (targets_listed != TARGETS) begin
+      fail($sformatf("upset list has %0d targets, the bench %0d", targets_listed, TARGETS));
+    end
+    expect_target(TARGETS - 6, KIND_SYNC, "u_csr.u_request_sync");
+    expect_target(TARGETS - 4, KIND_RESET, "u_rst_sync");
+    expect_target(TARGETS - 3, KIND_RESET, "u_csr.u_prst_sync");
+    expect_target(TARGETS - 2, KIND_RESET, "u_csr.u_bridge.u_prst_sync");
+    expect_target(TARGETS - 1, KIND_RESET, "u_csr.u_bridge.u_clk_side_sync");
+    $display("UPSET targets %0d", targets_listed);
   end
 
   // ---------------------------------------------------------------------------
