@@ -16,6 +16,11 @@ Output, in the folder given: icache_upset_netlist.svh (case items of the
 bench's flip task), icache_upset_netlist_group.svh (delivery register data
 bits), icache_upset_netlist_state.svh (replacement state bits) and
 upset_map.txt, which lists every flop used and every part not found.
+
+The map exits with status 1 when a listed target has a copy or stage with no
+flop in the netlist, and when the netlist holds register copies or
+synchronizer stages of an owner that the list leaves out, so that neither
+reaches the simulation.
 """
 
 import argparse
@@ -30,6 +35,7 @@ PIPES = 2
 SETS_PER_PIPE = 128
 GROUP_SETS = 16
 
+COPY_NAME = re.compile(r"^(.*)\.(copy[012]_q|stage[12]_q)$")
 TARGET_LINE = re.compile(r"^`UPSET_(REG|SYNC|RESET)\(\s*(\d+),\s*(\d),\s*([^)\s]+)\s*\)")
 CELL_FLOP = re.compile(r"^\s*sg13g2_s?df\w*\s+\\(\S+)\s")
 BIT_NAME = re.compile(r"^(.*?)(\[(\d+)\])?\$_[A-Z0-9_]+_$")
@@ -257,10 +263,30 @@ def main():
         unmapped.append("replacement state (every set)")
     report.append(f"replacement state: {state_found} of {PIPES * SETS_PER_PIPE * 4} bits")
 
+    # Owners of register copies and synchronizer stages left out of the list
+    listed = {name for _, _, _, name in targets}
+    if mapped:
+        owners = {match.group(1) for match in map(COPY_NAME.match, netlist.registers) if match}
+    else:
+        owners = set(netlist.voters)
+    unlisted = sorted(owners - listed)
+
     report.append(f"not found: {len(unmapped)}")
     report += [f"  {what}" for what in unmapped]
+    report.append(f"in the netlist, not listed: {len(unlisted)}")
+    report += [f"  {owner}" for owner in unlisted]
     (out / "upset_map.txt").write_text("\n".join(report) + "\n")
-    print(f"upset map: {len(targets)} targets, {len(unmapped)} parts not found, {out / 'upset_map.txt'}")
+    print(f"upset map: {len(targets)} targets, {len(owners)} owners in the netlist, "
+          f"{len(unmapped)} parts not found, {len(unlisted)} not listed, {out / 'upset_map.txt'}")
+
+    # Targets first: a register or synchronizer part not found, or not listed
+    absent = [what for what in unmapped if not what.startswith(("port ", "replacement "))]
+    for what in absent:
+        print(f"upset map FAIL: listed target part not in the netlist: {what}")
+    for owner in unlisted:
+        print(f"upset map FAIL: netlist register not in the target list: {owner}")
+    if absent or unlisted:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
