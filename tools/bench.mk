@@ -18,6 +18,7 @@ BENCH_FILES    := $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 
 .PHONY: bench bench-build bench-poppy bench-upset bench-depth bench-check
 .PHONY: bench-upset-rtl bench-upset-planted bench-upset-netlist bench-upset-mutant
+.PHONY: bench-upset-list-planted
 
 # Verilator, as sign-off builds the bench
 $(BENCH_DIR)/verilator/Vicache_tb: $(BENCH_FILES)
@@ -120,6 +121,56 @@ bench-upset-planted: $(BENCH_DIR)/poppy.f
 	else \
 	  echo "planted case two copies flipped: not caught (exit $$status, log $(UPSET_DIR)/planted.log)"; exit 1; \
 	fi
+
+# Planted cases of the target list, written by tb/icache_upset_list_case.py
+# from the list and UPSET_ABSENT, a listed register. absent: its path renamed,
+# which must stop the RTL build (the flip task names every copy) and the
+# netlist map; unlisted: its line removed, which the map must report as a
+# netlist register left out; twice: its index given to the next target, and
+# order: its index swapped with the next target's, which the bench's list
+# checks must report. Each case passes when its run fails with the message.
+UPSET_ABSENT   ?= u_refill.u_allocated
+UPSET_LIST_DIR  = $(UPSET_DIR)/list_planted
+
+define upset_list_case
+python3 tb/icache_upset_list_case.py --targets $(UPSET_TARGETS) --name '$(UPSET_ABSENT)' --case $(1) \
+  --out $(UPSET_LIST_DIR)/$(1)/icache_upset_targets.svh
+endef
+
+# $(1) case, $(2) text the log must hold
+define upset_list_rtl
+$(UPSET_SIM) -f $(BENCH_DIR)/poppy.f -I $(UPSET_LIST_DIR)/$(1) -I tb tb/icache_upset_tb.sv \
+  > $(UPSET_LIST_DIR)/$(1)/rtl.log 2>&1; \
+status=$$?; \
+if ! grep -q '^BENCH PASS' $(UPSET_LIST_DIR)/$(1)/rtl.log && grep -q '$(2)' $(UPSET_LIST_DIR)/$(1)/rtl.log; then \
+  echo "upset list planted $(1), RTL: failed as expected (exit $$status, $$(grep -m1 '$(2)' $(UPSET_LIST_DIR)/$(1)/rtl.log))"; \
+else \
+  echo "upset list planted $(1), RTL: not caught (exit $$status, log $(UPSET_LIST_DIR)/$(1)/rtl.log)"; exit 1; \
+fi
+endef
+
+define upset_list_map
+python3 tb/icache_upset_map.py --netlist $(UPSET_NETLIST) --targets $(UPSET_LIST_DIR)/$(1)/icache_upset_targets.svh \
+  --out $(UPSET_LIST_DIR)/$(1)/map > $(UPSET_LIST_DIR)/$(1)/map.log 2>&1; \
+status=$$?; \
+if [ $$status -ne 0 ] && grep -qF '$(2)' $(UPSET_LIST_DIR)/$(1)/map.log; then \
+  echo "upset list planted $(1), netlist map: failed as expected (exit $$status, $$(grep -m1 -F '$(2)' $(UPSET_LIST_DIR)/$(1)/map.log))"; \
+else \
+  echo "upset list planted $(1), netlist map: not caught (exit $$status, log $(UPSET_LIST_DIR)/$(1)/map.log)"; exit 1; \
+fi
+endef
+
+bench-upset-list-planted: $(BENCH_DIR)/poppy.f
+	test -f $(UPSET_NETLIST) || (echo "upset bench FAIL: no netlist $(UPSET_NETLIST)"; exit 1)
+	$(call upset_list_case,absent)
+	$(call upset_list_case,unlisted)
+	$(call upset_list_case,twice)
+	$(call upset_list_case,order)
+	$(call upset_list_rtl,absent,$(lastword $(subst ., ,$(UPSET_ABSENT)))_absent)
+	$(call upset_list_map,absent,listed target part not in the netlist: $(UPSET_ABSENT)_absent)
+	$(call upset_list_map,unlisted,netlist register not in the target list: $(UPSET_ABSENT))
+	$(call upset_list_rtl,twice,listed twice)
+	$(call upset_list_rtl,order,upset target .* expected)
 
 # Netlist with the kit's cell models, without timing
 bench-upset-netlist: $(BENCH_CELLS)
