@@ -223,3 +223,115 @@ again, so its draw still lists these mutants as survivors. The synthesized
 netlist was not run. Upsets of two copies of one register, and upsets of the
 flops that are not triplicated other than the delivery registers and the
 replacement state, are outside this bench.
+
+Runs with the allocation register
+---------------------------------
+
+Commit 49452d4 added ``u_refill.u_allocated``, the triplicated register of
+each pipe's one-hot allocation that the slot order takes one edge later.
+The target list missed it, so it was added, and the bench now has 118
+targets (112 triplicated registers, 11 of them in the refill engine, with
+the same 2 voted synchronizers and 4 reset synchronizers). The list was
+compared with the design in two ways. The RTL holds 60 ``tmr_reg``
+instances, 2 ``sync_tmr`` and 4 ``rst_sync``, which the generate loops (5
+queue entries on each of 4 ports, 2 pipes, 8 descriptors and 4 counters)
+expand to 112, 2 and 4. The final netlist of the layout variant ``so`` holds
+copy flops of exactly 112 registers and stage flops of 6 synchronizers, and
+the netlist map now compares these owners with the list. One instance is not
+listed: ``u_ready`` of the fetch port's ``g_ready_registered`` block, which
+exists only at ``FQ_DEPTH`` of 7 or more and so is in neither the depth 5
+design nor the depth 3 one.
+
+The list is now checked as follows:
+
+- A listed path that the RTL does not hold stops the elaboration, since the
+  flip task names each copy.
+- The bench fails at time 0 when an index is outside the range, given twice
+  or left out, and when the request and reset synchronizers are not at the
+  positions that the request and release sequences take.
+- The netlist map exits with status 1, before the simulation, when a listed
+  register or synchronizer has a copy or stage with no flop in the netlist,
+  or when the netlist holds copy or stage flops of an owner that the list
+  leaves out.
+
+``make bench-upset-list-planted`` plants each fault on the line of
+``u_refill.u_allocated`` and passes when each run fails with its message.
+In its run on the ``so`` netlist the RTL build of the renamed target stopped
+with an error at that line of the planted list, and the other four cases
+gave::
+
+  upset list planted absent, netlist map: failed as expected (exit 1, upset map FAIL: listed target part not in the netlist: u_refill.u_allocated_absent copy 0)
+  upset list planted unlisted, netlist map: failed as expected (exit 1, upset map FAIL: netlist register not in the target list: u_refill.u_allocated)
+  upset list planted twice, RTL: failed as expected (exit 0, ERROR                    0 cycle 0: upset target 112 listed twice: u_refill.u_allocated and u_csr.u_request_sync)
+  upset list planted order, RTL: failed as expected (exit 0, ERROR                    0 cycle 0: upset target 112 is u_refill.u_allocated, expected u_csr.u_request_sync)
+
+With the new list the map stops on the final netlist of ``icache_27`` and
+on sign-off's mutant netlist of ``signoff_5``, both made from the RTL before
+commit 49452d4, because neither holds ``u_allocated``. The mutant runs of
+the earlier table can therefore be repeated only with the bench of commit
+99b38d1.
+
+The runs below use the bench of commit 4b2002b and the make targets of
+commit 0e2b4fc, on the RTL of commit 49452d4, which is also the RTL of the
+main branch when they were run. The per-sequence flip counts follow from the
+one added register, as the following table gives.
+
+================  ==========  ==========
+Sequence          Before      Now
+================  ==========  ==========
+Traffic           369         372
+``rst_n`` held    5,166       5,208
+``prst_n`` held   1,845       1,860
+Release           24          24
+Request           12          12
+Queue             12          12
+Total             7,428       7,488
+================  ==========  ==========
+
+The netlist runs read a copy of a final netlist of the new RTL. The
+netlists are given in the following table with their SHA-256 checksums.
+
+===========  ===============================================  ================================================================
+Netlist      Source                                           SHA-256
+===========  ===============================================  ================================================================
+``so``       main build, layout variant ``so``                ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
+===========  ===============================================  ================================================================
+
+In the ``so`` netlist the map found 14,286 copy flops (48 of them
+``u_allocated``), the 36 synchronizer flops, 512 delivery register bits and
+1,024 replacement bits, and nothing was missing or unlisted. The runs are
+given in the following table, with their log folders below
+``build/tb/upset``.
+
+=====================  =====================  ======  ===========  ======  ================================
+Run                    Design                 Seed    Result       Flips   Log
+=====================  =====================  ======  ===========  ======  ================================
+RTL                    RTL                    1       passes       7,488   ``rtl.log``
+RTL                    RTL                    2       passes       7,488   ``seed2/rtl.log``
+Planted                RTL, two copies        1       fails        \-      ``planted.log``
+Planted                RTL, two copies        2       fails        \-      ``seed2/planted.log``
+List planted           RTL and ``so``         1       5 of 5 fail  \-      ``so/list_planted/``
+Final netlist          ``so``                 1       passes       7,488   ``so/netlist/run.log``
+Final netlist          ``so``                 2       passes       7,488   ``so/seed2/netlist/run.log``
+=====================  =====================  ======  ===========  ======  ================================
+
+The planted runs stop after 30 errors in the traffic sequence, at cycle 941
+(seed 1) and 936 (seed 2), before the flip total is printed. The first
+errors are wrong data delivered to a port::
+
+  ERROR 5500.0 ns cycle 687: port 1: line 000208e (accepted at cycle 672) data 057c0b1f1f234e617e2cfbf8c32e9eca, expected 62d4bd6ee831dcefe8b189eac945b7dd
+
+The passing runs end with::
+
+  UPSET targets 118
+  UPSET flips 7488, not applied 0, not mapped 0
+  BENCH PASS
+
+For each seed the ``so`` netlist delivered the same number of groups per
+port in the traffic sequence as the RTL (177, 183, 183 and 192 with seed 1,
+184, 176, 212 and 221 with seed 2). No flip was missed or left unmapped.
+
+The replacement flips are not in the total, as before. The mutant runs, the
+two-state build and sign-off's mutant check were not run on the new RTL. The RTL
+bench has no check of its own for a register that the list leaves out, so
+that check runs in the netlist map only.
