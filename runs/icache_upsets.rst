@@ -291,13 +291,19 @@ Total             7,428       7,488
 The netlist runs read a copy of a final netlist of the new RTL. The
 netlists are given in the following table with their SHA-256 checksums.
 
-===========  ===============================================  ================================================================
-Netlist      Source                                           SHA-256
-===========  ===============================================  ================================================================
-``so``       main build, layout variant ``so``                ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
-===========  ===============================================  ================================================================
+===========  =====================================  ====================================================================
+Netlist      Source                                 SHA-256
+===========  =====================================  ====================================================================
+``so``       main build, layout variant ``so``      ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
+release      release build, layout ``base``         ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
+===========  =====================================  ====================================================================
 
-In the ``so`` netlist the map found 14,286 copy flops (48 of them
+The release build was made from the main branch at commit 1e7771d, whose
+RTL is that of commit 49452d4. The two netlists are identical, byte for
+byte, so the release runs repeat the ``so`` runs on the same netlist. The
+release netlist was copied once its
+layout was done, with the GDS older than 5 minutes and the netlist
+unchanged. In the ``so`` netlist the map found 14,286 copy flops (48 of them
 ``u_allocated``), the 36 synchronizer flops, 512 delivery register bits and
 1,024 replacement bits, and nothing was missing or unlisted. The runs are
 given in the following table, with their log folders below
@@ -313,6 +319,8 @@ Planted                RTL, two copies        2       fails        \-      ``see
 List planted           RTL and ``so``         1       5 of 5 fail  \-      ``so/list_planted/``
 Final netlist          ``so``                 1       passes       7,488   ``so/netlist/run.log``
 Final netlist          ``so``                 2       passes       7,488   ``so/seed2/netlist/run.log``
+Final netlist          release                1       passes       7,488   ``release/netlist/run.log``
+Final netlist          release                2       passes       7,488   ``release/seed2/netlist/run.log``
 =====================  =====================  ======  ===========  ======  ================================
 
 The planted runs stop after 30 errors in the traffic sequence, at cycle 941
@@ -327,7 +335,7 @@ The passing runs end with::
   UPSET flips 7488, not applied 0, not mapped 0
   BENCH PASS
 
-For each seed the ``so`` netlist delivered the same number of groups per
+For each seed both netlists delivered the same number of groups per
 port in the traffic sequence as the RTL (177, 183, 183 and 192 with seed 1,
 184, 176, 212 and 221 with seed 2). No flip was missed or left unmapped.
 
