@@ -1691,7 +1691,7 @@ Run               Figures                                              Result
 
 Three benches outside sign-off wrap the testbench. The upset bench forces
 bit flips into flops that the sign-off testbench cannot reach. It inverts one
-copy of each of the 111 triplicated registers, 2 voted synchronizers and 4
+copy of each of the 112 triplicated registers, 2 voted synchronizers and 4
 reset synchronizers for one clock, in traffic, while either reset is held and,
 for the reset synchronizers, at the release. It also flips a data bit of each
 port's delivery register while ``rsp_ready`` is low, alone and on two ports at

@@ -235,7 +235,7 @@ the same 2 voted synchronizers and 4 reset synchronizers). The list was
 compared with the design in two ways. The RTL holds 60 ``tmr_reg``
 instances, 2 ``sync_tmr`` and 4 ``rst_sync``, which the generate loops (5
 queue entries on each of 4 ports, 2 pipes, 8 descriptors and 4 counters)
-expand to 112, 2 and 4. The final netlist of the layout variant ``so`` holds
+expand to 112, 2 and 4. The final netlist of layout ``icache_32`` (flow variant ``so``) holds
 copy flops of exactly 112 registers and stage flops of 6 synchronizers, and
 the netlist map now compares these owners with the list. One instance is not
 listed: ``u_ready`` of the fetch port's ``g_ready_registered`` block, which
@@ -271,8 +271,8 @@ commit 49452d4, because neither holds ``u_allocated``. The mutant runs of
 the earlier table can therefore be repeated only with the bench of commit
 99b38d1.
 
-The runs below use the bench of commit 4b2002b and the make targets of
-commit 0e2b4fc, on the RTL of commit 49452d4, which is also the RTL of the
+The runs below use the bench of commit 2eb005c and the make targets of
+commit 8d1f4bd, on the RTL of commit 49452d4, which is also the RTL of the
 main branch when they were run. The per-sequence flip counts follow from the
 one added register, as the following table gives.
 
@@ -294,7 +294,7 @@ netlists are given in the following table with their SHA-256 checksums.
 ===========  =====================================  ====================================================================
 Netlist      Source                                 SHA-256
 ===========  =====================================  ====================================================================
-``so``       main build, layout variant ``so``      ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
+``so``       main build, ``icache_32`` (variant so)  ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
 release      release build, layout ``base``         ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
 ===========  =====================================  ====================================================================
 
