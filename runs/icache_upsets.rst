@@ -291,12 +291,12 @@ Total             7,428       7,488
 The netlist runs read a copy of a final netlist of the new RTL. The
 netlists are given in the following table with their SHA-256 checksums.
 
-===========  =====================================  ====================================================================
-Netlist      Source                                 SHA-256
-===========  =====================================  ====================================================================
-``so``       main build, ``icache_32`` (variant so)  ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
-release      release build, layout ``base``         ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
-===========  =====================================  ====================================================================
+===========  =========================================  ====================================================================
+Netlist      Source                                     SHA-256
+===========  =========================================  ====================================================================
+``so``       ``icache_32``, flow variant so             ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
+release      release build, layout ``base``             ``b73634a618b7b3f3c3f277c5f4efb4c73511ef6e8dabeb8a02ce54f8badbc1cc``
+===========  =========================================  ====================================================================
 
 The release build was made from the main branch at commit 1e7771d, whose
 RTL is that of commit 49452d4. The two netlists are identical, byte for
