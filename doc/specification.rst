@@ -560,7 +560,7 @@ the slot is taken is the way invalidated and the error counted and logged
 (type 2, or type 3 for predecode alone). When no slot is free, the line stays
 valid, nothing is counted, and the lookup is replayed. A line is therefore
 never left invalid without a reservation of its way, which would let a locked
-line lose its way to a normal miss (section 14.4, decision 7).
+line lose its way to a normal miss (section 14.5, decision 7).
 
 Like any miss, the refetch joins a miss slot of its line until that slot is
 offered for its install (section 7.3). After the offer it takes a slot of its
@@ -626,7 +626,7 @@ The rules around a repair are the following.
 * Lookups of set S that read the bad word before edge w, including those
   whose tag reads fall at the two edges before the write, are replayed
   without a new repair. They are not counted and do not make the error hard
-  (section 14.3, counterexample CE-4). For this the slot sequencer keeps the
+  (section 14.4, counterexample CE-4). For this the slot sequencer keeps the
   set and way of its last repair write for two edges after it.
 * The first lookup of set S that reads copy B after edge w and hits no other
   way decides. If lane W is good, the repair is complete. If it is bad again,
@@ -725,12 +725,12 @@ a tag pipe at edge 2 reacts at edge 3, as follows.
 * A lookup of the line in a tag pipe, and a hit group on its way to a port,
   are dropped. The entry is looked up again. This includes a lookup granted
   at edge 2 itself, which enters the pipe at that edge and is dropped by the
-  second compare at edge 3 (section 14.3, CE-2).
+  second compare at edge 3 (section 14.4, CE-2).
 * A fill delivery of the line on its way to the ports is dropped. The entries
   keep waiting, because their slot is stale and delivers again.
 * A miss slot of the line whose read address was accepted at or before edge
   2 becomes stale. A slot that has both beats is stale also when its second
-  beat arrives at edge 2 itself (section 14.3, CE-3). A stale slot abandons
+  beat arrives at edge 2 itself (section 14.4, CE-3). A stale slot abandons
   its delivery, and its install if copy B and copy 2 have not yet been
   written, because an install whose slot sees the mark before its tag edge is
   cancelled. A stale slot that is still reading waits for the rest of its
@@ -876,14 +876,22 @@ Model checking
 
 Keeping fetched code coherent with stores, and the ordering and replay rules
 of refill and refetch, are a main job of the block, so this protocol was
-model-checked in Murphi before its RTL was written. There are two models in
-``model/murphi/``, each at the smallest size at which requests collide. The
-message model follows the protocol message by message. The pipeline model
-follows one tag pipe edge by edge, with the install slot, the snoop unit and
-the tag repair. ``make model`` translates both with rumur, compiles the
-verifiers with ``-O2 -mcx16`` and runs each on 4 threads. It is not part of
-CI. Both models passed in their last runs, whose sizes are given in the
-following table.
+model-checked in Murphi before its RTL was written. There are three models
+in ``model/murphi/``, each at the smallest size at which requests collide.
+The message model follows the protocol message by message. The pipeline
+model follows one tag pipe edge by edge, with the install slot, the snoop
+unit and the tag repair. The refill model follows the miss slots step by
+step, with flush, the refetch of a locked line and the preload walker's
+fill. It was added after RTL freeze, when two faults were found outside the
+first two models (section 17.1). ``make model`` translates the models with
+rumur, compiles the verifiers with ``-O2 -mcx16`` and runs each on 4
+threads. It then runs the refill model under each rule of the frozen RTL
+that the change after freeze replaced, on one thread so that the trace is
+the shortest, and fails unless each of those runs fails on its property. It
+is not part of CI. The three models passed in a run of ``make model
+THREADS=2`` on commit 711b04b, whose figures are given in the following
+table. Run time is the verifier's own figure, to which translation and
+compilation add 6 to 12 s.
 
 .. list-table:: Sizes and runs of the protocol models
    :header-rows: 1
@@ -896,18 +904,27 @@ following table.
    * - Message
      - 2 ports with 2 queue entries each, 2 lines in one set of 2 ways, 2 fill
        buffers, 1 data parity fault, any number of stores
-     - About 2.38 million
-     - About 155 s
+     - 2,375,508
+     - 190 s
    * - Pipeline
      - 1 set of pipe B with 2 ways, 1 port with 2 queue entries, 1 fill
        buffer, 1 store with its snoop, 1 parity fault in tag copy B with its
        repair
-     - About 943,000
-     - About 90 s
+     - 943,252
+     - 156 s
+   * - Refill
+     - 2 ports with 1 queue entry each, 2 lines in one set of 2 ways with
+       way 1 locked, 2 miss slots sharing 1 fill buffer, 1 walk into the
+       locked way, 1 data parity fault, any number of stores
+     - 1,707,156
+     - 114 s
 
 Idle fields (the line of a free entry or buffer, the data of a cleared way)
-are undefined in both models, so that states which differ only in them are
-counted once.
+are undefined in every model, so that states which differ only in them are
+counted once. The three runs of the refill model under the rules of the
+frozen RTL explored 621, 14,817 and 91,191 states before their
+counterexamples CE-5 to CE-7 (section 14.4), and ``make model`` took 8 min
+48 s in all, the reference model's tests included.
 
 Message model
 -------------
@@ -973,13 +990,56 @@ state. It checks the properties below.
 The pipeline model has no liveness property, so a livelock in which states
 keep changing is not caught.
 
+Refill model
+------------
+
+A rule of the refill model is one step of a request, a miss slot or the
+walker. The rules are a request, a lookup that reads tags, valid bits and
+data together, the end of that lookup (a hit's group, or at the refill
+intake a join, a replay or a new slot), delivery, a flush, the walker's
+start, lookup and intake, the fill buffer's assignment to a queued slot,
+the issue and the return of the read, the sequencer taking a ready slot,
+the install with the walker's clear and the fill delivery, the drop of a
+ready slot that neither installs nor has a waiting bit, the release of a
+Recent slot, a store together with its snoop, the data parity fault, and a
+last rule after which no request, flush, walk, store or fault comes. Way 1
+is locked and is the descriptor's way, so a miss always takes way 0. The
+walked line starts valid in way 0, where a miss fetched it, or in way 1
+after an earlier walk. An install that falls between a lookup's tag read
+and its intake is recorded in the lookup, which stands for the install
+checks of the tag pipe up to the refill intake (sections 8.1 and 12).
+The rules of flush, refetch and the walker's clear are those of sections
+8.1, 10 and 12. The model checks the properties below.
+
+* Ownership. A line is valid in at most one way. The walker's clear finds
+  its way invalid or holding the walked line, never a line installed since
+  the walker's lookup. The waiting bits of the slots match the waiting
+  entries.
+* Locked line. Once the walker has installed its line in the locked way,
+  and until a store removes it, the line is valid in that way, or a slot
+  that will install it there holds the way. A refetch of the locked line
+  therefore restores it, whether or not its port is flushed.
+* Data. No install, no delivery and no valid way holds data older than a
+  completed snoop.
+* Deadlock. From every state a drained state can be reached, after the last
+  rule only draining moves remain, and no state is stuck.
+
+Cover statements confirm that a flush frees a queued miss and keeps a
+queued refetch, that the walker's clear is cancelled by an install before
+and after the walker's slot is taken and otherwise removes the other copy,
+that a refetch restores the locked line, that the walker is looked up
+again behind a refetch of its line, and that a snoop meets a walker fill's
+read. Two constants select the rules of the frozen RTL, and a third turns
+off the check that a line is valid in at most one way, for CE-7 only.
+
 Counterexamples
 ---------------
 
 The models found four counterexamples in the rules of the architecture as
-first written. Each is listed below with the decision that removed it and
-the testbench case that repeats it. Those cases are part of the runs named,
-which pass (section 20).
+first written, and the refill model three in the rules of the frozen RTL.
+Each is listed below with the decision that removed it and the testbench
+case that repeats it. Those cases are part of the runs named, which pass
+(section 20).
 
 .. list-table:: Counterexamples of the protocol models
    :header-rows: 1
@@ -1037,6 +1097,41 @@ which pass (section 20).
        another way's, made at each of the 13 edges from the first request
        on, which finds a bad lane. No port may hang, ``ERR_TAG`` must end at
        exactly 1, and the line must hit afterwards
+   * - CE-5
+     - Refill model, with ``FLUSH_FREES_REFETCH``. The walked line is in
+       locked way 1 and has a data parity error. A lookup of port 1 takes a
+       refetch slot, which reserves way 1 and invalidates it. Port 1 is
+       flushed while the slot is queued, the slot is freed without a read,
+       and the locked way stays empty.
+     - A refetch slot is not freed when a flush clears its last waiting
+       bit, and reads the line into its way (decision 11, section 10).
+     - ``flush``. A locked line with a data error and its port flushed at
+       each edge from 2 to 13 after the request with the fill buffers free,
+       and at 8, 16, 24 and 32 with all four holding reads
+   * - CE-6
+     - Refill model, with ``RESERVATION_CANCELS_CLEAR``. The walked line is
+       valid in way 0. The walker's lookup finds it there and takes a slot
+       for way 1 with a clear of way 0. A miss of the other line then
+       reserves way 0, which cancels the clear. The walker installs first,
+       and the line is valid in ways 0 and 1 until the miss installs. Run
+       with ``--max-errors 4``, the model gives as its fourth trace the one
+       in which the miss is flushed while queued, so it never installs and
+       both copies stay.
+     - The walker's clear is cancelled by an install into its way since the
+       walker's lookup, and not by a reservation (decision 12, section 12).
+     - ``preload``. The line walked into way 3 while every fill buffer is
+       busy, beside a miss of another line of the set that reserves way 0
+       after the walker's lookup and is flushed. The trace without the
+       flush has no case of its own
+   * - CE-7
+     - Refill model, with ``RESERVATION_CANCELS_CLEAR`` and without the
+       check of CE-6, which would stop the run first. A miss of the other
+       line reserves way 0 before the walker's lookup finds the walked line
+       there. The miss installs into way 0, and the walker's install then
+       clears way 0, which holds the other line.
+     - As CE-6.
+     - ``preload``. The line walked into way 3 while a miss of another line
+       of the set, whose read was issued before the walk, refills way 0
 
 Decisions
 ---------
@@ -1075,6 +1170,16 @@ choice open. Each is part of this specification in the section named.
    tag copies disagreeing on a valid way (sections 8.3, 9.1).
 10. Data older than a store can be delivered up to the third edge after the
     snoop's arrival and never from the fourth (section 9.1).
+11. A refetch's slot is not freed when a flush clears its last waiting bit,
+    so the line that the refetch invalidated is read into its way again
+    (CE-5, section 10).
+12. The walker's clear of its line's other way is cancelled by an install
+    into that way after the walker's lookup, and never by a reservation,
+    which a flush can free before it installs (CE-6 and CE-7, section 12).
+
+Decisions 11 and 12 were made in the RTL change after freeze (section 17.1),
+before the refill model was written. The model confirms them and shows the
+faults of the rules that they replaced.
 
 What the models leave out
 -------------------------
@@ -1091,16 +1196,29 @@ data, predecode and fetch-queue parity, faults in tag copy 2 and hard
 faults, the replacement state, the miss queue, a second fill buffer, flush,
 ``WINDOW``, INVALIDATE and more than one snoop, as well as livelock.
 
-The models follow the protocol as it stood before the RTL, and four rules of
-this specification have changed since without a new run. Joins now end at the
-offer of section 7.3, and later misses are looked up again. The design has
-eight miss slots sharing four fill buffers (section 7.1). The waiting lookup
-of a tag repair is replayed at edge w+6, when the repair slot leaves the
-pipe, and not at the write (section 8.3). One slot sequencer makes both the
-installs and the repairs of a pipe, so no install falls between a repair's
-copy 2 read and its write, and a repair is cancelled only when its way has
-been invalidated (section 8.3). For these rules, and for everything that the
-models leave out, the testbench is the only check.
+The refill model leaves out edge timing, and with it the hand-off of the
+install checks from the tag pipe (stage 5 and the intake register) to the
+refill engine, which is one step in the model. It also leaves out the order
+of the miss queue (any queued slot may take the fill buffer), the offer
+register (joins end when the sequencer takes the slot), the second pipe and
+the arbitration, more than one fill buffer, more than one queue entry per
+port, tag parity and repair, ``WINDOW``, INVALIDATE, ``LOCK`` and ENABLE
+writes, AXI4 error responses, and more than one walk and descriptor line. A
+slot stays Recent until no lookup that read the tags before its install is
+still in flight, which stands for its 7 cycles (section 7.1), so the
+length of that window is not checked.
+
+The message and pipeline models follow the protocol as it stood before the
+RTL, and four rules of this specification have changed since without a new
+run of them. Joins now end at the offer of section 7.3, and later misses are
+looked up again. The design has eight miss slots sharing four fill buffers
+(section 7.1). The waiting lookup of a tag repair is replayed at edge w+6,
+when the repair slot leaves the pipe, and not at the write (section 8.3). One
+slot sequencer makes both the installs and the repairs of a pipe, so no
+install falls between a repair's copy 2 read and its write, and a repair is
+cancelled only when its way has been invalidated (section 8.3). For these
+rules, and for everything that the models leave out, the testbench is the
+only check.
 
 
 Timing
