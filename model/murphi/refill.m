@@ -16,8 +16,7 @@
 --
 -- Left out: edge timing, and with it the hand-off of the install checks
 -- from the tag pipe to the refill engine, the order of the miss queue (any
--- queued slot may take the buffer), the offer register (joins end when the
--- sequencer takes the slot), the second pipe, tag parity, WINDOW,
+-- queued slot may take the buffer), the second pipe, tag parity, WINDOW,
 -- INVALIDATE, LOCK writes, ENABLE, AXI error responses and more than one
 -- descriptor line.  A slot stays Recent until no lookup that read the tags
 -- before its install is still in flight, which stands for the 7 cycles.
@@ -102,6 +101,7 @@ type
     SLOT_ISSUE,
     SLOT_READ,
     SLOT_READY,
+    SLOT_OFFERED,
     SLOT_SERVICE,
     SLOT_RECENT
   };
@@ -191,21 +191,23 @@ function reserving(s: Slot): boolean;
 begin
   return slots[s].state = SLOT_QUEUED | slots[s].state = SLOT_ISSUE
        | slots[s].state = SLOT_READ | slots[s].state = SLOT_READY
-       | slots[s].state = SLOT_SERVICE;
+       | slots[s].state = SLOT_OFFERED | slots[s].state = SLOT_SERVICE;
 end;
 
 function buffer_free(): boolean;
 begin
   return forall s: Slot do
     slots[s].state != SLOT_ISSUE & slots[s].state != SLOT_READ
-    & slots[s].state != SLOT_READY & slots[s].state != SLOT_SERVICE
+    & slots[s].state != SLOT_READY & slots[s].state != SLOT_OFFERED
+    & slots[s].state != SLOT_SERVICE
   endforall;
 end;
 
--- joins end when the sequencer takes the slot
+-- joins end at the offer to the sequencer
 function joinable(s: Slot; l: Line): boolean;
 begin
-  if !reserving(s) | slots[s].state = SLOT_SERVICE then
+  if !reserving(s) | slots[s].state = SLOT_OFFERED
+     | slots[s].state = SLOT_SERVICE then
     return false;
   endif;
   return slots[s].line = l;
@@ -213,7 +215,8 @@ end;
 
 function blocked(s: Slot; l: Line): boolean;
 begin
-  if slots[s].state != SLOT_SERVICE & slots[s].state != SLOT_RECENT then
+  if slots[s].state != SLOT_OFFERED & slots[s].state != SLOT_SERVICE
+     & slots[s].state != SLOT_RECENT then
     return false;
   endif;
   return slots[s].line = l;
@@ -363,9 +366,10 @@ ruleset p: Port do
     entries[p].state = ENTRY_LOOKUP
   ==>
   var
-    done:  boolean;
-    clash: boolean;
-    w:     Way;
+    done:   boolean;
+    clash:  boolean;
+    beside: boolean;
+    w:      Way;
   begin
     alias entry: entries[p] do
     alias lookup: entries[p].lookup do
@@ -391,14 +395,15 @@ ruleset p: Port do
       -- a miss is replayed while the line's slot installs or is Recent; a
       -- refetch only when that slot installs the line into another way
       clash := false;
+      beside := false;
       for s: Slot do
         if !done & blocked(s, entry.line) then
           if lookup.outcome = OUT_MISS then
             clash := true;
-          elsif slots[s].install_ok then
-            if slots[s].way != lookup.way then
-              clash := true;
-            endif;
+          elsif slots[s].install_ok & slots[s].way != lookup.way then
+            clash := true;
+          elsif slots[s].state != SLOT_RECENT then
+            beside := true;
           endif;
         endif;
       endfor;
@@ -416,6 +421,9 @@ ruleset p: Port do
             reserve(s, entry.line, KIND_NORMAL, w, true, false, w);
           else
             reserve(s, entry.line, KIND_REFETCH, w, !lookup.installed[w], false, w);
+            if beside then
+              cover "refetch takes a slot beside its line's offered slot" true;
+            endif;
             if !lookup.installed[w] then
               clear_way(w);
             endif;
@@ -586,15 +594,24 @@ ruleset s: Slot do
     undefine read_old;
   end;
 
-  rule "sequencer takes"
+  rule "offer"
     slots[s].state = SLOT_READY & (slots[s].install_ok | has_waiters(s))
+  ==>
+  begin
+    slots[s].state := SLOT_OFFERED;
+  end;
+
+  rule "sequencer takes"
+    slots[s].state = SLOT_OFFERED
   ==>
   begin
     slots[s].state := SLOT_SERVICE;
   end;
 
+  -- an offer stands only while the slot is still ready
   rule "drop"
-    slots[s].state = SLOT_READY & !slots[s].install_ok & !has_waiters(s)
+    (slots[s].state = SLOT_READY | slots[s].state = SLOT_OFFERED)
+    & !slots[s].install_ok & !has_waiters(s)
   ==>
   begin
     free_slot(s);
@@ -764,7 +781,7 @@ ruleset l: Line do
             if slots[s].kind = KIND_WALKER then
               cover "snoop of a walker fill's read" true;
             endif;
-          case SLOT_READY:
+          case SLOT_READY, SLOT_OFFERED:
             slots[s].state := SLOT_ISSUE;
             undefine slots[s].old;
           case SLOT_SERVICE:
