@@ -889,9 +889,9 @@ threads. It then runs the refill model under each rule of the frozen RTL
 that the change after freeze replaced, on one thread so that the trace is
 the shortest, and fails unless each of those runs fails on its property. It
 is not part of CI. The three models passed in a run of ``make model
-THREADS=2`` on commit 711b04b, whose figures are given in the following
+THREADS=2`` on commit e1960a5, whose figures are given in the following
 table. Run time is the verifier's own figure, to which translation and
-compilation add 6 to 12 s.
+compilation add about 10 s.
 
 .. list-table:: Sizes and runs of the protocol models
    :header-rows: 1
@@ -905,26 +905,26 @@ compilation add 6 to 12 s.
      - 2 ports with 2 queue entries each, 2 lines in one set of 2 ways, 2 fill
        buffers, 1 data parity fault, any number of stores
      - 2,375,508
-     - 190 s
+     - 177 s
    * - Pipeline
      - 1 set of pipe B with 2 ways, 1 port with 2 queue entries, 1 fill
        buffer, 1 store with its snoop, 1 parity fault in tag copy B with its
        repair
      - 943,252
-     - 156 s
+     - 149 s
    * - Refill
      - 2 ports with 1 queue entry each, 2 lines in one set of 2 ways with
        way 1 locked, 2 miss slots sharing 1 fill buffer, 1 walk into the
        locked way, 1 data parity fault, any number of stores
-     - 1,707,156
-     - 114 s
+     - 1,951,114
+     - 144 s
 
 Idle fields (the line of a free entry or buffer, the data of a cleared way)
 are undefined in every model, so that states which differ only in them are
 counted once. The three runs of the refill model under the rules of the
-frozen RTL explored 621, 14,817 and 91,191 states before their
+frozen RTL explored 621, 22,211 and 139,407 states before their
 counterexamples CE-5 to CE-7 (section 14.4), and ``make model`` took 8 min
-48 s in all, the reference model's tests included.
+57 s in all, the reference model's tests included.
 
 Message model
 -------------
@@ -997,19 +997,19 @@ A rule of the refill model is one step of a request, a miss slot or the
 walker. The rules are a request, a lookup that reads tags, valid bits and
 data together, the end of that lookup (a hit's group, or at the refill
 intake a join, a replay or a new slot), delivery, a flush, the walker's
-start, lookup and intake, the fill buffer's assignment to a queued slot,
-the issue and the return of the read, the sequencer taking a ready slot,
-the install with the walker's clear and the fill delivery, the drop of a
-ready slot that neither installs nor has a waiting bit, the release of a
-Recent slot, a store together with its snoop, the data parity fault, and a
-last rule after which no request, flush, walk, store or fault comes. Way 1
-is locked and is the descriptor's way, so a miss always takes way 0. The
-walked line starts valid in way 0, where a miss fetched it, or in way 1
-after an earlier walk. An install that falls between a lookup's tag read
-and its intake is recorded in the lookup, which stands for the install
-checks of the tag pipe up to the refill intake (sections 8.1 and 12).
-The rules of flush, refetch and the walker's clear are those of sections
-8.1, 10 and 12. The model checks the properties below.
+start, lookup and intake, the fill buffer's assignment to a queued slot, the
+issue and the return of the read, the offer of a ready slot to the
+sequencer, the sequencer taking it, the install with the walker's clear and
+the fill delivery, the drop of a ready or offered slot that neither installs
+nor has a waiting bit, the release of a Recent slot, a store together with
+its snoop, the data parity fault, and a last rule after which no request,
+flush, walk, store or fault comes. Way 1 is locked and is the descriptor's
+way, so a miss always takes way 0. The walked line starts valid in way 0,
+where a miss fetched it, or in way 1 after an earlier walk. An install that
+falls between a lookup's tag read and its intake is recorded in the lookup,
+which stands for the install checks of the tag pipe up to the refill intake
+(sections 8.1 and 12). The rules of flush, refetch and the walker's clear
+are those of sections 8.1, 10 and 12. The model checks the properties below.
 
 * Ownership. A line is valid in at most one way. The walker's clear finds
   its way invalid or holding the walked line, never a line installed since
@@ -1024,13 +1024,14 @@ The rules of flush, refetch and the walker's clear are those of sections
 * Deadlock. From every state a drained state can be reached, after the last
   rule only draining moves remain, and no state is stuck.
 
-Cover statements confirm that a flush frees a queued miss and keeps a
-queued refetch, that the walker's clear is cancelled by an install before
-and after the walker's slot is taken and otherwise removes the other copy,
-that a refetch restores the locked line, that the walker is looked up
-again behind a refetch of its line, and that a snoop meets a walker fill's
-read. Two constants select the rules of the frozen RTL, and a third turns
-off the check that a line is valid in at most one way, for CE-7 only.
+Cover statements confirm that a flush frees a queued miss and keeps a queued
+refetch, that the walker's clear is cancelled by an install before and after
+the walker's slot is taken and otherwise removes the other copy, that a
+refetch restores the locked line, that a refetch takes a slot of its own
+beside its line's offered slot, that the walker is looked up again behind a
+refetch of its line, and that a snoop meets a walker fill's read. Two
+constants select the rules of the frozen RTL, and a third turns off the
+check that a line is valid in at most one way, for CE-7 only.
 
 Counterexamples
 ---------------
@@ -1199,10 +1200,9 @@ faults, the replacement state, the miss queue, a second fill buffer, flush,
 The refill model leaves out edge timing, and with it the hand-off of the
 install checks from the tag pipe (stage 5 and the intake register) to the
 refill engine, which is one step in the model. It also leaves out the order
-of the miss queue (any queued slot may take the fill buffer), the offer
-register (joins end when the sequencer takes the slot), the second pipe and
-the arbitration, more than one fill buffer, more than one queue entry per
-port, tag parity and repair, ``WINDOW``, INVALIDATE, ``LOCK`` and ENABLE
+of the miss queue (any queued slot may take the fill buffer), the second
+pipe and the arbitration, more than one fill buffer, more than one queue
+entry per port, tag parity and repair, ``WINDOW``, INVALIDATE, ``LOCK`` and ENABLE
 writes, AXI4 error responses, and more than one walk and descriptor line. A
 slot stays Recent until no lookup that read the tags before its install is
 still in flight, which stands for its 7 cycles (section 7.1), so the
