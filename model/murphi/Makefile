@@ -9,7 +9,7 @@ CC      := cc
 CFLAGS  := -O2 -mcx16
 THREADS := 4
 
-.PHONY: all messages pipeline refill frozen frozen-flush frozen-clear frozen-clear-install clean
+.PHONY: all messages pipeline refill frozen frozen-flush frozen-clear frozen-clear-install handoff clean
 
 all: messages pipeline refill frozen
 
@@ -47,6 +47,20 @@ frozen-clear-install: $(BUILD)/refill_frozen_clear_install
 	! $(BUILD)/refill_frozen_clear_install > $(BUILD)/refill_frozen_clear_install.log 2>&1
 	grep 'Assertion failed: .*walker clear removes another line' $(BUILD)/refill_frozen_clear_install.log
 	grep 'states,' $(BUILD)/refill_frozen_clear_install.log
+
+# The refill model with the RTL's end of the install check at stage 5; not
+# part of all, since it fails
+handoff: $(BUILD)/refill_handoff
+	$(BUILD)/refill_handoff > $(BUILD)/refill_handoff.log 2>&1 || (grep -A2 'error trace for the error' $(BUILD)/refill_handoff.log; grep 'states,' $(BUILD)/refill_handoff.log; exit 1)
+	tail -n 8 $(BUILD)/refill_handoff.log
+
+$(BUILD)/refill_handoff.m: refill.m
+	mkdir -p $(BUILD)
+	sed 's/^\(  INSTALL_CHECK_AT_STAGE_5: *\)false;/\1true;/' $< > $@
+	grep -q '^  INSTALL_CHECK_AT_STAGE_5: *true;' $@
+
+$(BUILD)/refill_handoff.c: $(BUILD)/refill_handoff.m
+	$(RUMUR) --threads 1 --deadlock-detection stuck --output $@ $<
 
 $(BUILD)/refill_frozen_flush.m: refill.m
 	mkdir -p $(BUILD)

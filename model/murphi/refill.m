@@ -41,6 +41,13 @@ const
   -- removes.
   CHECK_TWO_WAYS: true;
 
+  -- The RTL ends the check of a refetch's or walker fill's own install
+  -- against later installs at tag pipe stage 5, and only the walker's clear
+  -- is checked after it.  This runs that split, from a start with another
+  -- line in the locked way, where a late refetch of that line can overwrite
+  -- the walked line.
+  INSTALL_CHECK_AT_STAGE_5: false;
+
 type
   Port: scalarset(PORT_COUNT);
   Slot: scalarset(SLOT_COUNT);
@@ -64,6 +71,8 @@ type
     stale:     boolean;
     early:     boolean;
     installed: array [Way] of boolean;
+    passed:    boolean;
+    allocate:  boolean;
   end;
 
   EntryState: enum {
@@ -148,6 +157,7 @@ begin
   lookup.kill := false;
   lookup.stale := false;
   lookup.early := false;
+  lookup.passed := false;
   for w: Way do
     lookup.installed[w] := false;
   endfor;
@@ -361,9 +371,23 @@ ruleset p: Port do
     endalias;
   end;
 
+  rule "stage 5"
+    INSTALL_CHECK_AT_STAGE_5
+    & entries[p].state = ENTRY_LOOKUP & entries[p].lookup.outcome = OUT_REFETCH
+    & !entries[p].lookup.passed
+  ==>
+  begin
+    alias lookup: entries[p].lookup do
+      lookup.passed := true;
+      lookup.allocate := !lookup.installed[lookup.way];
+    endalias;
+  end;
+
   -- cycle 5 for a hit, refill intake for a miss or a refetch
   rule "lookup ends"
     entries[p].state = ENTRY_LOOKUP
+    & ((INSTALL_CHECK_AT_STAGE_5 & entries[p].lookup.outcome = OUT_REFETCH)
+       -> entries[p].lookup.passed)
   ==>
   var
     done:   boolean;
@@ -420,7 +444,11 @@ ruleset p: Port do
           if lookup.outcome = OUT_MISS then
             reserve(s, entry.line, KIND_NORMAL, w, true, false, w);
           else
-            reserve(s, entry.line, KIND_REFETCH, w, !lookup.installed[w], false, w);
+            if INSTALL_CHECK_AT_STAGE_5 then
+              reserve(s, entry.line, KIND_REFETCH, w, lookup.allocate, false, w);
+            else
+              reserve(s, entry.line, KIND_REFETCH, w, !lookup.installed[w], false, w);
+            endif;
             if beside then
               cover "refetch takes a slot beside its line's offered slot" true;
             endif;
@@ -503,9 +531,21 @@ begin
   endif;
 end;
 
+rule "walker stage 5"
+  INSTALL_CHECK_AT_STAGE_5
+  & walker.state = WALKER_LOOKUP & walker.lookup.outcome = OUT_WALK
+  & !walker.lookup.passed
+==>
+begin
+  walker.lookup.passed := true;
+  walker.lookup.allocate := !walker.lookup.installed[LOCKED_WAY];
+end;
+
 -- a walker fill never joins; with a slot of its line it is looked up again
 rule "walker lookup ends"
   walker.state = WALKER_LOOKUP
+  & ((INSTALL_CHECK_AT_STAGE_5 & walker.lookup.outcome = OUT_WALK)
+     -> walker.lookup.passed)
 ==>
 var
   done: boolean;
@@ -543,8 +583,12 @@ begin
             cover "walker clear cancelled by an install before its slot" true;
           endif;
         endif;
-        reserve(s, WALKED, KIND_WALKER, LOCKED_WAY, !lookup.installed[LOCKED_WAY],
-                kill, lookup.way);
+        if INSTALL_CHECK_AT_STAGE_5 then
+          reserve(s, WALKED, KIND_WALKER, LOCKED_WAY, lookup.allocate, kill, lookup.way);
+        else
+          reserve(s, WALKED, KIND_WALKER, LOCKED_WAY, !lookup.installed[LOCKED_WAY],
+                  kill, lookup.way);
+        endif;
         walker.state := WALKER_WAIT;
         walker.slot := s;
         undefine walker.lookup;
@@ -823,8 +867,9 @@ end;
 -- -----------------------------------------------------------------------------
 
 -- the walked line starts in way 0, fetched by a miss, or in its locked way
--- after an earlier walk
-ruleset resident: Way do
+-- after an earlier walk; start 2 holds the other line in the locked way
+-- and is the same as start 0 unless INSTALL_CHECK_AT_STAGE_5 is set
+ruleset resident: 0..2 do
   startstate "walked line resident"
   begin
     for p: Port do
@@ -842,10 +887,22 @@ ruleset resident: Way do
     for w: Way do
       clear_way(w);
     endfor;
-    cache[resident].valid := true;
-    cache[resident].line := WALKED;
-    cache[resident].old := false;
-    cache[resident].bad := false;
+    if resident = 2 & INSTALL_CHECK_AT_STAGE_5 then
+      cache[LOCKED_WAY].valid := true;
+      cache[LOCKED_WAY].line := OTHER;
+    elsif resident = 2 then
+      cache[UNLOCKED_WAY].valid := true;
+      cache[UNLOCKED_WAY].line := WALKED;
+    else
+      cache[resident].valid := true;
+      cache[resident].line := WALKED;
+    endif;
+    for w: Way do
+      if cache[w].valid then
+        cache[w].old := false;
+        cache[w].bad := false;
+      endif;
+    endfor;
 
     faults_left := 1;
     locked_held := resident = LOCKED_WAY;
