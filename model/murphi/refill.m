@@ -3,10 +3,11 @@
 -- -----------------------------------------------------------------------------
 --
 -- Two ports with one queue entry each, two lines in one set of two ways, two
--- miss slots sharing one fill buffer, one data parity fault and one walk.
--- Way 1 is locked and is the walker's descriptor way, so a miss always
--- chooses way 0.  The walker's line starts valid in way 0, where a miss
--- fetched it, or in way 1 after an earlier walk.
+-- miss slots sharing one fill buffer, one data parity fault, one store and
+-- one walk.  Way 1 is locked and is the walker's descriptor way, so a miss
+-- always chooses way 0.  The walker's line starts valid in way 0, where a
+-- miss fetched it, or in way 1 after an earlier walk, or the other line
+-- starts in way 1 from the walk of an older descriptor.
 --
 -- A lookup reads tags, valid bits and data in one rule and reaches the
 -- refill engine in a later one.  Installs in between are recorded in the
@@ -43,9 +44,8 @@ const
 
   -- The RTL ends the check of a refetch's or walker fill's own install
   -- against later installs at tag pipe stage 5, and only the walker's clear
-  -- is checked after it.  This runs that split, from a start with another
-  -- line in the locked way, where a late refetch of that line can overwrite
-  -- the walked line.
+  -- is checked after it.  This runs that split instead of the rule of the
+  -- specification, which checks every install before the fill's own.
   INSTALL_CHECK_AT_STAGE_5: false;
 
 type
@@ -112,6 +112,7 @@ type
     SLOT_READY,
     SLOT_OFFERED,
     SLOT_SERVICE,
+    SLOT_COMMITTED,
     SLOT_RECENT
   };
 
@@ -145,6 +146,7 @@ var
   read_old:    boolean;
   cache:       array [Way] of CacheWay;
   faults_left: 0..1;
+  stores_left: 0..1;
   locked_held: boolean;
   quiet:       boolean;
 
@@ -201,7 +203,8 @@ function reserving(s: Slot): boolean;
 begin
   return slots[s].state = SLOT_QUEUED | slots[s].state = SLOT_ISSUE
        | slots[s].state = SLOT_READ | slots[s].state = SLOT_READY
-       | slots[s].state = SLOT_OFFERED | slots[s].state = SLOT_SERVICE;
+       | slots[s].state = SLOT_OFFERED | slots[s].state = SLOT_SERVICE
+       | slots[s].state = SLOT_COMMITTED;
 end;
 
 function buffer_free(): boolean;
@@ -209,15 +212,15 @@ begin
   return forall s: Slot do
     slots[s].state != SLOT_ISSUE & slots[s].state != SLOT_READ
     & slots[s].state != SLOT_READY & slots[s].state != SLOT_OFFERED
-    & slots[s].state != SLOT_SERVICE
+    & slots[s].state != SLOT_SERVICE & slots[s].state != SLOT_COMMITTED
   endforall;
 end;
 
 -- joins end at the offer to the sequencer
 function joinable(s: Slot; l: Line): boolean;
 begin
-  if !reserving(s) | slots[s].state = SLOT_OFFERED
-     | slots[s].state = SLOT_SERVICE then
+  if slots[s].state != SLOT_QUEUED & slots[s].state != SLOT_ISSUE
+     & slots[s].state != SLOT_READ & slots[s].state != SLOT_READY then
     return false;
   endif;
   return slots[s].line = l;
@@ -226,7 +229,7 @@ end;
 function blocked(s: Slot; l: Line): boolean;
 begin
   if slots[s].state != SLOT_OFFERED & slots[s].state != SLOT_SERVICE
-     & slots[s].state != SLOT_RECENT then
+     & slots[s].state != SLOT_COMMITTED & slots[s].state != SLOT_RECENT then
     return false;
   endif;
   return slots[s].line = l;
@@ -272,14 +275,15 @@ begin
   clear_slot(s);
 end;
 
--- a new reservation takes the way from every older fill of it
+-- a new reservation takes the way from every older fill of it that has not
+-- been committed
 procedure reserve(s: Slot; l: Line; kind: Kind; w: Way; install: boolean;
                   kill: boolean; kill_way: Way);
 begin
   if install then
     for t: Slot do
       if reserving(t) then
-        if slots[t].way = w then
+        if slots[t].way = w & slots[t].state != SLOT_COMMITTED then
           slots[t].install_ok := false;
         endif;
         if RESERVATION_CANCELS_CLEAR & slots[t].kill then
@@ -652,6 +656,20 @@ ruleset s: Slot do
     slots[s].state := SLOT_SERVICE;
   end;
 
+  -- slot edge -1; a stale slot reads again
+  rule "commit"
+    slots[s].state = SLOT_SERVICE
+  ==>
+  begin
+    if slots[s].stale then
+      slots[s].state := SLOT_ISSUE;
+      slots[s].stale := false;
+      undefine slots[s].old;
+    else
+      slots[s].state := SLOT_COMMITTED;
+    endif;
+  end;
+
   -- an offer stands only while the slot is still ready
   rule "drop"
     (slots[s].state = SLOT_READY | slots[s].state = SLOT_OFFERED)
@@ -663,7 +681,7 @@ ruleset s: Slot do
 
   -- install slot: tags, valid bit, the walker's clear and delivery at once
   rule "install"
-    slots[s].state = SLOT_SERVICE
+    slots[s].state = SLOT_COMMITTED
   ==>
   var
     w: Way;
@@ -716,6 +734,20 @@ ruleset s: Slot do
           if l = WALKED then
             walker.lookup.early := true;
           endif;
+        endif;
+
+        -- a refetch or walker fill of this way whose lookup came before
+        -- this install only delivers
+        if !INSTALL_CHECK_AT_STAGE_5 then
+          for t: Slot do
+            if t != s & reserving(t) then
+              if slots[t].way = w & slots[t].kind != KIND_NORMAL
+                 & slots[t].install_ok then
+                slots[t].install_ok := false;
+                cover "refetch or walker fill only delivers after an install into its way" true;
+              endif;
+            endif;
+          endfor;
         endif;
 
         -- an install into the way that a walker fill is to clear keeps it
@@ -780,9 +812,10 @@ endruleset;
 -- memory written, then every copy of the line marked or cleared
 ruleset l: Line do
   rule "store and snoop"
-    !quiet
+    !quiet & stores_left > 0
   ==>
   begin
+    stores_left := 0;
     for w: Way do
       if cache[w].valid then
         if cache[w].line = l then
@@ -828,7 +861,7 @@ ruleset l: Line do
           case SLOT_READY, SLOT_OFFERED:
             slots[s].state := SLOT_ISSUE;
             undefine slots[s].old;
-          case SLOT_SERVICE:
+          case SLOT_SERVICE, SLOT_COMMITTED:
             slots[s].stale := true;
             slots[s].old := true;
           endswitch;
@@ -866,9 +899,8 @@ end;
 -- Start state
 -- -----------------------------------------------------------------------------
 
--- the walked line starts in way 0, fetched by a miss, or in its locked way
--- after an earlier walk; start 2 holds the other line in the locked way
--- and is the same as start 0 unless INSTALL_CHECK_AT_STAGE_5 is set
+-- the walked line in way 0 or in the locked way, or the other line in the
+-- locked way
 ruleset resident: 0..2 do
   startstate "walked line resident"
   begin
@@ -887,12 +919,9 @@ ruleset resident: 0..2 do
     for w: Way do
       clear_way(w);
     endfor;
-    if resident = 2 & INSTALL_CHECK_AT_STAGE_5 then
+    if resident = 2 then
       cache[LOCKED_WAY].valid := true;
       cache[LOCKED_WAY].line := OTHER;
-    elsif resident = 2 then
-      cache[UNLOCKED_WAY].valid := true;
-      cache[UNLOCKED_WAY].line := WALKED;
     else
       cache[resident].valid := true;
       cache[resident].line := WALKED;
@@ -905,6 +934,7 @@ ruleset resident: 0..2 do
     endfor;
 
     faults_left := 1;
+    stores_left := 1;
     locked_held := resident = LOCKED_WAY;
     quiet := false;
   end;
