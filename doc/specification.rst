@@ -883,13 +883,14 @@ model follows one tag pipe edge by edge, with the install slot, the snoop
 unit and the tag repair. The refill model follows the miss slots step by
 step, with flush, the refetch of a locked line and the preload walker's
 fill. It was added after RTL freeze, when two faults were found outside the
-first two models (section 17.1). ``make model`` translates the models with
+first two models (section 17.1), and it shows an open fault of the RTL's
+install check (section 14.6). ``make model`` translates the models with
 rumur, compiles the verifiers with ``-O2 -mcx16`` and runs each on 4
 threads. It then runs the refill model under each rule of the frozen RTL
 that the change after freeze replaced, on one thread so that the trace is
 the shortest, and fails unless each of those runs fails on its property. It
 is not part of CI. The three models passed in a run of ``make model
-THREADS=2`` on commit e1960a5, whose figures are given in the following
+THREADS=2`` on commit 91afbdf, whose figures are given in the following
 table. Run time is the verifier's own figure, to which translation and
 compilation add about 10 s.
 
@@ -905,26 +906,26 @@ compilation add about 10 s.
      - 2 ports with 2 queue entries each, 2 lines in one set of 2 ways, 2 fill
        buffers, 1 data parity fault, any number of stores
      - 2,375,508
-     - 177 s
+     - 179 s
    * - Pipeline
      - 1 set of pipe B with 2 ways, 1 port with 2 queue entries, 1 fill
        buffer, 1 store with its snoop, 1 parity fault in tag copy B with its
        repair
      - 943,252
-     - 149 s
+     - 150 s
    * - Refill
      - 2 ports with 1 queue entry each, 2 lines in one set of 2 ways with
        way 1 locked, 2 miss slots sharing 1 fill buffer, 1 walk into the
-       locked way, 1 data parity fault, any number of stores
-     - 1,951,114
-     - 144 s
+       locked way, 1 data parity fault, 1 store with its snoop
+     - 2,101,206
+     - 128 s
 
 Idle fields (the line of a free entry or buffer, the data of a cleared way)
 are undefined in every model, so that states which differ only in them are
 counted once. The three runs of the refill model under the rules of the
-frozen RTL explored 621, 22,211 and 139,407 states before their
+frozen RTL explored 1,007, 45,438 and 254,871 states before their
 counterexamples CE-5 to CE-7 (section 14.4), and ``make model`` took 8 min
-57 s in all, the reference model's tests included.
+48 s in all, the reference model's tests included.
 
 Message model
 -------------
@@ -999,25 +1000,30 @@ data together, the end of that lookup (a hit's group, or at the refill
 intake a join, a replay or a new slot), delivery, a flush, the walker's
 start, lookup and intake, the fill buffer's assignment to a queued slot, the
 issue and the return of the read, the offer of a ready slot to the
-sequencer, the sequencer taking it, the install with the walker's clear and
-the fill delivery, the drop of a ready or offered slot that neither installs
-nor has a waiting bit, the release of a Recent slot, a store together with
-its snoop, the data parity fault, and a last rule after which no request,
-flush, walk, store or fault comes. Way 1 is locked and is the descriptor's
-way, so a miss always takes way 0. The walked line starts valid in way 0,
-where a miss fetched it, or in way 1 after an earlier walk. An install that
-falls between a lookup's tag read and its intake is recorded in the lookup,
-which stands for the install checks of the tag pipe up to the refill intake
-(sections 8.1 and 12). The rules of flush, refetch and the walker's clear
-are those of sections 8.1, 10 and 12. The model checks the properties below.
+sequencer, the sequencer taking it, the commit of its install slot, the
+install with the walker's clear and the fill delivery, the drop of a ready
+or offered slot that neither installs nor has a waiting bit, the release of
+a Recent slot, a store together with its snoop, the data parity fault, and a
+last rule after which no request, flush, walk, store or fault comes. Way 1
+is locked and is the descriptor's way, so a miss always takes way 0. The
+walked line starts valid in way 0, where a miss fetched it, or in way 1
+after an earlier walk, or the other line starts in way 1 from the walk of an
+older descriptor. An install that falls between a lookup's tag read and its
+intake is recorded in the lookup, which stands for the install checks of the
+tag pipe up to the refill intake (sections 8.1 and 12). A later reservation
+takes the way from a slot until the slot is committed, and a refetch or
+walker fill whose way is installed after its lookup only delivers, before
+and after it takes its slot (section 7.4). The rules of flush, refetch and
+the walker's clear are those of sections 8.1, 10 and 12. The model checks
+the properties below.
 
 * Ownership. A line is valid in at most one way. The walker's clear finds
   its way invalid or holding the walked line, never a line installed since
   the walker's lookup. The waiting bits of the slots match the waiting
   entries.
-* Locked line. Once the walker has installed its line in the locked way,
-  and until a store removes it, the line is valid in that way, or a slot
-  that will install it there holds the way. A refetch of the locked line
+* Locked line. While the walked line is in the locked way, from the start
+  or from the walk, and until a store removes it, the line is valid in that
+  way, or a slot that will install it there holds the way. A refetch of the locked line
   therefore restores it, whether or not its port is flushed.
 * Data. No install, no delivery and no valid way holds data older than a
   completed snoop.
@@ -1029,9 +1035,11 @@ refetch, that the walker's clear is cancelled by an install before and after
 the walker's slot is taken and otherwise removes the other copy, that a
 refetch restores the locked line, that a refetch takes a slot of its own
 beside its line's offered slot, that the walker is looked up again behind a
-refetch of its line, and that a snoop meets a walker fill's read. Two
-constants select the rules of the frozen RTL, and a third turns off the
-check that a line is valid in at most one way, for CE-7 only.
+refetch of its line, that a refetch or walker fill only delivers after an
+install into its way, and that a snoop meets a walker fill's read. Two
+constants select the rules of the frozen RTL, a third turns off the check
+that a line is valid in at most one way, for CE-7 only, and a fourth selects
+the RTL's split of the install check (section 14.6).
 
 Counterexamples
 ---------------
@@ -1202,11 +1210,26 @@ install checks from the tag pipe (stage 5 and the intake register) to the
 refill engine, which is one step in the model. It also leaves out the order
 of the miss queue (any queued slot may take the fill buffer), the second
 pipe and the arbitration, more than one fill buffer, more than one queue
-entry per port, tag parity and repair, ``WINDOW``, INVALIDATE, ``LOCK`` and ENABLE
-writes, AXI4 error responses, and more than one walk and descriptor line. A
-slot stays Recent until no lookup that read the tags before its install is
-still in flight, which stands for its 7 cycles (section 7.1), so the
-length of that window is not checked.
+entry per port, tag parity and repair, ``WINDOW``, INVALIDATE, ``LOCK`` and
+ENABLE writes, AXI4 error responses, more than one store, and more than one
+walk and descriptor line. A slot stays Recent until no lookup that read the
+tags before its install is still in flight, which stands for its 7 cycles
+(section 7.1), so the length of that window is not checked.
+
+The model checks the rule of section 7.4 as written, so a refetch or walker
+fill checks every install into its way from its lookup's tag read to its
+own install. The RTL applies that check to the fill's own install only up
+to tag pipe stage 5, which sees installs one to three edges after the tag
+read. After stage 5 it checks only the clears, the refetch's invalidation
+and the walker's clear of the other way. Run with
+``INSTALL_CHECK_AT_STAGE_5`` (``make -C model/murphi handoff``), which
+stands for that split, the model fails on the locked line after 576,014
+states. The other line is in the locked way from an older walk, and the
+walker has committed the install of the walked line there. A lookup of the
+other line finds a data parity error and takes a refetch slot, the walker's
+install writes the walked line, and the refetch then writes the other line
+over it, so the line just preloaded leaves its locked way. This is open. No
+testbench case covers it, and ``handoff`` is not part of ``make model``.
 
 The message and pipeline models follow the protocol as it stood before the
 RTL, and four rules of this specification have changed since without a new
