@@ -43,8 +43,8 @@ const
   CHECK_TWO_WAYS: true;
 
   -- The RTL ends the check of a refetch's or walker fill's own install
-  -- against later installs at tag pipe stage 5, and only the walker's clear
-  -- is checked after it.  This runs that split instead of the rule of the
+  -- against later installs at tag pipe stage 5, and only the clears are
+  -- checked after it.  This runs that split instead of the rule of the
   -- specification, which checks every install before the fill's own.
   INSTALL_CHECK_AT_STAGE_5: false;
 
@@ -412,7 +412,7 @@ ruleset p: Port do
         done := true;
       endif;
 
-      -- join a slot of the line, before its sequencer takes it
+      -- join a slot of the line until it is offered
       for s: Slot do
         if !done & joinable(s, entry.line) then
           join(s, p);
