@@ -890,7 +890,7 @@ threads. It then runs the refill model under each rule of the frozen RTL
 that the change after freeze replaced, on one thread so that the trace is
 the shortest, and fails unless each of those runs fails on its property. It
 is not part of CI. The three models passed in a run of ``make model
-THREADS=2`` on commit 91afbdf, whose figures are given in the following
+THREADS=2`` on commit 689f9bc, whose figures are given in the following
 table. Run time is the verifier's own figure, to which translation and
 compilation add about 10 s.
 
