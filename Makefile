@@ -156,7 +156,9 @@ ci:
 # Every level from a clean checkout to GDS, the hand-off views, the
 # project's own checks and, last, the release run of sign-off. Each own
 # check logs to the sign-off folder; one that fails is listed and fails the
-# target, but the release run still goes ahead.
+# target, but the release run still goes ahead. A release compares its
+# figures with runs/signoff.csv and cannot renew it, so it takes no
+# SIGNOFF_FLAGS; make signoff-full SIGNOFF_FLAGS=--record renews the record.
 OWN_CHECKS := checks flow-check clock-report check-floorplan xprop-rtl xprop-netlist model
 
 signoff: layout views
@@ -169,7 +171,7 @@ signoff: layout views
 	    echo "FAIL $$step (log $(SIGNOFF_DIR)/own/$$step.log)" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
 	  fi; \
 	done
-	signoff run $(CONFIG) -j 8 --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/icache
+	signoff run $(CONFIG) -j 8 --release --out $(SIGNOFF_DIR)/icache
 	! grep '^FAIL' $(SIGNOFF_DIR)/own/results.txt
 
 # ------------------------------------------------------------------------------
