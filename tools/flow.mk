@@ -14,3 +14,6 @@ export PNR_CLOSE_REACHABLE ?= 1
 # sign-off takes once for both sides; with the derates on that latency the
 # tool read port-to-port paths 0.375 ns worse than sign-off
 export PNR_PORT_DERATES    ?= data
+
+# Timer settings of the views' sessions (flow/views.tcl)
+export VIEWS_TIMER_TCL     ?= $(PROJECT_DIR)/tools/views_timer.tcl
