@@ -18,6 +18,10 @@ VIEWS_LAYOUT   = $(VIEWS_RESULTS)/$(VIEWS_SOURCE).odb $(VIEWS_RESULTS)/$(VIEWS_S
 VIEWS_NOMINAL  = $(VIEWS_DIR)/work/icache_nominal.spef
 VIEWS_OPENROAD ?= $(shell command -v openroad)
 
+# The timer settings that tools/flow.mk names for the views' sessions, as a
+# prerequisite of every step that times the layout
+VIEWS_TIMER    ?= $(wildcard tools/views_timer.tcl)
+
 # Each step is one session of the layout tool in the flow's environment;
 # its log goes to $(VIEWS_DIR)/logs
 VIEWS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
@@ -46,7 +50,7 @@ views-clean:
 # Abstract, netlist and layout
 # ------------------------------------------------------------------------------
 
-$(VIEWS_DIR)/icache.lef $(VIEWS_DIR)/icache.v &: $(VIEWS_LAYOUT) flow/views.tcl
+$(VIEWS_DIR)/icache.lef $(VIEWS_DIR)/icache.v &: $(VIEWS_LAYOUT) flow/views.tcl $(VIEWS_TIMER)
 	$(call views_step,flow/views.tcl,views_abstract,VIEWS_STEP=abstract VIEWS_CORNERS=slow_1p08V_125C)
 
 $(VIEWS_DIR)/icache.gds: $(VIEWS_RESULTS)/6_final.gds
@@ -62,7 +66,8 @@ $(VIEWS_DIR)/icache.gds: $(VIEWS_RESULTS)/6_final.gds
 $(VIEWS_NOMINAL): $(VIEWS_RESULTS)/$(VIEWS_SOURCE).def flow/views.tcl
 	$(call views_step,flow/views.tcl,views_extract,OPENROAD_EXE=$(VIEWS_OPENROAD) VIEWS_STEP=extract)
 
-$(VIEWS_DIR)/icache_%.lib $(VIEWS_DIR)/icache_%.spef: $(VIEWS_LAYOUT) $(VIEWS_NOMINAL) flow/views.tcl
+$(VIEWS_DIR)/icache_%.lib $(VIEWS_DIR)/icache_%.spef: $(VIEWS_LAYOUT) $(VIEWS_NOMINAL) flow/views.tcl \
+    $(VIEWS_TIMER)
 	$(call views_step,flow/views.tcl,views_$*,VIEWS_STEP=corner VIEWS_CORNERS=$*)
 
 # ------------------------------------------------------------------------------
@@ -72,7 +77,7 @@ $(VIEWS_DIR)/icache_%.lib $(VIEWS_DIR)/icache_%.spef: $(VIEWS_LAYOUT) $(VIEWS_NO
 # Setup is judged at the slow corner and hold at the fast one, so both are
 # loaded when the reference register is chosen
 $(VIEWS_DIR)/icache_%.sdc: constraints/icache_%.sdc $(VIEWS_DIR)/icache_slow_1p08V_125C.spef \
-    $(VIEWS_LAYOUT) flow/views.tcl
+    $(VIEWS_LAYOUT) flow/views.tcl $(VIEWS_TIMER)
 	$(call views_step,flow/views.tcl,views_$*,VIEWS_STEP=mode VIEWS_MODE=$* \
 	  VIEWS_MODE_SDC=$(CURDIR)/$< VIEWS_SPEF=$(VIEWS_OUT)/icache_slow_1p08V_125C.spef \
 	  VIEWS_CORNERS="slow_1p08V_125C fast_1p32V_m40C")
@@ -112,7 +117,8 @@ ir-estimate: $(VIEWS_DIR)/power_sources.toml $(VIEWS_DEF) scripts/ir_estimate.tc
 # A model figure may be at most 20 ps optimistic, the error that hides a
 # miss at the top, and at most 0.25 ns pessimistic, the specification's setup
 # uncertainty. The model is written by the layout tool's timer, whose delays
-# on weak drivers into long port wires differ from sign-off's.
+# on weak drivers into long port wires differ from sign-off's, and which
+# times a gate's inputs one by one only with the settings of VIEWS_TIMER_TCL.
 VIEWS_CHECK_DIR           ?= build/views_check
 VIEWS_CHECK_CORNERS       := slow_1p08V_125C fast_1p32V_m40C
 VIEWS_CHECK_TOLERANCE     ?= 0.020

@@ -56,6 +56,14 @@ foreach corner $corners {
 
 read_db $::env(RESULTS_DIR)/$stem.odb
 
+# The layout tool's timer times a gate's inputs that carry copies of one
+# signal as switching together unless told otherwise, which speeds the
+# early edge at every voter. Sign-off times them one by one, so the
+# settings for that, which name the tool, are sourced from tools/.
+if {[info exists ::env(VIEWS_TIMER_TCL)] && $::env(VIEWS_TIMER_TCL) ne ""} {
+  source $::env(VIEWS_TIMER_TCL)
+}
+
 # ------------------------------------------------------------------------------
 # Abstract and netlist
 # ------------------------------------------------------------------------------
