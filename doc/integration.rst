@@ -10,11 +10,14 @@ cluster fabric on its south side. These notes give what the cluster top needs
 to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
-Figures are taken from layout ``icache_27``, the whole sign-off run
-``signoff_5`` on it, and the views runs ``views_1`` to ``views_3``
-(``make views`` and ``make views-check`` on that layout). Each figure names
-its run. Each kind of figure stands in one table, so that the tables can be
-refreshed from the final layout.
+Figures are taken from layout ``icache_32``, the release build of commit
+1e7771d, and from two sets of views of it: the views of the release build
+(``make views`` and ``make views-check`` there) and run ``views_4``, the same
+steps on copies of the release's final files with the views scripts of
+section 1.1. The static IR drop and the block's own sign-off slacks are
+still those of the whole sign-off run ``signoff_5`` on the earlier layout
+``icache_27``. Each figure names its run. Each kind of figure stands in one
+table, so that the tables can be refreshed from the final layout.
 
 
 Hand-off views
@@ -22,16 +25,16 @@ Hand-off views
 
 ``make views`` builds the views below into ``build/views`` from the final
 routed database (``6_final.odb``, ``.def``, ``.sdc`` and ``.gds`` of the
-layout). Run ``views_3`` took 3 min 31 s on three threads in 1.0 GB, about
-two minutes of it the extraction.
+layout). Run ``views_4`` took 2 min 47 s on three threads, and a second build
+of the same views took 2 min 34 s with at most 1.0 GB in one process.
 
 ==========================  =================================================================
 File                        Contents
 ==========================  =================================================================
 ``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
 ``icache.v``                Final netlist with scan and voter cells, without physical-only
-                            cells (154,693 filler cells and 44 antenna diodes left out,
-                            131,703 instances kept)
+                            cells (155,199 filler cells and 47 antenna diodes left out,
+                            133,522 instances kept)
 ``icache.lef``              Abstract: outline, signal and supply pins, obstructions
 ``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
 ``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
@@ -45,20 +48,22 @@ with that corner alone, because a session with several corners loaded gives
 every model the slow corner's clock-to-output delays.
 
 The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
-the platform's rules, which is how sign-off extracts it. For layout
-``icache_27`` it equals sign-off's typical SPEF apart from the date line. Each
-corner's file scales that capacitance through its ``C_UNIT`` line (1.12 at
-slow, 1.0 at typical, 0.88 at fast), with resistance unchanged, as sign-off
-does. The layout tool's own extraction, which run ``views_1`` used, gave 3.4%
-more wire capacitance (1644.8 against 1590.8 pF at typical) and is no longer
-used.
+the platform's rules, which is how sign-off extracts it. Each corner's file
+scales that capacitance through its ``C_UNIT`` line (1.12 at slow, 1.0 at
+typical, 0.88 at fast), with resistance unchanged, as sign-off does. For
+layout ``icache_32`` the nominal file of ``views_4`` equals the typical SPEF
+of sign-off run ``signoff_6`` apart from the date line, and so do the slow
+and fast files (134,298 nets). The layout tool's own extraction, which run
+``views_1`` used on ``icache_27``, gave 3.4% more wire capacitance and is no
+longer used.
 
-The SPEF holds the 44 antenna diodes (``ANTENNA_1`` to ``ANTENNA_44``) that
+The SPEF holds the 47 antenna diodes (``ANTENNA_1`` to ``ANTENNA_47``) that
 the netlist leaves out, so a timer that reads both warns about them and drops
-their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics,
+their pin load (about 1.1 fF each). Of the drivers, 34 have no parasitics,
 because their nets have no load: unused inputs (``fetchP_req_addr[3:0]``,
 ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``), the three unused outputs
-of each companion macro, and five clock buffers whose outputs are unloaded.
+of each of the four companion macros, and three clock buffers whose outputs
+are unloaded.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -69,9 +74,31 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. It took 4 min 29 s with ``-j 2`` and 3.1 GB
-(``views_3``). ``make views-check-planted`` shows each kind of its checks
-failing on a planted fault.
+and every other instance kept. On ``views_4`` it took 2 min 47 s with
+``-j 2``, and on the second build 3 min 9 s with at most 2.7 GB in one
+process. ``make views-check-planted`` shows each kind of its checks failing
+on a planted fault, and every planted case of ``views_4`` failed as it
+should (1 min 3 s).
+
+The views of the release build failed the check on one item, the early
+delay of ``snoop_ready`` in the slow model (section 8.3). Those views were
+written before the timer setting below, and only their three Liberty files
+differ from those of ``views_4``. The abstract, netlist, GDS, SPEF and SDC
+files of both are identical apart from date lines, so the hand-off takes the
+release's files with the Liberty files of ``views_4``, or a new ``make
+views``.
+
+Views scripts
+-------------
+
+The layout tool writes the timing model. By default its timer treats the
+inputs of a gate that carry copies of one signal as switching together, and
+takes time off the early edge for it. Sign-off times every input alone. In
+layout ``icache_32`` the output NAND of the voter of ``snoop_ready`` drives
+127 fF of port wire, and that credit took 0.29 ns off its early delay and
+0.46 ns off its slew. ``flow/views.tcl`` therefore sources the timer
+settings that ``tools/flow.mk`` names (``VIEWS_TIMER_TCL``) in every session
+that reads the layout, and these time each input alone.
 
 
 Outline, pins and layers
@@ -103,8 +130,10 @@ The abstract blocks every layer over the whole die, except the gaps at the
 supply strap ends (section 4), so the cluster's wires reach the block only at
 its pins. ``make views-check`` compares every pin of the abstract with the
 final DEF (name, direction, layer, shapes within 0.005 um and edge), the
-outline, and the obstructions at 18,164 sample points of each layer. Run
-``views_3`` passed all 975 pins, the two supply pins included.
+outline, and the obstructions at 18,164 sample points of each layer. The
+release views and run ``views_4`` passed all 975 pins, the two supply pins
+included (696 on the north edge and 158 on the south edge on Metal2, 119 on
+the west edge on Metal3).
 
 The layout holds filler cells but no metal fill, so the density rules apply
 once the chip is filled.
@@ -119,7 +148,7 @@ The clocks enter on the west edge at the pins below, on Metal3.
 Pin         Position (um)  Frequency    Relation
 ==========  =============  ===========  ==============================================
 ``clk``     y = 1005.48    125 MHz      Core clock, twice the SDRAM clock
-``pclk``    y = 1123.92    25 MHz       Asynchronous to ``clk``
+``pclk``    y = 1144.08    25 MHz       Asynchronous to ``clk``
 ==========  =============  ===========  ==============================================
 
 Both clocks run at 20 MHz in scan shift. No port runs on a divided clock, so
@@ -128,29 +157,30 @@ to a fabric on the SDRAM clock belongs to the cluster.
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin and its spread are listed below by region, as ``make clock-report``
-measures them on layout ``icache_27`` with each corner's scaled extraction.
-Each entry gives the mean arrival and, in brackets, the spread from the
-earliest to the latest sink, in ns. Port registers are those that a fetch
-port reaches or is reached from. The macros are clocked about 0.45 ns ahead
-of the registers on purpose (Instruction cache specification, section 18).
+measures them on layout ``icache_32`` with each corner's scaled extraction
+(the run of ``make checks`` in the release build). Each entry gives the mean
+arrival and, in brackets, the spread from the earliest to the latest sink,
+in ns. Port registers are those that a fetch port reaches or is reached
+from. The macros are clocked ahead of the registers on purpose (Instruction
+cache specification, section 18), by 0.41 ns at slow on this layout.
 
 =======================  ======  ===============  ===============  ===============
 Region                   Sinks   Slow             Typical          Fast
 =======================  ======  ===============  ===============  ===============
-``clk`` port 0           1581    3.303 (0.181)    2.013 (0.119)    1.289 (0.073)
-``clk`` port 1           1581    3.302 (0.190)    2.012 (0.124)    1.290 (0.077)
-``clk`` port 2           1581    3.321 (0.330)    2.019 (0.203)    1.287 (0.125)
-``clk`` port 3           1581    3.330 (0.202)    2.026 (0.127)    1.294 (0.068)
-``clk`` port registers   7366    3.282 (0.321)    1.997 (0.199)    1.279 (0.122)
-``clk`` middle band      13601   3.303 (0.423)    2.010 (0.262)    1.287 (0.157)
-``clk`` macros           11      2.833 (0.059)    1.723 (0.050)    1.110 (0.042)
-``pclk``                 261     0.783 (0.023)    0.493 (0.012)    0.334 (0.009)
+``clk`` port 0           1581    3.334 (0.177)    2.058 (0.117)    1.342 (0.074)
+``clk`` port 1           1581    3.349 (0.303)    2.062 (0.187)    1.339 (0.126)
+``clk`` port 2           1581    3.321 (0.157)    2.049 (0.111)    1.335 (0.073)
+``clk`` port 3           1581    3.361 (0.207)    2.075 (0.135)    1.349 (0.080)
+``clk`` port registers   7330    3.339 (0.427)    2.059 (0.268)    1.345 (0.173)
+``clk`` middle band      13649   3.369 (0.559)    2.080 (0.355)    1.360 (0.231)
+``clk`` macros           11      2.934 (0.208)    1.835 (0.191)    1.227 (0.156)
+``pclk``                 261     0.717 (0.015)    0.454 (0.014)    0.310 (0.010)
 =======================  ======  ===============  ===============  ===============
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
 the cluster's tree must reach the block's ``clk`` pin earlier than the cores'
-registers by the port register mean above (3.282 ns at slow, 1.279 ns at
+registers by the port register mean above (3.339 ns at slow, 1.345 ns at
 fast), within the skew that the cluster allows for a core-to-block path.
 ``pclk`` needs the same with its own figure, and no relation between ``clk``
 and ``pclk`` is assumed. The port arcs of the timing model already hold the
@@ -189,7 +219,9 @@ for the sum of the drop in the cluster's grid up to the feed points and the
 drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
-workload, sign-off run ``signoff_5``).
+workload, sign-off run ``signoff_5`` on layout ``icache_27``). These figures
+are not yet those of layout ``icache_32``, and must be replaced by those of
+sign-off run ``signoff_6`` on it.
 
 =====  ============  ====================  ==========================
 Rail   Limit         Block, ``signoff_5``  Left to the cluster's grid
@@ -261,8 +293,8 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
-ns of the cycle (0.84 ns in the slow timing model with its 5% derate, run
-``views_3``). The core's side of that path must fit in the two budgets of 3.2
+ns of the cycle (0.78 to 0.83 ns in the slow timing model with its 5% derate,
+an ideal input edge and a 20 fF load, run ``views_4``). The core's side of that path must fit in the two budgets of 3.2
 ns, from its own register to ``rsp_ready`` and from ``req_ready`` to its own
 register. The core must not make ``rsp_ready`` depend on ``req_ready``, which
 would close a loop.
@@ -316,24 +348,28 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (run ``views_3``). The
+The clock arcs of the model, in ns, are listed below (run ``views_4``). The
 clock tree arcs give the earliest and latest arrival at a sink of the tree,
 the macros included.
 
 ====================================  ========  ========  ========
 Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
-``clk`` min clock tree path           2.621     1.611     1.072
-``clk`` max clock tree path           3.473     2.166     1.433
-``clk`` minimum period                7.921     4.841     3.149
-``pclk`` min clock tree path          0.730     0.458     0.310
-``pclk`` max clock tree path          0.765     0.481     0.327
+``clk`` min clock tree path           2.586     1.592     1.061
+``clk`` max clock tree path           3.434     2.145     1.422
+``clk`` minimum period                7.877     4.817     3.172
+``pclk`` min clock tree path          0.654     0.409     0.275
+``pclk`` max clock tree path          0.688     0.434     0.296
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. The block's internal timing is signed off by ``signoff_5``
-(setup slack 0.122 ns at slow with 0.25 ns uncertainty, hold slack 0.113 ns at
-fast), and the top does not need to time inside the block.
+uncertainty. The release views give the same clock tree arcs and a minimum
+period 0.02 to 0.03 ns longer (7.899 ns at slow), because their timer still
+treated a voter's inputs as switching together. The block's internal timing
+was signed off on layout ``icache_27`` by ``signoff_5`` (setup slack 0.122 ns
+at slow with 0.25 ns uncertainty, hold slack 0.113 ns at fast), and sign-off
+run ``signoff_6`` on layout ``icache_32`` is to give these figures anew. The
+top does not need to time inside the block.
 
 Check against flat timing
 -------------------------
@@ -345,44 +381,60 @@ ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
 the input's setup and hold arcs to its first register and the output's late
 and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
 20 ps optimistic, the error that would hide a miss at the top, and at most
-0.25 ns pessimistic. Run ``views_3`` gave the figures below, and every one
+0.25 ns pessimistic. Run ``views_4`` gave the figures below, and every one
 passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
 ===============  ========================  ==========  ===============  ===============
-Fetch request    ``fetch0_req_addr[31]``   setup       -0.578/-0.579    -0.344/-0.344
-Fetch request    ``fetch0_req_addr[31]``   hold        1.451/1.451      0.674/0.674
-Fetch request    ``fetch0_req_ready``      late out    7.243/7.233      2.951/2.949
-Fetch request    ``fetch0_req_ready``      early out   5.296/5.400      2.136/2.175
-Fetch response   ``fetch3_rsp_ready``      setup       0.454/0.453      0.226/0.226
-Fetch response   ``fetch3_rsp_ready``      hold        2.349/2.350      0.957/0.957
-Fetch response   ``fetch3_rsp_data[127]``  late out    4.891/4.891      1.933/1.933
-Fetch response   ``fetch3_rsp_data[127]``  early out   4.246/4.247      1.670/1.670
-AXI4 address     ``axi_arready``           setup       0.051/0.048      0.005/0.004
-AXI4 address     ``axi_arready``           hold        2.492/2.494      1.002/1.002
-AXI4 address     ``axi_araddr[31]``        late out    4.962/4.915      1.984/1.962
-AXI4 address     ``axi_araddr[31]``        early out   3.920/4.111      1.562/1.633
-AXI4 data        ``axi_rdata[63]``         setup       -1.962/-1.966    -0.748/-0.751
-AXI4 data        ``axi_rdata[63]``         hold        2.550/2.551      0.998/0.999
-AXI4 data        ``axi_rready``            late out    4.824/4.783      1.934/1.916
-AXI4 data        ``axi_rready``            early out   3.877/4.055      1.546/1.613
-Snoop            ``snoop_addr[27]``        setup       -1.797/-1.798    -0.737/-0.737
-Snoop            ``snoop_addr[27]``        hold        2.360/2.361      0.971/0.971
-Snoop            ``snoop_ready``           late out    4.828/4.784      1.960/1.940
-Snoop            ``snoop_ready``           early out   3.895/4.044      1.576/1.631
-APB3             ``apb_pwdata[31]``        setup       0.378/0.378      0.103/0.103
-APB3             ``apb_pwdata[31]``        hold        -0.076/-0.077    0.014/0.014
-APB3             ``apb_prdata[31]``        late out    1.826/1.784      0.753/0.734
-APB3             ``apb_prdata[31]``        early out   1.331/1.433      0.548/0.587
+Fetch request    ``fetch0_req_addr[31]``   setup       -0.551/-0.552    -0.328/-0.329
+Fetch request    ``fetch0_req_addr[31]``   hold        1.418/1.418      0.664/0.664
+Fetch request    ``fetch0_req_ready``      late out    6.793/6.784      2.804/2.803
+Fetch request    ``fetch0_req_ready``      early out   5.028/5.028      2.008/2.009
+Fetch response   ``fetch3_rsp_ready``      setup       0.572/0.571      0.250/0.249
+Fetch response   ``fetch3_rsp_ready``      hold        1.933/1.934      0.781/0.781
+Fetch response   ``fetch3_rsp_data[127]``  late out    5.007/5.008      1.972/1.971
+Fetch response   ``fetch3_rsp_data[127]``  early out   4.339/4.339      1.698/1.697
+AXI4 address     ``axi_arready``           setup       0.111/0.110      -0.001/-0.002
+AXI4 address     ``axi_arready``           hold        2.305/2.306      0.945/0.945
+AXI4 address     ``axi_araddr[31]``        late out    4.817/4.817      1.939/1.938
+AXI4 address     ``axi_araddr[31]``        early out   4.040/4.042      1.617/1.618
+AXI4 data        ``axi_rdata[63]``         setup       -1.768/-1.771    -0.703/-0.706
+AXI4 data        ``axi_rdata[63]``         hold        2.353/2.354      0.951/0.952
+AXI4 data        ``axi_rready``            late out    4.924/4.925      1.978/1.977
+AXI4 data        ``axi_rready``            early out   4.079/4.081      1.628/1.630
+Snoop            ``snoop_addr[27]``        setup       -1.621/-1.622    -0.670/-0.670
+Snoop            ``snoop_addr[27]``        hold        2.198/2.199      0.910/0.910
+Snoop            ``snoop_ready``           late out    6.111/6.107      2.380/2.380
+Snoop            ``snoop_ready``           early out   5.022/5.022      1.926/1.928
+APB3             ``apb_pwdata[31]``        setup       0.274/0.274      0.079/0.079
+APB3             ``apb_pwdata[31]``        hold        -0.010/-0.010    0.024/0.024
+APB3             ``apb_prdata[31]``        late out    1.701/1.700      0.699/0.698
+APB3             ``apb_prdata[31]``        early out   1.369/1.369      0.557/0.557
 ===============  ========================  ==========  ===============  ===============
 
-Setup and hold arcs agree within 4 ps, and no figure is more than 2 ps
-optimistic. The output delays of the model are up to 0.19 ns pessimistic
-(``axi_araddr[31]`` early at slow), because the model is written by the layout
-tool's timer, whose delays for a weak voter gate driving a long port wire
-differ from OpenROAD's. The same check shows that the model's delay arcs
-carry no derate (section 8.1). Only these 12 ports were compared.
+Setup and hold arcs agree within 3 ps, and no figure is more than 1 ps
+optimistic or more than 9 ps pessimistic. The same check shows that the
+model's delay arcs carry no derate (section 8.1). Only these 12 ports were
+compared.
+
+The views of the release build gave the same setup and hold figures, but
+output figures up to 0.40 ns pessimistic, because their timer treated the
+two inputs of each voter's output NAND as switching together (section 1.1).
+One item failed, as below, and the other 23 items of the slow corner and
+all 24 of the fast corner passed.
+
+===============  ==================  ==========  ===============  ===============
+Interface        Port                Figure      Slow model/flat  Result
+===============  ==================  ==========  ===============  ===============
+Snoop            ``snoop_ready``     early out   4.621/5.022      Failed, 0.402 ns
+                                                                  pessimistic
+AXI4 data        ``axi_rready``      early out   3.858/4.081      Passed, 0.224 ns
+                                                                  pessimistic
+AXI4 address     ``axi_araddr[31]``  early out   3.855/4.042      Passed, 0.187 ns
+                                                                  pessimistic
+===============  ==================  ==========  ===============  ===============
+
 
 Limits
 ------
@@ -404,8 +456,9 @@ The model has these limits.
 
 No port arc passes through an SRAM macro, since every macro pin is registered
 inside the block (a query of every input to every macro pin, and of every
-macro pin to every output, found no path on layout ``icache_27``). The port
-arcs therefore rest on standard cell views alone. The clock tree and period
+macro pin to every output, found no path on layout ``icache_27`` and again
+on ``icache_32``, while the same queries found paths to and from registers).
+The port arcs therefore rest on standard cell views alone. The clock tree and period
 arcs include the macros. At the fast corner they rest on the kit's fast SRAM
 views, which are characterized at -55 C rather than -40 C, so those figures
 are estimates. The kit has slow, typical and fast views of all three macro
@@ -429,13 +482,13 @@ Pin                Dir  Width  Use
 =================  ===  =====  ===================================================
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
-and the resets are driven directly. The chain lengths of layout ``icache_27``
-are given below. The longest chain shifts in 66.45 us at 20 MHz.
+and the resets are driven directly. The chain lengths of layout ``icache_32``
+are given below. The longest chain shifts in 66.60 us at 20 MHz.
 
 =========  =========  ===================
 Chains     Clock      Flops in each chain
 =========  =========  ===================
-0 to 14    ``clk``    1,328 or 1,329
+0 to 14    ``clk``    1,331 or 1,332
 15         ``pclk``   261
 =========  =========  ===================
 
@@ -494,6 +547,10 @@ The following are not delivered yet.
   the cluster's grid must reach into the outline to join them (section 4).
   Straps that reach the edges need a new layout.
 * There is no timing model of the shift mode (section 8.4).
-* Five clock buffers drive no load (``clk_tree_4_5``, ``clk_tree_4_9``,
-  ``clk_tree_4_21``, ``clk_tree_4_25`` and ``clk_tree_4_28``). They are part
-  of the layout that sign-off passed, and cost only their area and leakage.
+* Three clock buffers of layout ``icache_32`` drive no load
+  (``clk_tree_4_5``, ``clk_tree_4_25`` and ``clk_tree_4_28``, five on
+  ``icache_27``, which sign-off passed with them). They cost only their area
+  and leakage.
+* The static IR drop (section 4) and the block's sign-off slacks (section
+  8.2) are still those of ``signoff_5`` on layout ``icache_27``, until
+  ``signoff_6`` on layout ``icache_32`` has ended.
