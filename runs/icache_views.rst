@@ -1,5 +1,5 @@
-Hand-off views of layout icache_27
-==================================
+Hand-off views of layouts icache_27 and icache_32
+=================================================
 
 Three views runs were made on layout ``icache_27`` with ``make views``,
 reading the final database of the main build read-only. Run ``views_1`` used
@@ -105,3 +105,84 @@ Not run
 No views of the shift mode were made beyond its SDC. The typical corner's
 model was not compared with flat timing. The open strap ends were not tried
 in a cluster top.
+
+Views of the release layout icache_32
+-------------------------------------
+
+The release build of commit 1e7771d ran ``make views`` and ``make checks``
+on layout ``icache_32``. Its views check failed one of 62 items.
+
+::
+
+  FAIL slow_1p08V_125C early_output snoop_ready  snoop model 4.621 flat 5.022 ns (-0.402, pessimistic)
+
+On ``icache_27`` (``views_3``) the same figure was 3.895 against 4.044 ns.
+Both timers were given the slow SPEF of the release views, and
+``report_checks -path_delay min -to snoop_ready`` took the same path in
+each: from ``u_snoop.u_intake.copy2_q[30]`` through the voter's
+``u_third`` and ``u_out`` gates, ``rebuffer17921`` and ``output8725``. The
+clock arrived at the register at 3.009 ns in the model's session and at
+3.010 ns in flat timing, and an output check has no capture clock path, so
+CRPR plays no part. No reset or scan path was involved. The gap lay at ``u_out``, a ``sg13g2_nand2_1`` that
+drives 127 fF of port wire.
+
+==============================  ======================  ====================
+Early, derated (ns)             Model's session         Flat timing
+==============================  ======================  ====================
+Register Q to ``u_out/Y``       0.317 (slew 0.342)      0.637 (slew 0.801)
+``u_out/Y`` to buffer output    0.607                   0.688
+Arrival at ``snoop_ready``      4.621                   5.022
+==============================  ======================  ====================
+
+The layout tool's delay report at ``u_out`` took 0.292 ns off the delay and
+0.462 ns off the slew of the rising output for inputs that switch together.
+By default its timer treats the inputs of a gate that carry copies of one
+signal as switching together. Both inputs of the voter's output NAND fall
+together when the three copies rise, and the tool takes that from the early
+delay. Sign-off's timer times each input alone. On ``icache_27`` the same
+NAND drove 4 fF and the credit there was 0.036 ns.
+
+The derate setting of the layout tool for port clock paths did not cause
+the gap. A session with that setting left empty took the same path with the
+same figures and wrote a model equal to the release's apart from its header
+line.
+
+Fix and run views_4
+-------------------
+
+The views' sessions now source the timer settings of ``tools/`` after the
+layout is read, which time each input of a gate alone. Run ``views_4`` is
+``make views`` (2 min 47 s on three threads) on copies of the release's
+``6_final`` files, then ``make -j 2 views-check`` (2 min 47 s) and ``make
+views-check-planted`` (1 min 3 s). A second build of the same views into
+another folder took 2 min 34 s with at most 1.0 GB in one process, and its
+check 3 min 9 s with at most 2.7 GB. Its Liberty files and its check report
+equal those of ``views_4``. The abstract, netlist, GDS, SPEF and SDC files equal
+the release's apart from date lines, and the three Liberty files changed.
+Each corner's SPEF equals that of sign-off run ``signoff_6`` apart from its
+date line.
+
+===========================================  ================  ===========
+Figure (slow unless named)                   Release views     ``views_4``
+===========================================  ================  ===========
+Items passed                                 61 of 62          62 of 62
+Early ``snoop_ready``, model/flat (ns)       4.621/5.022       5.022/5.022
+Late ``snoop_ready``, model/flat (ns)        6.155/6.107       6.111/6.107
+Early ``axi_rready``, model/flat (ns)        3.858/4.081       4.079/4.081
+Early ``axi_araddr[31]``, model/flat (ns)    3.855/4.042       4.040/4.042
+Early ``snoop_ready``, fast, model/flat      1.793/1.928       1.926/1.928
+Most pessimistic figure (ns)                 0.402             0.009
+Most optimistic figure (ns)                  0.001             0.001
+``clk`` minimum period of the model (ns)     7.899             7.877
+===========================================  ================  ===========
+
+On this layout the setting also took the pessimism out of the other
+outputs (0.224 ns at early ``axi_rready`` before), which ``views_3`` had put
+down to a weak voter gate on a long port wire. Setup and hold figures did
+not change. The release's slow model, checked against the flat figures of
+``views_4``, failed again on the same item with the same figures, so the
+check still catches this fault. All five planted cases failed as they
+should, naming their items.
+
+Not run: the typical model against flat timing, and the views of the
+release build itself, which were read and not rebuilt.
