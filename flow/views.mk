@@ -116,9 +116,9 @@ ir-estimate: $(VIEWS_DIR)/power_sources.toml $(VIEWS_DEF) scripts/ir_estimate.tc
 #
 # A model figure may be at most 20 ps optimistic, the error that hides a
 # miss at the top, and at most 0.25 ns pessimistic, the specification's setup
-# uncertainty. The model is written by the layout tool's timer, whose delays
-# on weak drivers into long port wires differ from sign-off's, and which
-# times a gate's inputs one by one only with the settings of VIEWS_TIMER_TCL.
+# uncertainty. The model is written by the layout tool's timer, which times
+# a gate's inputs one by one, as sign-off does, only with the settings of
+# VIEWS_TIMER_TCL.
 VIEWS_CHECK_DIR           ?= build/views_check
 VIEWS_CHECK_CORNERS       := slow_1p08V_125C fast_1p32V_m40C
 VIEWS_CHECK_TOLERANCE     ?= 0.020
