@@ -60,9 +60,12 @@ read_db $::env(RESULTS_DIR)/$stem.odb
 # signal as switching together unless told otherwise, which speeds the
 # early edge at every voter. Sign-off times them one by one, so the
 # settings for that, which name the tool, are sourced from tools/.
-if {[info exists ::env(VIEWS_TIMER_TCL)] && $::env(VIEWS_TIMER_TCL) ne ""} {
-  source $::env(VIEWS_TIMER_TCL)
+# Without them the model's early arcs are short, so a missing file stops
+# the step.
+if {![info exists ::env(VIEWS_TIMER_TCL)] || ![file isfile $::env(VIEWS_TIMER_TCL)]} {
+  error "views: no timer settings (VIEWS_TIMER_TCL)"
 }
+source $::env(VIEWS_TIMER_TCL)
 
 # ------------------------------------------------------------------------------
 # Abstract and netlist
