@@ -2308,6 +2308,218 @@ module icache_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // model_cases: traces of the refill model that no other run repeats
+  // ---------------------------------------------------------------------------
+  // Cycles with snoop_ready low outside reset. snoop_ready is low in the one
+  // cycle before each access of the snoop tag copy by the cache itself, that
+  // is each install and each repair read (Instruction cache interface,
+  // section 4), so with no tag error this counts installs.
+  int unsigned copy2_accesses = 0;
+  longint unsigned copy2_cycles [$];
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1 && snoop_ready === 1'b0) begin
+      copy2_accesses++;
+      copy2_cycles.push_back(cycle);
+    end
+  end
+
+  // Port events of one line: its request accepted on port 1, its read
+  // address accepted, and the last response of port 1
+  int unsigned     watched_line = 0;
+  longint unsigned watched_request = 0;
+  longint unsigned watched_read = 0;
+  longint unsigned watched_response = 0;
+
+  always @(posedge clk) begin
+    if (req_valid[1] === 1'b1 && req_ready[1] === 1'b1 && req_addr[1][31:4] == watched_line[27:0]) begin
+      watched_request = cycle;
+    end
+    if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && axi_araddr[31:4] == watched_line[27:0]) begin
+      watched_read = cycle;
+    end
+    if (rsp_valid[1] === 1'b1 && rsp_ready[1] === 1'b1) begin
+      watched_response = cycle;
+    end
+  end
+
+  // Cycles from `start` of `count` such accesses from the `first` on
+  function automatic string cycles_after(int unsigned first, int unsigned count, longint unsigned start);
+    string text;
+    text = "";
+    for (int index = first; index < first + count && index < copy2_cycles.size(); index++) begin
+      text = {text, $sformatf(" %0d", copy2_cycles[index] - start)};
+    end
+    return text;
+  endfunction
+
+  task automatic test_model_cases();
+    int unsigned line;
+    int unsigned other;
+    int unsigned reads;
+    logic [31:0] count;
+    logic [31:0] status;
+    int polls;
+    int set;
+
+    // Refill model, CE-6 without the flush (RESERVATION_CANCELS_CLEAR): the
+    // walker's lookup finds the line in way 0 and takes a fill of way 3 with
+    // a clear of way 0. A miss of another line of the set then reserves way
+    // 0. The walker installs first, while the miss still reads, and its clear
+    // must remove way 0: one copy, no multiple hit.
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_INVALIDATE);
+    set = 8'h60;
+    line = line_at(16'h710, set);
+    other = line_at(16'h711, set);
+    fetch_expect(0, line, 0, "walker line, resident in way 0");
+    reg_write(REG_LOCK, 32'he);
+    axi_hold[line] = 1'b1;
+    axi_hold[other] = 1'b1;
+    start_walk(0, line, 3);
+    while (reads_of(line) < 2) begin
+      @(posedge clk);
+    end
+    fetch(1, other);
+    while (reads_of(other) == 0) begin
+      @(posedge clk);
+    end
+    axi_hold[line] = 1'b0;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 400);
+    if (status[0]) begin
+      fail("model case CE-6: preload walker still busy");
+    end
+    cycles(8);
+    // A second copy would stop the run at the design's one-hit assertion,
+    // so the ports judge it here instead
+    $assertoff;
+    fetch_expect(2, line, 1, "walker line beside a held miss of its old way");
+    cycles(4);
+    $asserton;
+    axi_hold[other] = 1'b0;
+    wait_walker();
+    fetch_expect(3, other, 1, "line installed in the old way of a walker line");
+    fetch_expect(3, line, 1, "walker line in its locked way");
+    expect_counters(0, 0, 0, 0, "walker line beside a held miss of its old way");
+    reg_write(REG_LOCK, 32'h0);
+    clear_errors();
+
+    // Refill model, INSTALL_CHECK_AT_STAGE_5 (the hand-off of the install
+    // check): line O in locked way 3 with a data error, and a walk of line N
+    // of the set into way 3 whose read is held. N's read is released and O
+    // is requested at each edge from 0 to 12 after the release. By the
+    // Instruction cache specification, section 7.4, at most one of the
+    // walker fill and O's refetch installs into way 3: the refetch takes the
+    // way from the walker fill if it reserves it before the walker's install
+    // slot is committed, and only delivers O if way 3 was installed after its
+    // lookup. A lookup after N's install misses O, which is then installed in
+    // another way. The ports show which: each install lowers snoop_ready for
+    // one cycle, a refetch counts ERR_DATA, and the one install of a refetch
+    // that took the way follows O's read. When the refetch reserved the way
+    // is not seen at the ports, so a walker fill dropped after a late
+    // reservation would pass as one that lost the way in time.
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_INVALIDATE);
+    reg_write(REG_LOCK, 32'h8);
+    axi_arready_percent = 100;
+    axi_rvalid_percent = 100;
+    for (int offset = 0; offset <= 12; offset++) begin
+      int unsigned target;
+      int unsigned reads_other;
+      int unsigned first_access;
+      int unsigned first_cycle;
+      int unsigned installs;
+      longint unsigned released;
+      longint unsigned events [3];
+      bit line_hit;
+      string outcome;
+      set = 8'h70 + offset;
+      line = line_at(16'h720, set);
+      other = line_at(16'h721, set);
+      watched_line = other;
+      preload(0, other, 1, 3);
+      inject_bits(data_path(set & 1, 0), data_address(other, 3), 64'h1 << (5 * offset + 2));
+      cycles(2);
+      axi_hold[line] = 1'b1;
+      start_walk(0, line, 3);
+      while (reads_of(line) == 0) begin
+        @(posedge clk);
+      end
+      cycles(axi_latency_max + 8);
+      reads_other = reads_of(other);
+      target = delivered[1] + 1;
+      first_access = copy2_accesses;
+      first_cycle = copy2_cycles.size();
+      @(posedge clk);
+      released = cycle;
+      axi_hold[line] = 1'b0;
+      cycles(offset);
+      fetch(1, other);
+      wait_delivered(1, target);
+      if (!last_error[1] && last_data[1] !== line_data(other, version_of(other))) begin
+        fail($sformatf("model case hand-off, offset %0d: line %07h delivered old data", offset, other));
+      end
+      wait_walker();
+      installs = copy2_accesses - first_access;
+      events[0] = watched_request - released;
+      events[1] = watched_read - released;
+      events[2] = watched_response - released;
+      reads_other = reads_of(other) - reads_other;
+      reg_read(REG_ERR_DATA, count);
+      if (reads_other != 1) begin
+        fail($sformatf("model case hand-off, offset %0d: line %07h read %0d times, expected once",
+                       offset, other, reads_other));
+      end
+      if (count > 1) begin
+        fail($sformatf("model case hand-off, offset %0d: ERR_DATA %0d, expected 0 or 1", offset, count));
+      end
+      if (installs != ((count == 0) ? 2 : 1)) begin
+        fail($sformatf({"model case hand-off, offset %0d: snoop_ready low in %0d cycles (at%s after the ",
+                        "release), expected %0d: %s"}, offset, installs,
+                       cycles_after(first_cycle, installs, released), (count == 0) ? 2 : 1,
+                       (count == 0) ? "N and O installed" : "one of the walker fill and the refetch installs"));
+      end
+      fetch_wait(2, line, reads);
+      line_hit = (reads == 0);
+      if (!last_error[2] && last_data[2] !== line_data(line, version_of(line))) begin
+        fail($sformatf("model case hand-off, offset %0d: line %07h delivered old data", offset, line));
+      end
+      if (count == 0) begin
+        outcome = "O missed after N's install";
+        if (!line_hit) begin
+          fail($sformatf("model case hand-off, offset %0d: walked line %07h was read again, expected a hit",
+                         offset, line));
+        end
+        fetch_expect(3, other, 1, $sformatf("line missed after the walker's install, offset %0d", offset));
+      end else if (line_hit) begin
+        outcome = "refetch only delivered O";
+        fetch_expect(3, other, 0, $sformatf("line refetched after the walker's install, offset %0d", offset));
+      end else begin
+        outcome = (installs == 1) ? "walker fill lost its install to the refetch"
+                                  : "N installed, then O installed over it";
+        if (installs == 1 && copy2_cycles[first_cycle] <= released + events[1]) begin
+          fail($sformatf({"model case hand-off, offset %0d: walked line %07h missed, and the one install ",
+                          "(snoop_ready low at %0d after the release) came before O's read at %0d"},
+                         offset, line, copy2_cycles[first_cycle] - released, events[1]));
+        end
+        fetch_expect(3, other, 1, $sformatf("line refetched before the walker's install, offset %0d", offset));
+      end
+      $display("%s", $sformatf({"model_cases: hand-off offset %0d, %s, ERR_DATA %0d; after the release ",
+                                "O was requested at %0d, read at %0d and delivered at %0d, snoop_ready ",
+                                "low at%s"}, offset, outcome, count, events[0], events[1], events[2],
+                               cycles_after(first_cycle, installs, released)));
+      fetch_expect(3, line, 1, $sformatf("walked line after the hand-off, offset %0d", offset));
+      expect_counters(0, count, 0, 0, $sformatf("model case hand-off, offset %0d", offset));
+      clear_errors();
+    end
+    axi_arready_percent = 80;
+    axi_rvalid_percent = 85;
+    reg_write(REG_LOCK, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // reset: each reset alone, in mid-traffic and in mid-transfer
   // ---------------------------------------------------------------------------
   task automatic clk_reset_pulse(int length);
@@ -3308,6 +3520,9 @@ module icache_tb;
       end
       "replacement": begin
         test_replacement();
+      end
+      "model_cases": begin
+        test_model_cases();
       end
       "external": begin
         // Sequences of an enclosing bench, which sets external_done
