@@ -445,3 +445,27 @@ far.
      - The interface had left that choice free, so no test could settle it.
      - Two queue parity upsets at one edge in the upset bench, which passes;
        the reference model's tests
+
+
+Faults found after the reviews
+==============================
+
+The refill protocol model, added after RTL freeze, found the fault below.
+It has not been fixed.
+
+.. list-table:: Faults found after the reviews
+   :header-rows: 1
+   :widths: 30 30 25 15
+
+   * - Failing case
+     - Cause
+     - Test or run
+     - Status
+   * - A refetch of a line in a locked way, whose lookup read the tags
+       before the preload walker installed another line into that way,
+       writes its line over the walker's, so the just-preloaded locked line
+       is lost (section 7.4)
+     - The tag pipe checks a fill's own install against installs only up to
+       three edges after the tag read
+     - ``model_cases`` case B, and ``make -C model/murphi handoff``
+     - Fails at offsets 0 and 1 (``runs/icache_model_cases.rst``)
