@@ -343,3 +343,67 @@ The replacement flips are not in the total, as before. The mutant runs, the
 two-state build and sign-off's mutant check were not run on the new RTL. The RTL
 bench has no check of its own for a register that the list leaves out, so
 that check runs in the netlist map only.
+
+Mutant runs on signoff_6
+------------------------
+
+Sign-off's run ``signoff_6`` of the release build (main branch at commit
+1e7771d, RTL of commit 49452d4) drew the same mutants as ``signoff_5``, with
+the same changes, and left the same survivors: 9, 13, 18, 20, 21 and 23 in
+the full draw and 90, 98 and 108 in the control draw. Its ``mutated.v``
+(SHA-256 ``03440aed34acc83ef9b52cc0d302b785c69bbfd4c473869668d0f9c668f60c82``)
+holds ``u_allocated``. Its mutant selector is 150 bits wide and takes 150
+when ``+signoff_mutant`` is not given, so 150 selects none, as before.
+
+The runs use the bench of commit 553e61a, the map of commit 2eb005c and the
+make targets of commit 8d1f4bd, with the testbench of commit 017f9e2, on a
+copy of that ``mutated.v``. They were made with the following command, with
+``UPSET_SEED=2`` and ``UPSET_DIR=build/tb/upset/s6/seed2/mN`` for seed 2::
+
+  make -f tools/bench.mk bench-upset-mutant UPSET_MUTANTS=MUTANTS UPSET_MUTANT=N \
+    UPSET_ARGS=+upset_skip=replacement UPSET_DIR=build/tb/upset/s6/mN UPSET_THREADS=1
+
+MUTANTS is a copy of the mutants folder of run ``signoff_6``. In every run
+the map found all 118 targets: every copy of the 112 registers, among them
+the three of ``u_refill.u_allocated``, every stage of the 6 synchronizers,
+and the delivery registers, with no netlist register left out of the list.
+The only part not found was the replacement state, as on ``signoff_5``, so
+each run left out the replacement sequence and logged ``UPSET SKIPPED
+replacement``. Each run that reached the end applied all 7,488 flips, with
+none unapplied or unmapped. The mutants that passed at seed 1 were run again
+at seed 2.
+
+=========  ======  ========  ===================================================  ==================================
+Mutant     Seed    Result    What failed                                          Log
+=========  ======  ========  ===================================================  ==================================
+none, 150  1       passes    \-                                                   ``tb/upset/s6/m150/mutant/150.log``
+none, 150  2       passes    \-                                                   ``tb/upset/s6/seed2/m150/mutant/150.log``
+9          1       fails     Queue, ports 1 and 2 at one edge: port 2's error     ``tb/upset/s6/m9/mutant/9.log``
+                             logged (set and address, 2 errors)
+13         1       fails     ``rst_n`` held, ports idle: port 1's ``req_ready``   ``tb/upset/s6/m13/mutant/13.log``
+                             high in reset (14 errors)
+21         1       fails     Traffic: cache reset for a cycle, ``axi_rready``     ``tb/upset/s6/m21/mutant/21.log``
+                             and ``snoop_ready`` low, queue overrun; stopped
+                             at 32 errors (48 at the end)
+23         1       fails     Traffic: ``ERR_TAG`` read gave a descriptor value;   ``tb/upset/s6/m23/mutant/23.log``
+                             request sequence: trials 0, 4, 6 and 10 lost
+                             their line (5 errors)
+108        1       passes    \-                                                   ``tb/upset/s6/m108/mutant/108.log``
+108        2       passes    \-                                                   ``tb/upset/s6/seed2/m108/mutant/108.log``
+=========  ======  ========  ===================================================  ==================================
+
+Log folders are given relative to ``build/``. The results are those of the
+``signoff_5`` runs. The first errors of mutants 9, 13 and 23 are at the same
+cycles as there, except that the first lost line of mutant 23 is at cycle
+14086 (14133 before). Mutant 21 first failed at cycle 2772 (2759 before)::
+
+  ERROR 22180.0 ns cycle 2772: axi_rready low out of reset
+  ERROR 22180.0 ns cycle 2772: snoop_ready low in two cycles in a row
+
+In the traffic sequence the runs without a mutant delivered the same
+groups per port as the RTL and final netlist runs (177, 183, 183 and 192
+with seed 1, 184, 176, 212 and 221 with seed 2). Mutant 108 passes as
+explained for ``signoff_5``; the probe of its acknowledge copies was not
+repeated. Mutants 18, 20, 90 and 98 are outside this bench and were not
+run. As before, the runs use the four-state simulator, not sign-off's
+two-state ``workload`` build, and sign-off's mutant check was not run again.
