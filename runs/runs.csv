@@ -93,3 +93,4 @@ icache_32_route,RTL slot order (100318 cells) make layout of commit 1e7771d,5_ro
 icache_32_eco2,RTL slot order (100318 cells) make layout of commit 1e7771d,6_final,0.004,0.0,0.003,,0,5.124,,,icache_slot_order.rst
 icache_33_grt,RTL slot order (100318 cells) global route of icache_32 with 100 congestion rounds,5_1_grt,,,,1,,5.124,,,icache_slot_order.rst
 icache_34_grt,RTL slot order (100318 cells) Metal2 reserve 0.25,5_1_grt,,,,5,,5.124,,,icache_slot_order.rst
+signoff_6,RTL slot order (100318 cells) release run of commit 1e7771d on icache_32,signoff,0.125,,0.137,1,0,5.124,2320287,69.1,icache_release.rst
