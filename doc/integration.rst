@@ -14,9 +14,8 @@ Figures are taken from layout ``icache_32``, the release build of commit
 1e7771d, and from two sets of views of it: the views of the release build
 (``make views`` and ``make views-check`` there) and run ``views_4``, the same
 steps on copies of the release's final files with the views scripts of
-section 1.1. The static IR drop and the block's own sign-off slacks are
-still those of the whole sign-off run ``signoff_5`` on the earlier layout
-``icache_27``. Each figure names its run. Each kind of figure stands in one
+section 1.1, and from the release's sign-off run ``signoff_6`` on
+``icache_32``. Each figure names its run. Each kind of figure stands in one
 table, so that the tables can be refreshed from the final layout.
 
 
@@ -84,9 +83,10 @@ The views of the release build failed the check on one item, the early
 delay of ``snoop_ready`` in the slow model (section 8.3). Those views were
 written before the timer setting below, and only their three Liberty files
 differ from those of ``views_4``. The abstract, netlist, GDS, SPEF and SDC
-files of both are identical apart from date lines, so the hand-off takes the
-release's files with the Liberty files of ``views_4``, or a new ``make
-views``.
+files of both are identical apart from date lines. The hand-off views are
+those of run ``views_5``: ``make views`` and ``make views-check`` with the
+present scripts, reading the release build's final database, which passed
+all 62 items of the check.
 
 Views scripts
 -------------
@@ -219,22 +219,19 @@ for the sum of the drop in the cluster's grid up to the feed points and the
 drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
-workload, sign-off run ``signoff_5`` on layout ``icache_27``). These figures
-are not yet those of layout ``icache_32``, and must be replaced by those of
-sign-off run ``signoff_6`` on it.
+workload, sign-off run ``signoff_6`` on layout ``icache_32``).
 
 =====  ============  ====================  ==========================
-Rail   Limit         Block, ``signoff_5``  Left to the cluster's grid
+Rail   Limit         Block, ``signoff_6``  Left to the cluster's grid
 =====  ============  ====================  ==========================
-VDD    3% (36.0 mV)  1.37% (16.4 mV)       1.63% (19.6 mV)
-VSS    3% (36.0 mV)  1.40% (16.8 mV)       1.60% (19.2 mV)
+VDD    3% (36.0 mV)  1.40% (16.8 mV)       1.60% (19.2 mV)
+VSS    3% (36.0 mV)  1.41% (16.9 mV)       1.59% (19.1 mV)
 =====  ============  ====================  ==========================
 
 The block's figures are estimates, because the eleven SRAM macros are seen
 through their LEF abstracts and the drop inside their own grids is not
-included. The worst points lie in clock buffers near x = 2005 um in the north
-half of the core (16.4 mV at (2003.98, 1152.41) on VDD, 16.8 mV at
-(2008.20, 1073.90) on VSS).
+included. The worst points lie near the middle of the core (16.8 mV at
+(1945.20, 760.11) on VDD, 16.9 mV at (2022.94, 1141.82) on VSS).
 
 
 Resets
@@ -366,10 +363,10 @@ The minimum period is the layout tool's own figure, without clock
 uncertainty. The release views give the same clock tree arcs and a minimum
 period 0.02 to 0.03 ns longer (7.899 ns at slow), because their timer still
 treated a voter's inputs as switching together. The block's internal timing
-was signed off on layout ``icache_27`` by ``signoff_5`` (setup slack 0.122 ns
-at slow with 0.25 ns uncertainty, hold slack 0.113 ns at fast), and sign-off
-run ``signoff_6`` on layout ``icache_32`` is to give these figures anew. The
-top does not need to time inside the block.
+passes sign-off's timing checks in run ``signoff_6`` on layout ``icache_32``
+(setup slack 0.125 ns at slow with 0.25 ns uncertainty, hold slack 0.137 ns
+at fast), though that run as a whole is not SIGNOFF PASS. The top does not
+need to time inside the block.
 
 Check against flat timing
 -------------------------
@@ -551,6 +548,3 @@ The following are not delivered yet.
   (``clk_tree_4_5``, ``clk_tree_4_25`` and ``clk_tree_4_28``, five on
   ``icache_27``, which sign-off passed with them). They cost only their area
   and leakage.
-* The static IR drop (section 4) and the block's sign-off slacks (section
-  8.2) are still those of ``signoff_5`` on layout ``icache_27``, until
-  ``signoff_6`` on layout ``icache_32`` has ended.
