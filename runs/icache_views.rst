@@ -186,3 +186,13 @@ should, naming their items.
 
 Not run: the typical model against flat timing, and the views of the
 release build itself, which were read and not rebuilt.
+
+Hand-off views of the release (views_5)
+---------------------------------------
+
+Run ``views_5`` made ``make views`` and ``make views-check`` with the scripts
+of commit 54c78a1, reading the final database of the release build of
+commit 1e7771d, after its sign-off run had ended. Its three Liberty files
+equal those of ``views_4`` apart from date lines, and the check passed all
+62 items. These are the hand-off views of release 1.0. The planted cases
+were not run again in ``views_5``.
