@@ -226,3 +226,6 @@ SRAMs as black boxes. The equivalence checks compare only with ``scan_en`` and
 ``scan_mode`` at 0 and leave the scan outputs out. The scan shift simulation
 of ``make checks`` shifts a pattern through each of the 16 chains of the
 final netlist instead.
+
+The sixth whole run, ``signoff_6``, is the release run of commit 1e7771d on
+layout ``icache_32``, recorded in ``icache_release.rst``.
