@@ -39,9 +39,9 @@ and 23), and the upset bench fails with 9, 13, 21 and 23 on this run's
 mutant netlist (``icache_upsets.rst``). The record check failed because
 ``runs/signoff.csv`` still held the figures of ``signoff_5`` on
 ``icache_27``: the slot order change added 96 excepted endpoints and the
-new placement 2.8% of wire. The record was then renewed on ``icache_32``
-by a run of its own (``record_32``, the checks that carry recorded
-figures, with ``--record``).
+new placement 2.8% of wire. A run of its own on ``icache_32``
+(``record_32``, the checks that carry recorded figures, with ``--record``)
+then renewed the record: its 20 figures equal those of ``signoff_6``.
 
 Figures
 -------
@@ -104,3 +104,10 @@ overflow (1 track) and placed timing (-1.357 ns) open, both listed. The
 protocol models run by the release were the message and pipeline models;
 the refill model was added later. The upset bench passed on the release
 netlist at seeds 1 and 2.
+
+Extra DRC rules
+---------------
+
+The release run, like every whole run over 10,000 cells, left out the
+kit's extra DRC rules. A drc-only run with them (the configuration of
+``make signoff-drc-extra``, on 4 jobs) read ``icache_32``. DRC_STATUS
