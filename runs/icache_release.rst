@@ -110,4 +110,8 @@ Extra DRC rules
 
 The release run, like every whole run over 10,000 cells, left out the
 kit's extra DRC rules. A drc-only run with them (the configuration of
-``make signoff-drc-extra``, on 4 jobs) read ``icache_32``. DRC_STATUS
+``make signoff-drc-extra``, on 4 jobs) read ``icache_32``. Its main rules (front end, back end, wells) and five of
+the six parts of the extra rules ended with no marker. The sixth part,
+``extra0``, had run for over two hours on one core when the session had to
+end, and was stopped, so the extra rules are not judged and the run has no
+verdict.
