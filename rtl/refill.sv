@@ -774,7 +774,12 @@ module refill
   end
 
   // An install at the edge that takes a walker fill's slot
+  // A refetch or walker fill whose set and way are installed at the edge
+  // that takes its slot only delivers, as does one whose set and way are
+  // installed while it waits for its own install (section 7.4). Installs
+  // one to four edges after its lookup's tag read are checked in the pipe.
   logic [1:0] kill_installed;
+  logic [1:0] fill_installed;
 
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_kill_installed
     assign kill_installed[pipe] = (install_valid[0]
@@ -783,6 +788,13 @@ module refill
                                || (install_valid[1]
                                    && (install_set[1] == intake_op[pipe].line[SET_W-1:0])
                                    && (install_way[1] == intake_result[pipe].kill_way));
+    assign fill_installed[pipe] = ((intake_op[pipe].kind == OP_WALK) || refetch[pipe])
+                               && ((install_valid[0]
+                                    && (install_set[0] == intake_op[pipe].line[SET_W-1:0])
+                                    && (install_way[0] == intake_result[pipe].alloc_way))
+                                || (install_valid[1]
+                                    && (install_set[1] == intake_op[pipe].line[SET_W-1:0])
+                                    && (install_way[1] == intake_result[pipe].alloc_way)));
   end
 
   // ---------------------------------------------------------------------------
@@ -829,6 +841,20 @@ module refill
         end
       end
 
+      // An install into the set and way of a refetch or walker fill that is
+      // not yet taken by its sequencer takes the way. A taken slot is the
+      // only one that its sequencer installs until it is committed.
+      for (int pipe = 0; pipe < 2; pipe++) begin
+        if (install_valid[pipe]
+            && (current.walker || current.refetch)
+            && (current.state >= S_QUEUED)
+            && (current.state <= S_READY)
+            && (install_set[pipe] == current.line[SET_W-1:0])
+            && (install_way[pipe] == current.way)) begin
+          next.install_ok = 1'b0;
+        end
+      end
+
       // An install into the way that a walker fill is to clear keeps that
       // way. A reservation alone does not, since a flush can free it.
       for (int pipe = 0; pipe < 2; pipe++) begin
@@ -847,6 +873,7 @@ module refill
               next.line = intake_op[pipe].line;
               next.way = intake_result[pipe].alloc_way;
               next.install_ok = intake_result[pipe].allocate
+                             && !fill_installed[pipe]
                              && !cmd_window_write
                              && !cmd_invalidate_all;
               next.kill = intake_result[pipe].kill && !kill_installed[pipe];

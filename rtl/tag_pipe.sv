@@ -684,10 +684,14 @@ module tag_pipe
   // lookup's tag read (checked up to the intake register, and here for the
   // install slot in stage 1; an install at this edge wins in the valid
   // array). The error is counted once, by the refetch that took a slot.
+  // A refetch or walker fill also loses its install to the install slot in
+  // stage 1; the refill engine checks the installs from the next edge on.
   logic                refetch_here;
+  logic                fixed_way;
   logic [NUM_WAYS-1:0] installed6;
 
   assign refetch_here = refetch_accept && (intake_q.outcome == OUT_REFETCH);
+  assign fixed_way = (intake_q.outcome == OUT_REFETCH) || (intake_q.kind == OP_WALK);
   assign installed6 = install_here(stage1, stage1.way, intake_q.line[SET_W-1:0]);
   assign clear_valid[1] = refetch_here;
   assign clear_set[1] = intake_q.line[SET_W-1:0];
@@ -720,7 +724,8 @@ module tag_pipe
     intake_op.stale = intake_q.stale;
     intake_result = '0;
     intake_result.outcome = intake_q.outcome;
-    intake_result.allocate = intake_q.allocate;
+    intake_result.allocate = intake_q.allocate
+                          && !(fixed_way && installed6[intake_q.alloc_way]);
     intake_result.alloc_way = intake_q.alloc_way;
     intake_result.kill = intake_q.kill && !installed6[intake_q.kill_way];
     intake_result.kill_way = intake_q.kill_way;

@@ -3504,7 +3504,10 @@ module icache_tb;
         test_axi_error();
       end
       "preload": begin
+        // The refill model's cases run here too, since the sign-off run
+        // list is full
         test_preload();
+        test_model_cases();
       end
       "flush": begin
         test_flush();
