@@ -451,7 +451,8 @@ Faults found after the reviews
 ==============================
 
 The refill protocol model, added after RTL freeze, found the fault below.
-It has not been fixed.
+It is fixed by the third change after freeze (Instruction cache
+specification, section 17.1).
 
 .. list-table:: Faults found after the reviews
    :header-rows: 1
@@ -465,7 +466,11 @@ It has not been fixed.
        before the preload walker installed another line into that way,
        writes its line over the walker's, so the just-preloaded locked line
        is lost (section 7.4)
-     - The tag pipe checks a fill's own install against installs only up to
-       three edges after the tag read
-     - ``model_cases`` case B, and ``make -C model/murphi handoff``
-     - Fails at offsets 0 and 1 (``runs/icache_model_cases.rst``)
+     - The tag pipe checked a fill's own install against installs only up
+       to three edges after the tag read. The check now runs to the intake
+       register in the pipe and from the slot's allocation to its sequencer
+       in the refill engine
+     - ``model_cases`` case B, also run in ``preload``; ``make -C
+       model/murphi handoff`` for the old split
+     - Fixed: fails at offsets 0 and 1 before the change, passes after it
+       (``runs/icache_model_cases.rst``)

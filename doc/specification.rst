@@ -1039,7 +1039,8 @@ refetch of its line, that a refetch or walker fill only delivers after an
 install into its way, and that a snoop meets a walker fill's read. Two
 constants select the rules of the frozen RTL, a third turns off the check
 that a line is valid in at most one way, for CE-7 only, and a fourth selects
-the RTL's split of the install check (section 14.6).
+the split of the install check that the RTL made before the third change
+after freeze (section 14.6).
 
 Counterexamples
 ---------------
@@ -1218,18 +1219,21 @@ tags before its install is still in flight, which stands for its 7 cycles
 
 The model checks the rule of section 7.4 as written, so a refetch or walker
 fill checks every install into its way from its lookup's tag read to its
-own install. The RTL applies that check to the fill's own install only up
-to tag pipe stage 5, which sees installs one to three edges after the tag
-read. After stage 5 it checks only the clears, the refetch's invalidation
-and the walker's clear of the other way. Run with
-``INSTALL_CHECK_AT_STAGE_5`` (``make -C model/murphi handoff``), which
-stands for that split, the model fails on the locked line after 576,014
-states. The other line is in the locked way from an older walk, and the
-walker has committed the install of the walked line there. A lookup of the
-other line finds a data parity error and takes a refetch slot, the walker's
-install writes the walked line, and the refetch then writes the other line
-over it, so the line just preloaded leaves its locked way. This is open. No
-testbench case covers it, and ``handoff`` is not part of ``make model``.
+own install. The RTL splits that check at the refill intake: the tag pipe
+sees installs one to four edges after the tag read (stage 5 and the intake
+register), and the refill engine sees the install at the edge that takes
+the slot and every later one until the slot is taken by its sequencer. Before
+the third change after freeze (section 17.1) the RTL made only the tag
+pipe's part, up to stage 5. Run with ``INSTALL_CHECK_AT_STAGE_5`` (``make -C
+model/murphi handoff``), which stands for that split, the model fails on the
+locked line after 576,014 states. The other line is in the locked way from
+an older walk, and the walker has committed the install of the walked line
+there. A lookup of the other line finds a data parity error and takes a
+refetch slot, the walker's install writes the walked line, and the refetch
+then writes the other line over it, so the line just preloaded leaves its
+locked way. The run ``model_cases`` repeats that trace at the ports, and
+the ``preload`` run of the sign-off list runs it too. ``handoff`` is not
+part of ``make model``, because it is expected to fail.
 
 The message and pipeline models follow the protocol as it stood before the
 RTL, and four rules of this specification have changed since without a new
