@@ -52,8 +52,8 @@ The design has one parameter, ``FQ_DEPTH``, the number of entries of each
 fetch queue. Its range is 3 to 10 and its default 5. The default was set at
 the first synthesis to the depth whose count of logic cells comes nearest the
 planned 95,000, and is kept from then on. Depth 5 gave 95,735 logic cells
-at that count, 0.8% over the plan, 95,273 at RTL freeze and 96,758 after
-the two changes that followed it. Depth 4 gave
+at that count, 0.8% over the plan, 95,273 at RTL freeze and 96,746 after
+the three changes that followed it. Depth 4 gave
 3.0% under the plan and depth 6 3.5% over it (section 16).
 
 The range follows from the throughput rules. A lookup takes 6 cycles from
@@ -1541,6 +1541,16 @@ that the order no longer waits for the whole allocation decision (sections
 7.1 and 17.4). The choice of the oldest queued slot is unchanged. The netlist
 has 100,318 cells, of which 96,758 are logic cells, and 20,234 flops, in
 1,704,593 um2 of standard cells.
+
+A third change fixes the lost locked line that the refill model found
+(section 14.6) and that the directed cases of the ``model_cases`` and
+``preload`` runs show at the ports. A refetch or walker fill now loses its
+install to an install of its set and way at any edge from its lookup's tag
+read until its sequencer takes the slot: in the tag pipe up to the intake
+register, and in the refill engine at the edge that takes the slot and while
+the slot waits (section 7.4). No register is added. The netlist has 100,498
+cells, of which 96,746 are logic cells, and 20,234 flops, in 1,706,675 um2
+of standard cells.
 
 Pins
 ----
