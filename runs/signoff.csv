@@ -4,18 +4,18 @@ icache,bench_hit_latency_cycles,6
 icache,bench_shared_groups_per_kcycle,2000
 icache,bench_snoop_stale_cycles,2
 icache,bench_solo_groups_per_kcycle,833
-icache,cell_area_um2,2.32029e+06
+icache,cell_area_um2,2.32719e+06
 icache,core_area_um2,4.89633e+06
 icache,die_area_um2,5.1235e+06
 icache,excepted_endpoints,37946
 icache,exceptions,16
-icache,hold_slack_ns,0.136755
+icache,hold_slack_ns,0.131355
 icache,max_delays_ns,28
 icache,period_ns,8
-icache,power_mw,173.696
-icache,setup_slack_ns,0.125173
+icache,power_mw,173.162
+icache,setup_slack_ns,0.140682
 icache,shared_throughput_ratio,1
 icache,solo_throughput_ratio,0.9996
-icache,synth_cells,100307
+icache,synth_cells,100487
 icache,timed_endpoints,115172
-icache,wire_length_um,9.81694e+06
+icache,wire_length_um,9.79622e+06
