@@ -18,6 +18,15 @@ section 1.1, and from the release's sign-off run ``signoff_6`` on
 ``icache_32``. Each figure names its run. Each kind of figure stands in one
 table, so that the tables can be refreshed from the final layout.
 
+Release 1.1 goes out from layout ``icache_37`` (commit 1dfc4f8, sign-off
+run ``signoff_7``), which differs from ``icache_32`` by the RTL change of
+commit c72dfbb and a new placement. Its outline, pin sides and interfaces
+are those of ``icache_32``; the pin map is generated from its abstract. Its
+main sign-off figures are in the README's release section (setup 0.141 ns,
+hold 0.131 ns, port-register skew 0.180 ns, worst IR drop 1.42%, all from
+``signoff_7``). The other figures of these notes were taken on
+``icache_32`` and have not been taken again on ``icache_37``.
+
 
 Hand-off views
 ==============
