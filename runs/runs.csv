@@ -94,3 +94,10 @@ icache_32_eco2,RTL slot order (100318 cells) make layout of commit 1e7771d,6_fin
 icache_33_grt,RTL slot order (100318 cells) global route of icache_32 with 100 congestion rounds,5_1_grt,,,,1,,5.124,,,icache_slot_order.rst
 icache_34_grt,RTL slot order (100318 cells) Metal2 reserve 0.25,5_1_grt,,,,5,,5.124,,,icache_slot_order.rst
 signoff_6,RTL slot order (100318 cells) release run of commit 1e7771d on icache_32,signoff,0.125,,0.137,1,0,5.124,2320287,69.1,icache_release.rst
+icache_37_place,RTL install fix (100498 cells) make layout of commit c72dfbb,3_place,-0.600,,,,,5.124,,,icache_install_fix_layout.rst
+icache_37_grt,RTL install fix (100498 cells) make layout of commit c72dfbb,5_1_grt,0.104,,0.042,2,,5.124,,,icache_install_fix_layout.rst
+icache_37_route,RTL install fix (100498 cells) make layout of commit c72dfbb,5_route,,,,,0,5.124,,,icache_install_fix_layout.rst
+icache_37_eco2,RTL install fix (100498 cells) make layout of commit c72dfbb,6_final,0.052,0.0,0.012,,0,5.124,,,icache_install_fix_layout.rst
+ov1_grt,RTL install fix (100498 cells) partial blockage before companion pin edges,5_1_grt,0.110,,0.054,1,,5.124,,,icache_install_fix_layout.rst
+signoff_7,RTL install fix (100498 cells) release run of commit 1dfc4f8 on icache_37,signoff,0.141,,0.131,2,0,5.124,2327190,,icache_release.rst
+drc_extra_37,RTL install fix (100498 cells) drc with the kit's extra rules on icache_37,signoff,,,,,0,5.124,,,icache_release.rst
