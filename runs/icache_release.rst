@@ -1,3 +1,109 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 1dfc4f8, the RTL of commit c72dfbb (install check
+of refetches and walker fills) with its documents. Its sign-off run
+``signoff_7`` ended SIGNOFF FAIL with 29 checks passed and one failed,
+mutants, whose item is listed in ``signoff/pending`` as a ``tool:`` row. The
+release is not signed off. It goes out from the routed database of layout
+``icache_37``.
+
+Run
+---
+
+A clean clone of commit 1dfc4f8, with an empty build folder on a new
+machine, ran ``make signoff``: the layout (its final DEF equal byte for byte
+to that of ``icache_37`` in the development build, MD5
+``92070cc9188b543929d1ecd80e53fbf7``), the views, the own checks and the
+release command ``signoff run signoff/icache.toml -j 8 --release``, as
+``signoff_7`` (1 h 39 min for the whole command, the sign-off part from
+10:12 to 11:39 UTC on 8 jobs).
+
+Verdict
+-------
+
+The run's last lines were::
+
+  FAIL  mutants      1 of 2 items passed, 2126 s
+          fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF FAIL icache (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The draw and its survivors are those of ``signoff_5`` and ``signoff_6``
+(9, 13, 18, 20, 21 and 23 in the ``all`` draw; 90, 98 and 108 in the
+control draw, 17 of 20). The upset bench on this run's mutant netlist fails
+with 9, 13, 21 and 23 and passes with none and with 108
+(``icache_upsets.rst``). The record check compared the run's 22 figures
+with ``runs/signoff.csv`` of the clone, which still held those of
+``icache_32``; they were within its bounds. ``runs/signoff.csv`` now holds
+the figures of run ``record_37`` on ``icache_37`` (the checks that carry
+recorded figures, with ``--record``), which equal those of ``signoff_7``.
+
+Figures
+-------
+
+==============================  ==============  ==============
+Figure                          signoff_6       signoff_7
+==============================  ==============  ==============
+Layout                          icache_32       icache_37
+Checks passed                   28              29
+Synthesized cells               100,307         100,487
+Setup slack (ns)                0.125           0.141
+Hold slack (ns)                 0.137           0.131
+Port-register skew, slow (ns)   0.265           0.180
+IR drop, worst rail             1.41%           1.42%
+Line coverage                   98.8%           98.8%
+Branch coverage                 96.1%           96.1%
+Mutants caught, all             24 of 30        24 of 30
+Mutants caught, control         17 of 20        17 of 20
+Power, workload at typical      173.7 mW        173.2 mW
+Wire length (m)                 9.82            9.80
+DRC markers, main rules         0               0
+==============================  ==============  ==============
+
+The synthesized cell count is sign-off's (100,487); the layout tool's
+synthesis log counts 100,498, with 96,746 logic cells and 20,234 flops.
+
+Own checks
+----------
+
+``make signoff`` listed its own checks as follows::
+
+  PASS checks
+  PASS flow-check
+  PASS clock-report
+  FAIL check-floorplan (log build/signoff/own/check-floorplan.log)
+  PASS xprop-rtl
+  PASS xprop-netlist
+  FAIL model (log build/signoff/own/model.log)
+
+The floorplan check failed only its slice item, which is listed (port 0 at
+x = 3,080 um). The flow check passed 8 checks and left two listed items
+open: 2 tracks of overflow at the first global route and placed setup slack
+of -0.600 ns (``icache_install_fix_layout.rst``). The model step failed
+because the new machine had neither pytest nor Rumur: ``No module named
+pytest``. Both were installed (pytest 9.2.0 by pip, Rumur 2025.02.02 by the
+package manager) and ``make model`` was run again alone in the same clone
+and build, with one thread: the 29 reference model tests passed, the three
+protocol models passed, and the expected counterexamples of the planted and
+frozen cases were found (9 min 11 s). ``.ci/run`` installs pytest; Rumur is
+named among the required tools.
+
+Extra DRC rules
+---------------
+
+A drc-only run with the kit's extra rules (``make signoff-drc-extra``,
+``-j 6``, run ``drc_extra_37``) read the release layout ``icache_37`` in the
+release build, beside the release run. It passed all three items in 89
+min (5,339 s)::
+
+  PASS  drc          3 of 3 items passed, 5339 s
+          note: density was not checked
+
+The main rules and all parts of the extra rules ended with no marker. The
+inside of the three SRAM types was not checked (black boxes), and density
+was not checked, as in the release run.
+
 Release 1.0
 ===========
 

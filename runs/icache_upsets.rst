@@ -407,3 +407,35 @@ explained for ``signoff_5``; the probe of its acknowledge copies was not
 repeated. Mutants 18, 20, 90 and 98 are outside this bench and were not
 run. As before, the runs use the four-state simulator, not sign-off's
 two-state ``workload`` build, and sign-off's mutant check was not run again.
+
+Mutant runs on signoff_7
+------------------------
+
+Sign-off's release run ``signoff_7`` (commit 1dfc4f8, RTL of commit
+c72dfbb) drew the same mutants with the same changes and left the same
+survivors as ``signoff_6``. Its ``mutated.v`` has SHA-256
+``ee785edf49dafca0603116e9752ae6c1bcabcbb031af0050fc8472743f1b7a14``. The
+runs were made in the release clone at that commit, with the command of the
+``signoff_6`` runs, on a copy of the run's mutants folder, with seed 1 and
+``UPSET_DIR=build/tb/upset/s7/mN``. Every run that reached the end found all
+118 targets and applied all 7,488 flips, with none unapplied or unmapped,
+and left out the replacement sequence as before.
+
+=========  ======  ========  ===================================================
+Mutant     Seed    Result    First error
+=========  ======  ========  ===================================================
+none, 150  1       passes    \-
+9          1       fails     cycle 17937: queue upsets of ports 1 and 2 at one
+                             edge, error log set 79, expected 71 (2 errors)
+13         1       fails     cycle 6686: port 1's ``req_ready`` high at edge 0
+                             after ``rst_n`` (14 errors)
+21         1       fails     cycle 2772: ``axi_rready`` low out of reset,
+                             ``snoop_ready`` low two cycles in a row (30 errors)
+23         1       fails     cycle 1514: ``ERR_TAG`` read beside upsets gave
+                             000200b6; cycle 14086: trial 0 lost its line (5)
+108        1       passes    \-
+=========  ======  ========  ===================================================
+
+The no-mutant run delivered 177, 183, 183 and 192 groups per port in the
+traffic sequence, as on ``signoff_6``. Seed 2 was not run on this netlist.
+Mutants 18, 20, 90 and 98 are outside this bench and were not run.
