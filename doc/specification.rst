@@ -145,9 +145,21 @@ The block has two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and both clocks run at 20 MHz. In scan mode the reset
 synchronizers are bypassed so that the tester drives every reset directly. The
 clock gates take ``scan_en`` as their test enable and pass the clock while
-shifting. The enables of the SRAM macros are not held low while ``scan_en`` is
-1, so shifting can write the macros, and their contents are not kept through a
-scan test.
+shifting.
+
+While ``scan_en`` is 1, the memory enable (``A_MEN``) of every one of the
+eleven SRAM macros is held low, so no macro reads or writes during shift,
+whatever the shifted flops hold. This saves the power of eleven random
+accesses at each shift edge, and the macros keep their contents through the
+shift of a scan test. With ``scan_en`` at 0 the enables are the functional
+ones, in functional use and in the capture cycles of a scan test alike. A
+capture cycle with ``scan_mode`` at 1 can therefore read or write a macro.
+This is allowed, because the hold is a single gate at each enable pin and
+leaves the capture paths to the macro pins as they are in functional use,
+so that a test program can load a word and read it back through the macro.
+A macro's contents are undefined after a capture cycle that enabled it, and
+its read data are unknown to the tester unless the same program wrote the
+word.
 
 Full scan uses 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15
 the ``pclk`` flops. No chain crosses a domain, because the approved list has no
@@ -1551,6 +1563,14 @@ register, and in the refill engine at the edge that takes the slot and while
 the slot waits (section 7.4). No register is added. The netlist has 100,498
 cells, of which 96,746 are logic cells, and 20,234 flops, in 1,706,675 um2
 of standard cells.
+
+A fourth change holds the SRAM enables low in scan shift (section 3.3). It
+was made as an ECO on the routed layout of the third change (release 1.1),
+with the RTL change kept as a patch beside the frozen RTL. Each macro's
+``A_MEN`` is driven through one two-input gate, ``enable`` and not
+``scan_en``, placed at the pin, and four clock-tree buffers that drove no
+load were removed. No other cell was moved, and the outline, pins and clock
+tree are unchanged.
 
 Pins
 ----

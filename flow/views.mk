@@ -8,6 +8,7 @@ VIEWS_DIR      ?= build/views
 VIEWS_WORK     ?= build/flow
 VIEWS_VARIANT  ?= $(or $(FLOW_VARIANT),base)
 VIEWS_SOURCE   ?= 6_final
+VIEWS_SDC_DIR  ?= constraints
 VIEWS_THREADS  ?= 4
 VIEWS_CORNERS  := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_MODES    := func shift
@@ -76,7 +77,7 @@ $(VIEWS_DIR)/icache_%.lib $(VIEWS_DIR)/icache_%.spef: $(VIEWS_LAYOUT) $(VIEWS_NO
 
 # Setup is judged at the slow corner and hold at the fast one, so both are
 # loaded when the reference register is chosen
-$(VIEWS_DIR)/icache_%.sdc: constraints/icache_%.sdc $(VIEWS_DIR)/icache_slow_1p08V_125C.spef \
+$(VIEWS_DIR)/icache_%.sdc: $(VIEWS_SDC_DIR)/icache_%.sdc $(VIEWS_DIR)/icache_slow_1p08V_125C.spef \
     $(VIEWS_LAYOUT) flow/views.tcl $(VIEWS_TIMER)
 	$(call views_step,flow/views.tcl,views_$*,VIEWS_STEP=mode VIEWS_MODE=$* \
 	  VIEWS_MODE_SDC=$(CURDIR)/$< VIEWS_SPEF=$(VIEWS_OUT)/icache_slow_1p08V_125C.spef \

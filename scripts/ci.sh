@@ -178,6 +178,17 @@ run_step equivalence_final make equivalence-final
 run_step planted_scan make scan-planted
 run_step planted_equivalence make equivalence-planted
 
+# SRAM scan hold ECO on the routed layout, its frozen check, the scan shift
+# with the enable check on both netlists, and its equivalence
+if run_step eco make eco; then
+  run_step eco_frozen --report $SIGNOFF_DIR/eco_frozen make signoff-eco-frozen
+  run_step eco_scan_shift make eco-scan-shift
+  run_step eco_scan_release make eco-scan-shift-release
+  run_step eco_equivalence make eco-equivalence
+else
+  skip_steps "the ECO failed" eco_frozen eco_scan_shift eco_scan_release eco_equivalence
+fi
+
 # ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
@@ -192,9 +203,9 @@ cat "$LOG_DIR"/results_*.txt | tee "$LOG_DIR/results.txt"
 passed=$(grep -c '^PASS' "$LOG_DIR/results.txt")
 failed=$(grep -c '^FAIL' "$LOG_DIR/results.txt")
 listed=$(grep -c '^MISS' "$LOG_DIR/results.txt")
-# One step before the lanes, three in the function lane and twenty in the
-# layout lane: a lane that ended early leaves the count short
-expected=24
+# One step before the lanes, three in the function lane and twenty-five in
+# the layout lane: a lane that ended early leaves the count short
+expected=29
 total=$((passed + failed + listed))
 echo "$passed passed, $failed failed, $((SECONDS - ci_start)) s"
 if [ "$listed" -gt 0 ]; then
