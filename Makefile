@@ -19,6 +19,7 @@ include flow/eco.mk
 include flow/views.mk
 include eco/eco.mk
 include tools/eco.mk
+include scripts/slot_order.mk
 
 .DEFAULT_GOAL := help
 
@@ -164,7 +165,8 @@ ci:
 # figures with runs/signoff.csv and cannot renew it, so it takes no
 # SIGNOFF_FLAGS; make signoff-eco-full SIGNOFF_FLAGS=--record renews the
 # record.
-OWN_CHECKS := eco-checks flow-check eco-clock-report check-floorplan eco-xprop-rtl eco-xprop-netlist model
+OWN_CHECKS := eco-checks flow-check eco-clock-report check-floorplan eco-xprop-rtl eco-xprop-netlist model \
+  slot-order-proof slot-order-proof-planted
 
 signoff: layout eco eco-views
 	mkdir -p $(SIGNOFF_DIR)/own

@@ -30,7 +30,8 @@ Checks
   asynchronous reset as synchronous and every flop starting at zero, for
   both copies alike, so it says nothing about upsets. A planted swap of the
   pipe priority in the pair update was found not equivalent in frame 3. The
-  scripts of this proof are not committed.
+  scripts of that first run were not kept; the proof was written again and
+  run from the checkout for release 1.2 (below).
 - Synthesis: 100,318 cells (96,758 logic cells, 20,234 flip-flops), against
   99,686 (96,253, 20,186).
 
@@ -83,3 +84,26 @@ still ended with 1 track. Run ``icache_34`` placed and routed the netlist
 with a Metal2 reserve of 0.25 in place of 0.3, so that gcells beside the
 macros keep more vertical tracks, and ended with 5. Neither change was
 kept. No sign-off check was run on ``icache_33`` or ``icache_34``.
+
+Proof from the checkout
+-----------------------
+
+The proof is run by ``make slot-order-proof``. It takes the refill engine
+of commit 49452d4 and of its parent from git, so it needs the history back
+to that parent and fails in a shallow clone. Yosys builds a miter of the
+two engines at the module's ports, and ABC's ``dprove`` answered "Networks
+are equivalent" after 15.2 s (20.2 s in Yosys before it; 2,333 flip-flops
+and 50,889 AND nodes, one thread). The engine has no depth parameter, so
+the proof holds for every fetch queue depth. The voters are taken as
+majority functions and the fill buffers' clock gates as clock enables. The
+asynchronous reset is taken as synchronous and every flip-flop starts at
+zero, in both engines alike, so the proof says nothing about upsets or
+reset timing. ``make slot-order-proof-planted`` swaps the pipe order of the
+pair update and passes only when ABC answers "Networks are not equivalent",
+which it did with the counterexample in frame 3.
+
+The present engine also holds the install-check fix of commit c72dfbb, so it
+differs from the parent of 49452d4 in frame 1, and the proof compares the
+two commits of the change itself. With only 49452d4 taken back out of the
+present engine, a separate run by hand found it equivalent (20.1 s); that
+run is not a make target.
