@@ -168,18 +168,21 @@ ci:
 OWN_CHECKS := eco-checks flow-check eco-clock-report check-floorplan eco-xprop-rtl eco-xprop-netlist model \
   slot-order-proof slot-order-proof-planted
 
+# The own checks run one after another beside the release run, which
+# reads none of their results.
 signoff: layout eco eco-views
 	mkdir -p $(SIGNOFF_DIR)/own
 	rm -f $(SIGNOFF_DIR)/own/results.txt
-	@for step in $(OWN_CHECKS); do \
+	@( for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/own/$$step.log 2>&1; then \
 	    echo "PASS $$step" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
 	  else \
 	    echo "FAIL $$step (log $(SIGNOFF_DIR)/own/$$step.log)" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
 	  fi; \
-	done
-	signoff run $(ECO_CONFIG) -j 8 --release --out $(SIGNOFF_DIR)/icache_eco
-	! grep '^FAIL' $(SIGNOFF_DIR)/own/results.txt
+	done ) & own=$$!; \
+	signoff run $(ECO_CONFIG) -j 8 --release --out $(SIGNOFF_DIR)/icache_eco; status=$$?; \
+	wait $$own; \
+	test -f $(SIGNOFF_DIR)/own/results.txt && ! grep '^FAIL' $(SIGNOFF_DIR)/own/results.txt && exit $$status
 
 # The frozen release's own sign-off, as release 1.1 was made
 .PHONY: signoff-frozen

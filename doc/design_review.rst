@@ -445,7 +445,17 @@ far.
      - The interface had left that choice free, so no test could settle it.
      - Two queue parity upsets at one edge in the upset bench, which passes;
        the reference model's tests
-
+   * - The SRAM enables are held low while ``scan_en`` is 1, by one gate at
+       each macro's enable pin, made as an ECO on the routed release 1.1
+       layout (section 3.3)
+     - In shift the enables followed the shifting flops, so each macro read
+       or wrote at random at each shift edge, which costs tester power and
+       leaves the macros' contents undefined. The change adds no register
+       and keeps the capture cycles as in functional use.
+     - The scan shift check of every macro's enable (fails on the release
+       netlist, passes on the ECO netlist), the ECO's frozen, equiv and rtl
+       checks, and shift timing of ``scan_en`` at 50 ns
+       (``runs/icache_eco_scan_hold.rst``)
 
 Faults found after the reviews
 ==============================

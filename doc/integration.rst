@@ -10,39 +10,35 @@ cluster fabric on its south side. These notes give what the cluster top needs
 to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
-Figures are taken from layout ``icache_32``, the release build of commit
-1e7771d, and from two sets of views of it: the views of the release build
-(``make views`` and ``make views-check`` there) and run ``views_4``, the same
-steps on copies of the release's final files with the views scripts of
-section 1.1, and from the release's sign-off run ``signoff_6`` on
-``icache_32``. Each figure names its run. Each kind of figure stands in one
-table, so that the tables can be refreshed from the final layout.
+Release 1.2 goes out from layout ``icache_eco`` (flow variant ``eco``), the
+SRAM scan hold ECO on ``icache_37``, the routed layout of release 1.1. The
+ECO adds eleven ``sg13g2_nor2b_1`` gates, one at the enable pin of each SRAM
+macro, and removes four clock buffers that drove no load. No cell was moved.
+The outline, pins and power grid are those of ``icache_37``, so the pin map,
+which is generated from the abstract of ``icache_37``, holds unchanged.
 
-Release 1.1 goes out from layout ``icache_37`` (commit 1dfc4f8, sign-off
-run ``signoff_7``), which differs from ``icache_32`` by the RTL change of
-commit c72dfbb and a new placement. Its outline, pin sides and interfaces
-are those of ``icache_32``; the pin map is generated from its abstract. Its
-main sign-off figures are in the README's release section (setup 0.141 ns,
-hold 0.131 ns, port-register skew 0.180 ns, worst IR drop 1.42%, all from
-``signoff_7``). The other figures of these notes were taken on
-``icache_32`` and have not been taken again on ``icache_37``.
+Every figure of these notes is taken from layout ``icache_eco`` or from its
+hand-off views, which ``make eco-views`` builds. Each figure names its run,
+either a make target run on the ECO layout or the ECO's sign-off run
+``icache_eco``. Each kind of figure stands in one table, so that the tables
+can be refreshed from the final layout.
 
 
 Hand-off views
 ==============
 
-``make views`` builds the views below into ``build/views`` from the final
-routed database (``6_final.odb``, ``.def``, ``.sdc`` and ``.gds`` of the
-layout). Run ``views_4`` took 2 min 47 s on three threads, and a second build
-of the same views took 2 min 34 s with at most 1.0 GB in one process.
+``make eco-views`` builds the views below into ``build/views`` from the
+final routed database of the ECO layout (``6_final.odb``, ``.def``, ``.sdc``
+and ``.gds`` of flow variant ``eco``) and the ECO's constraints.
+``make views`` builds the same files from the frozen layout.
 
 ==========================  =================================================================
 File                        Contents
 ==========================  =================================================================
 ``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
 ``icache.v``                Final netlist with scan and voter cells, without physical-only
-                            cells (155,199 filler cells and 47 antenna diodes left out,
-                            133,522 instances kept)
+                            cells (154,398 filler cells and 53 antenna diodes left out,
+                            134,937 instances kept)
 ``icache.lef``              Abstract: outline, signal and supply pins, obstructions
 ``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
 ``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
@@ -59,19 +55,19 @@ The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
 the platform's rules, which is how sign-off extracts it. Each corner's file
 scales that capacitance through its ``C_UNIT`` line (1.12 at slow, 1.0 at
 typical, 0.88 at fast), with resistance unchanged, as sign-off does. For
-layout ``icache_32`` the nominal file of ``views_4`` equals the typical SPEF
-of sign-off run ``signoff_6`` apart from the date line, and so do the slow
-and fast files (134,298 nets). The layout tool's own extraction, which run
-``views_1`` used on ``icache_27``, gave 3.4% more wire capacitance and is no
-longer used.
+layout ``icache_eco`` the nominal file of ``make eco-views`` equals the
+typical SPEF of sign-off run ``icache_eco`` apart from the date line, and so
+do the slow and fast files (135,716 nets). The layout tool's own extraction
+differs from sign-off's and is not used.
 
-The SPEF holds the 47 antenna diodes (``ANTENNA_1`` to ``ANTENNA_47``) that
+The SPEF holds the 53 antenna diodes (``ANTENNA_1`` to ``ANTENNA_53``) that
 the netlist leaves out, so a timer that reads both warns about them and drops
-their pin load (about 1.1 fF each). Of the drivers, 34 have no parasitics,
-because their nets have no load: unused inputs (``fetchP_req_addr[3:0]``,
-``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``), the three unused outputs
-of each of the four companion macros, and three clock buffers whose outputs
-are unloaded.
+their pin load (about 1.1 fF each). Of the drivers, 31 have no parasitics,
+because their nets have no load. They are the 19 unused inputs
+(``fetchP_req_addr[3:0]``, ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``)
+and read data bits 13 to 15 of each of the four companion macros, which are
+written as zero and never read. No standard cell drives an unloaded net,
+since the ECO removed the four unloaded clock buffers of ``icache_37``.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -82,32 +78,23 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. On ``views_4`` it took 2 min 47 s with
-``-j 2``, and on the second build 3 min 9 s with at most 2.7 GB in one
-process. ``make views-check-planted`` shows each kind of its checks failing
-on a planted fault, and every planted case of ``views_4`` failed as it
-should (1 min 3 s).
-
-The views of the release build failed the check on one item, the early
-delay of ``snoop_ready`` in the slow model (section 8.3). Those views were
-written before the timer setting below, and only their three Liberty files
-differ from those of ``views_4``. The abstract, netlist, GDS, SPEF and SDC
-files of both are identical apart from date lines. The hand-off views are
-those of run ``views_5``: ``make views`` and ``make views-check`` with the
-present scripts, reading the release build's final database, which passed
-all 62 items of the check.
+and every other instance kept. On the views of ``make eco-views``,
+``make views-check FLOW_VARIANT=eco`` passed all 62 items in 5 min 51 s on
+one thread. ``make views-check-planted`` shows each kind of its checks failing
+on a planted fault, and with ``FLOW_VARIANT=eco`` each of its five planted
+cases failed as it should, naming the planted item (1 min 16 s).
 
 Views scripts
 -------------
 
 The layout tool writes the timing model. By default its timer treats the
 inputs of a gate that carry copies of one signal as switching together, and
-takes time off the early edge for it. Sign-off times every input alone. In
-layout ``icache_32`` the output NAND of the voter of ``snoop_ready`` drives
-127 fF of port wire, and that credit took 0.29 ns off its early delay and
-0.46 ns off its slew. ``flow/views.tcl`` therefore sources the timer
-settings that ``tools/flow.mk`` names (``VIEWS_TIMER_TCL``) in every session
-that reads the layout, and these time each input alone.
+takes time off the early edge for it. Sign-off times every input alone. A
+voter whose output gate drives a long port wire would then get a shorter
+early delay and a faster slew in the model than sign-off gives it.
+``flow/views.tcl`` therefore sources the timer settings that
+``tools/flow.mk`` names (``VIEWS_TIMER_TCL``) in every session that reads
+the layout, and these time each input alone.
 
 
 Outline, pins and layers
@@ -140,12 +127,13 @@ supply strap ends (section 4), so the cluster's wires reach the block only at
 its pins. ``make views-check`` compares every pin of the abstract with the
 final DEF (name, direction, layer, shapes within 0.005 um and edge), the
 outline, and the obstructions at 18,164 sample points of each layer. The
-release views and run ``views_4`` passed all 975 pins, the two supply pins
-included (696 on the north edge and 158 on the south edge on Metal2, 119 on
-the west edge on Metal3).
+views of ``make eco-views`` passed all 975 pins in
+``make views-check FLOW_VARIANT=eco``, the two supply pins included (696 on
+the north edge and 158 on the south edge on Metal2, 119 on the west edge on
+Metal3).
 
-The layout holds filler cells but no metal fill, so the density rules apply
-once the chip is filled.
+The layout holds filler cells and the flow's metal fill on every layer from
+Metal1 to TopMetal2 (188,394 fill shapes in the final DEF of ``icache_eco``).
 
 
 Clocks
@@ -157,7 +145,7 @@ The clocks enter on the west edge at the pins below, on Metal3.
 Pin         Position (um)  Frequency    Relation
 ==========  =============  ===========  ==============================================
 ``clk``     y = 1005.48    125 MHz      Core clock, twice the SDRAM clock
-``pclk``    y = 1144.08    25 MHz       Asynchronous to ``clk``
+``pclk``    y = 1113.84    25 MHz       Asynchronous to ``clk``
 ==========  =============  ===========  ==============================================
 
 Both clocks run at 20 MHz in scan shift. No port runs on a divided clock, so
@@ -165,31 +153,31 @@ the cluster presents the AXI4 and snoop interfaces on ``clk`` itself. A bridge
 to a fabric on the SDRAM clock belongs to the cluster.
 
 Each clock has its own tree inside the block. The insertion delay from the
-pin and its spread are listed below by region, as ``make clock-report``
-measures them on layout ``icache_32`` with each corner's scaled extraction
-(the run of ``make checks`` in the release build). Each entry gives the mean
-arrival and, in brackets, the spread from the earliest to the latest sink,
-in ns. Port registers are those that a fetch port reaches or is reached
-from. The macros are clocked ahead of the registers on purpose (Instruction
-cache specification, section 18), by 0.41 ns at slow on this layout.
+pin and its spread are listed below by region, as ``make eco-clock-report``
+measures them on layout ``icache_eco`` with each corner's extraction. Each
+entry gives the mean arrival and, in brackets, the spread from the earliest
+to the latest sink, in ns. Port registers are those that a fetch port
+reaches or is reached from. The macros are clocked ahead of the registers
+on purpose (Instruction cache specification, section 18), by 0.42 ns at
+slow on this layout.
 
 =======================  ======  ===============  ===============  ===============
 Region                   Sinks   Slow             Typical          Fast
 =======================  ======  ===============  ===============  ===============
-``clk`` port 0           1581    3.334 (0.177)    2.058 (0.117)    1.342 (0.074)
-``clk`` port 1           1581    3.349 (0.303)    2.062 (0.187)    1.339 (0.126)
-``clk`` port 2           1581    3.321 (0.157)    2.049 (0.111)    1.335 (0.073)
-``clk`` port 3           1581    3.361 (0.207)    2.075 (0.135)    1.349 (0.080)
-``clk`` port registers   7330    3.339 (0.427)    2.059 (0.268)    1.345 (0.173)
-``clk`` middle band      13649   3.369 (0.559)    2.080 (0.355)    1.360 (0.231)
-``clk`` macros           11      2.934 (0.208)    1.835 (0.191)    1.227 (0.156)
-``pclk``                 261     0.717 (0.015)    0.454 (0.014)    0.310 (0.010)
+``clk`` port 0           1581    3.389 (0.258)    2.092 (0.158)    1.363 (0.085)
+``clk`` port 1           1581    3.393 (0.268)    2.092 (0.164)    1.361 (0.096)
+``clk`` port 2           1581    3.355 (0.203)    2.073 (0.127)    1.354 (0.074)
+``clk`` port 3           1581    3.401 (0.224)    2.098 (0.133)    1.366 (0.075)
+``clk`` port registers   7330    3.350 (0.322)    2.067 (0.206)    1.351 (0.137)
+``clk`` middle band      13649   3.371 (0.360)    2.082 (0.226)    1.362 (0.144)
+``clk`` macros           11      2.933 (0.134)    1.819 (0.137)    1.201 (0.118)
+``pclk``                 261     1.196 (0.031)    0.752 (0.020)    0.512 (0.013)
 =======================  ======  ===============  ===============  ===============
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
 the cluster's tree must reach the block's ``clk`` pin earlier than the cores'
-registers by the port register mean above (3.339 ns at slow, 1.345 ns at
+registers by the port register mean above (3.350 ns at slow, 1.351 ns at
 fast), within the skew that the cluster allows for a core-to-block path.
 ``pclk`` needs the same with its own figure, and no relation between ``clk``
 and ``pclk`` is assumed. The port arcs of the timing model already hold the
@@ -228,19 +216,21 @@ for the sum of the drop in the cluster's grid up to the feed points and the
 drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
-workload, sign-off run ``signoff_6`` on layout ``icache_32``).
+workload, sign-off run ``icache_eco`` on layout ``icache_eco``).
 
-=====  ============  ====================  ==========================
-Rail   Limit         Block, ``signoff_6``  Left to the cluster's grid
-=====  ============  ====================  ==========================
-VDD    3% (36.0 mV)  1.40% (16.8 mV)       1.60% (19.2 mV)
-VSS    3% (36.0 mV)  1.41% (16.9 mV)       1.59% (19.1 mV)
-=====  ============  ====================  ==========================
+=====  ============  ======================  ==========================
+Rail   Limit         Block, ``icache_eco``   Left to the cluster's grid
+=====  ============  ======================  ==========================
+VDD    3% (36.0 mV)  1.39% (16.7 mV)         1.61% (19.3 mV)
+VSS    3% (36.0 mV)  1.42% (17.0 mV)         1.58% (19.0 mV)
+=====  ============  ======================  ==========================
 
 The block's figures are estimates, because the eleven SRAM macros are seen
 through their LEF abstracts and the drop inside their own grids is not
-included. The worst points lie near the middle of the core (16.8 mV at
-(1945.20, 760.11) on VDD, 16.9 mV at (2022.94, 1141.82) on VSS).
+included. The worst points lie near the middle of the core's length, in its
+northern part (16.7 mV at (2086.11, 1190.87) on VDD, 17.0 mV at (1971.33,
+1149.33) on VSS). With the same activity the block draws 173.1 mW at the
+typical corner (sign-off run ``icache_eco``).
 
 
 Resets
@@ -299,9 +289,10 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
-ns of the cycle (0.78 to 0.83 ns in the slow timing model with its 5% derate,
-an ideal input edge and a 20 fF load, run ``views_4``). The core's side of that path must fit in the two budgets of 3.2
-ns, from its own register to ``rsp_ready`` and from ``req_ready`` to its own
+ns of the cycle (0.78 to 0.84 ns in the slow timing model of
+``make eco-views`` with its 5% derate, an ideal input edge and a 20 fF
+load). The core's side of that path must fit in the two budgets of 3.2 ns,
+from its own register to ``rsp_ready`` and from ``req_ready`` to its own
 register. The core must not make ``rsp_ready`` depend on ``req_ready``, which
 would close a loop.
 
@@ -354,28 +345,26 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (run ``views_4``). The
-clock tree arcs give the earliest and latest arrival at a sink of the tree,
-the macros included.
+The clock arcs of the model, in ns, are listed below (``make eco-views``).
+The clock tree arcs give the earliest and latest arrival at a sink of the
+tree, the macros included, at an ideal clock edge, the earlier of rise and
+fall for the minimum and the later for the maximum.
 
 ====================================  ========  ========  ========
 Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
-``clk`` min clock tree path           2.586     1.592     1.061
-``clk`` max clock tree path           3.434     2.145     1.422
-``clk`` minimum period                7.877     4.817     3.172
-``pclk`` min clock tree path          0.654     0.409     0.275
-``pclk`` max clock tree path          0.688     0.434     0.296
+``clk`` min clock tree path           2.622     1.605     1.065
+``clk`` max clock tree path           3.385     2.111     1.408
+``clk`` minimum period                7.890     4.842     3.242
+``pclk`` min clock tree path          1.112     0.700     0.470
+``pclk`` max clock tree path          1.175     0.737     0.497
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. The release views give the same clock tree arcs and a minimum
-period 0.02 to 0.03 ns longer (7.899 ns at slow), because their timer still
-treated a voter's inputs as switching together. The block's internal timing
-passes sign-off's timing checks in run ``signoff_6`` on layout ``icache_32``
-(setup slack 0.125 ns at slow with 0.25 ns uncertainty, hold slack 0.137 ns
-at fast), though that run as a whole is not SIGNOFF PASS. The top does not
-need to time inside the block.
+uncertainty. The block's internal timing passes sign-off's slack check in
+run ``icache_eco`` (setup slack 0.123 ns at slow with 0.25 ns uncertainty,
+hold slack 0.131 ns at fast), though that run as a whole is not SIGNOFF
+PASS. The top does not need to time inside the block.
 
 Check against flat timing
 -------------------------
@@ -387,59 +376,42 @@ ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
 the input's setup and hold arcs to its first register and the output's late
 and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
 20 ps optimistic, the error that would hide a miss at the top, and at most
-0.25 ns pessimistic. Run ``views_4`` gave the figures below, and every one
-passed.
+0.25 ns pessimistic. ``make views-check FLOW_VARIANT=eco`` gave the
+figures below, and every one passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
 ===============  ========================  ==========  ===============  ===============
-Fetch request    ``fetch0_req_addr[31]``   setup       -0.551/-0.552    -0.328/-0.329
-Fetch request    ``fetch0_req_addr[31]``   hold        1.418/1.418      0.664/0.664
-Fetch request    ``fetch0_req_ready``      late out    6.793/6.784      2.804/2.803
-Fetch request    ``fetch0_req_ready``      early out   5.028/5.028      2.008/2.009
-Fetch response   ``fetch3_rsp_ready``      setup       0.572/0.571      0.250/0.249
-Fetch response   ``fetch3_rsp_ready``      hold        1.933/1.934      0.781/0.781
-Fetch response   ``fetch3_rsp_data[127]``  late out    5.007/5.008      1.972/1.971
-Fetch response   ``fetch3_rsp_data[127]``  early out   4.339/4.339      1.698/1.697
-AXI4 address     ``axi_arready``           setup       0.111/0.110      -0.001/-0.002
-AXI4 address     ``axi_arready``           hold        2.305/2.306      0.945/0.945
-AXI4 address     ``axi_araddr[31]``        late out    4.817/4.817      1.939/1.938
-AXI4 address     ``axi_araddr[31]``        early out   4.040/4.042      1.617/1.618
-AXI4 data        ``axi_rdata[63]``         setup       -1.768/-1.771    -0.703/-0.706
-AXI4 data        ``axi_rdata[63]``         hold        2.353/2.354      0.951/0.952
-AXI4 data        ``axi_rready``            late out    4.924/4.925      1.978/1.977
-AXI4 data        ``axi_rready``            early out   4.079/4.081      1.628/1.630
-Snoop            ``snoop_addr[27]``        setup       -1.621/-1.622    -0.670/-0.670
-Snoop            ``snoop_addr[27]``        hold        2.198/2.199      0.910/0.910
-Snoop            ``snoop_ready``           late out    6.111/6.107      2.380/2.380
-Snoop            ``snoop_ready``           early out   5.022/5.022      1.926/1.928
-APB3             ``apb_pwdata[31]``        setup       0.274/0.274      0.079/0.079
-APB3             ``apb_pwdata[31]``        hold        -0.010/-0.010    0.024/0.024
-APB3             ``apb_prdata[31]``        late out    1.701/1.700      0.699/0.698
-APB3             ``apb_prdata[31]``        early out   1.369/1.369      0.557/0.557
+Fetch request    ``fetch0_req_addr[31]``   setup       -0.583/-0.586    -0.265/-0.267
+Fetch request    ``fetch0_req_addr[31]``   hold        1.455/1.456      0.614/0.615
+Fetch request    ``fetch0_req_ready``      late out    6.963/6.954      2.809/2.807
+Fetch request    ``fetch0_req_ready``      early out   5.128/5.128      2.075/2.075
+Fetch response   ``fetch3_rsp_ready``      setup       0.960/0.959      0.359/0.359
+Fetch response   ``fetch3_rsp_ready``      hold        1.837/1.837      0.757/0.757
+Fetch response   ``fetch3_rsp_data[127]``  late out    5.323/5.319      2.073/2.072
+Fetch response   ``fetch3_rsp_data[127]``  early out   4.587/4.587      1.779/1.779
+AXI4 address     ``axi_arready``           setup       0.187/0.186      0.058/0.058
+AXI4 address     ``axi_arready``           hold        2.270/2.270      0.942/0.942
+AXI4 address     ``axi_araddr[31]``        late out    5.137/5.137      2.048/2.048
+AXI4 address     ``axi_araddr[31]``        early out   4.302/4.306      1.711/1.712
+AXI4 data        ``axi_rdata[63]``         setup       -1.634/-1.635    -0.656/-0.656
+AXI4 data        ``axi_rdata[63]``         hold        2.266/2.267      0.920/0.919
+AXI4 data        ``axi_rready``            late out    5.187/5.182      2.056/2.055
+AXI4 data        ``axi_rready``            early out   4.306/4.307      1.707/1.708
+Snoop            ``snoop_addr[27]``        setup       -1.682/-1.683    -0.706/-0.706
+Snoop            ``snoop_addr[27]``        hold        2.252/2.253      0.944/0.944
+Snoop            ``snoop_ready``           late out    4.984/4.985      1.995/1.994
+Snoop            ``snoop_ready``           early out   4.144/4.145      1.656/1.658
+APB3             ``apb_pwdata[31]``        setup       -0.218/-0.218    -0.102/-0.102
+APB3             ``apb_pwdata[31]``        hold        0.541/0.540      0.232/0.232
+APB3             ``apb_prdata[31]``        late out    2.842/2.841      1.121/1.120
+APB3             ``apb_prdata[31]``        early out   2.338/2.338      0.917/0.917
 ===============  ========================  ==========  ===============  ===============
 
 Setup and hold arcs agree within 3 ps, and no figure is more than 1 ps
 optimistic or more than 9 ps pessimistic. The same check shows that the
 model's delay arcs carry no derate (section 8.1). Only these 12 ports were
 compared.
-
-The views of the release build gave the same setup and hold figures, but
-output figures up to 0.40 ns pessimistic, because their timer treated the
-two inputs of each voter's output NAND as switching together (section 1.1).
-One item failed, as below, and the other 23 items of the slow corner and
-all 24 of the fast corner passed.
-
-===============  ==================  ==========  ===============  ===============
-Interface        Port                Figure      Slow model/flat  Result
-===============  ==================  ==========  ===============  ===============
-Snoop            ``snoop_ready``     early out   4.621/5.022      Failed, 0.402 ns
-                                                                  pessimistic
-AXI4 data        ``axi_rready``      early out   3.858/4.081      Passed, 0.224 ns
-                                                                  pessimistic
-AXI4 address     ``axi_araddr[31]``  early out   3.855/4.042      Passed, 0.187 ns
-                                                                  pessimistic
-===============  ==================  ==========  ===============  ===============
 
 
 Limits
@@ -460,11 +432,16 @@ The model has these limits.
   inputs.
 * It holds no crosstalk and no effect of IR drop, like the block's sign-off.
 
-No port arc passes through an SRAM macro, since every macro pin is registered
-inside the block (a query of every input to every macro pin, and of every
-macro pin to every output, found no path on layout ``icache_27`` and again
-on ``icache_32``, while the same queries found paths to and from registers).
-The port arcs therefore rest on standard cell views alone. The clock tree and period
+No port arc passes through an SRAM macro in the functional mode, since every
+macro pin is registered inside the block. The only exception is the hold
+gate at each macro's enable, whose second input is ``scan_en``, which the
+functional mode holds at 0. A query of every input to every macro pin, and
+of every macro pin to every output, with the functional constraints of
+``make eco-views`` on layout ``icache_eco`` found no path, while the same
+queries found paths to and from registers. With the shift constraints the
+same query found one input, ``scan_en``, which reaches the eleven enables
+and is timed there by ``make eco-enable-timing``. The port arcs therefore
+rest on standard cell views alone. The clock tree and period
 arcs include the macros. At the fast corner they rest on the kit's fast SRAM
 views, which are characterized at -55 C rather than -40 C, so those figures
 are estimates. The kit has slow, typical and fast views of all three macro
@@ -482,14 +459,16 @@ listed below, all on the west edge.
 Pin                Dir  Width  Use
 =================  ===  =====  ===================================================
 ``scan_mode``      in   1      1 in scan test, bypasses the reset synchronizers
-``scan_en``        in   1      1 while the chains shift, test enable of clock gates
+``scan_en``        in   1      1 while the chains shift, test enable of clock gates,
+                               holds the SRAM enables low
 ``scan_in``        in   16     Chain inputs
 ``scan_out``       out  16     Chain outputs
 =================  ===  =====  ===================================================
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
-and the resets are driven directly. The chain lengths of layout ``icache_32``
-are given below. The longest chain shifts in 66.60 us at 20 MHz.
+and the resets are driven directly. The chain lengths of layout
+``icache_eco`` are given below, as ``make eco-scan-shift`` counts and shifts
+them on its final netlist. The longest chain shifts in 66.60 us at 20 MHz.
 
 =========  =========  ===================
 Chains     Clock      Flops in each chain
@@ -498,8 +477,14 @@ Chains     Clock      Flops in each chain
 15         ``pclk``   261
 =========  =========  ===================
 
-The SRAM enables are not held while ``scan_en`` is 1, so shifting can write
-the macros, and their contents are not kept through a scan test.
+While ``scan_en`` is 1, the enable (``A_MEN``) of every one of the eleven
+SRAM macros is held low, so no macro reads or writes during shift, and the
+macros keep their contents through the shift. In the capture cycles of a
+scan test (``scan_en`` 0, ``scan_mode`` 1) the enables are the functional
+ones, and the macros run as in functional use, so a capture cycle can read
+or write a macro (Instruction cache specification, section 3.3). In the run
+of ``make eco-scan-shift`` on the final netlist of ``icache_eco`` every
+enable stayed low at all 6,372 shift edges.
 
 
 Approved cell list
@@ -553,7 +538,3 @@ The following are not delivered yet.
   the cluster's grid must reach into the outline to join them (section 4).
   Straps that reach the edges need a new layout.
 * There is no timing model of the shift mode (section 8.4).
-* Three clock buffers of layout ``icache_32`` drive no load
-  (``clk_tree_4_5``, ``clk_tree_4_25`` and ``clk_tree_4_28``, five on
-  ``icache_27``, which sign-off passed with them). They cost only their area
-  and leakage.

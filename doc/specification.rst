@@ -1569,8 +1569,8 @@ was made as an ECO on the routed layout of the third change (release 1.1),
 with the RTL change kept as a patch beside the frozen RTL. Each macro's
 ``A_MEN`` is driven through one two-input gate, ``enable`` and not
 ``scan_en``, placed at the pin, and four clock-tree buffers that drove no
-load were removed. No other cell was moved, and the outline, pins and clock
-tree are unchanged.
+load were removed. No other cell was moved, and the outline, the pins and
+the clock tree's sinks and places are unchanged.
 
 Pins
 ----

@@ -22,29 +22,19 @@ diff --git a/constraints/icache_shift.sdc b/constraints/icache_shift.sdc
  set_output_delay {*}$clk_edge -min 0.0  $clk_outputs
  
 +# scan_en reaches the scan flops and clock gates of both clocks and the
-+# SRAM enable holds, which are all on clk
++# SRAM enable holds, which are all on clk. The tester drives it against clk.
 +set_input_delay  {*}$clk_edge -max 20.0 [get_ports scan_en]
 +set_input_delay  {*}$clk_edge -min 0.0  [get_ports scan_en]
 +
  # =============================================================================
  # pclk: scan chain 15 and APB3
  # =============================================================================
-@@ -114,6 +119,9 @@ set_input_delay  {*}$pclk_edge -min 0.0  $pclk_inputs
- set_output_delay {*}$pclk_edge -max 20.0 $pclk_outputs
- set_output_delay {*}$pclk_edge -min 0.0  $pclk_outputs
- 
-+set_input_delay  {*}$pclk_edge -max 20.0 -add_delay [get_ports scan_en]
-+set_input_delay  {*}$pclk_edge -min 0.0  -add_delay [get_ports scan_en]
-+
- # =============================================================================
- # Asynchronous resets
- # =============================================================================
-@@ -135,3 +143,8 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk]  -to [get_clocks
+@@ -135,3 +140,8 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk]  -to [get_clocks
  set_max_delay -ignore_clock_latency 8.0 -from [get_clocks pclk] -to [get_clocks clk]
  set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 +
-+# The tester changes scan_en against each shift clock in turn, so each
-+# clock's registers take it only against their own clock, never across.
-+set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
-+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
++# The tester runs both shift clocks from one period and drives scan_en
++# against clk, so scan_en must reach the pclk registers of chain 15 within
++# one shift period of that clk edge, as it reaches the clk registers.
++set_max_delay -ignore_clock_latency 50.0 -from [get_ports scan_en] -to [get_clocks pclk]
