@@ -439,3 +439,39 @@ none, 150  1       passes    \-
 The no-mutant run delivered 177, 183, 183 and 192 groups per port in the
 traffic sequence, as on ``signoff_6``. Seed 2 was not run on this netlist.
 Mutants 18, 20, 90 and 98 are outside this bench and were not run.
+
+Runs on the ECO netlist
+-----------------------
+
+The upset bench ran on the final netlist of the SRAM scan hold ECO
+(``icache_eco``) and, for comparison, on that of ``icache_37`` in the same
+build (``make bench-upset-netlist``, seeds 1 and 2, 4 threads, about 1 min
+40 s each). All four runs passed, each with all 118 targets mapped and all
+7,488 flips applied, and delivered the same groups per port on both
+netlists (177, 183, 183 and 192 at seed 1; 184, 176, 212 and 221 at seed 2).
+
+The mutant runs read the ``mutated.v`` of sign-off run ``icache_eco`` (the
+ECO's patched RTL; SHA-256
+``2b1b77f7dfbcc594348e2dd3ed8885d47454d90ccad9e4579dda00d0e08114a2``), with
+the command of the ``signoff_7`` runs, seed 1 and
+``UPSET_DIR=build/tb/upset/eco_mut/mN``. The draw numbers its mutants anew:
+22 and 24 are the ``rst_sync`` and ``sync_tmr`` copies that were 21 and 23
+before.
+
+=========  ======  ========  ===================================================
+Mutant     Seed    Result    First error
+=========  ======  ========  ===================================================
+none, 150  1       passes    \-
+9          1       fails     cycle 17937: queue upsets of ports 1 and 2 at one
+                             edge, error log set 79, expected 71 (2 errors)
+13         1       fails     cycle 6686: port 1's ``req_ready`` high at edge 0
+                             after ``rst_n`` (14 errors)
+22         1       fails     cycle 2772: ``axi_rready`` low out of reset,
+                             ``snoop_ready`` low two cycles in a row (30 errors)
+24         1       fails     cycle 1514: ``ERR_TAG`` read beside upsets gave
+                             000200b6; cycle 14086: trial 0 lost its line (5)
+108        1       passes    \-
+=========  ======  ========  ===================================================
+
+Seed 2 was not run on this mutant netlist. Mutants 16, 20, 31, 90 and 98 are
+outside this bench and were not run.

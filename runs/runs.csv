@@ -101,3 +101,6 @@ icache_37_eco2,RTL install fix (100498 cells) make layout of commit c72dfbb,6_fi
 ov1_grt,RTL install fix (100498 cells) partial blockage before companion pin edges,5_1_grt,0.110,,0.054,1,,5.124,,,icache_install_fix_layout.rst
 signoff_7,RTL install fix (100498 cells) release run of commit 1dfc4f8 on icache_37,signoff,0.141,,0.131,2,0,5.124,2327190,,icache_release.rst
 drc_extra_37,RTL install fix (100498 cells) drc with the kit's extra rules on icache_37,signoff,,,,,0,5.124,,,icache_release.rst
+icache_eco_final,SRAM scan hold ECO (patched RTL 100663 cells) make eco on icache_37,6_final,0.052,0.0,0.012,,0,5.124,,,icache_eco_scan_hold.rst
+icache_eco,SRAM scan hold ECO whole sign-off with --record (first shift constraints),signoff,0.123,,0.131,,0,5.124,2327197,69.2,icache_eco_scan_hold.rst
+eco_shift_fix,SRAM scan hold ECO corrected shift constraints (exceptions constrained sdc slack clocks),signoff,0.123,,0.131,,,5.124,,,icache_eco_scan_hold.rst
