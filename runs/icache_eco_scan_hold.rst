@@ -167,3 +167,30 @@ rule for scan-mode changes; the scan shift check above is what catches such
 a change. The upset bench on this run's mutant netlist (``mutated.v``
 SHA-256 ``2b1b77f7...``) fails with 9, 13, 22 and 24 and passes with no
 mutant (150) and with 108, at seed 1 (``icache_upsets.rst``).
+
+Directed case for mutant 31
+---------------------------
+
+Mutant 31 of the draw is new: it drops, for pipe 0 and miss slot 7 only,
+the refill engine's check that an install into the set and way of a
+waiting refetch or walker fill cancels that fill's install (Instruction
+cache specification, sections 7.2 and 7.4). The ``preload`` run's hand-off
+cases never put the refetch in slot 7, and their earliest request came one
+edge after the walker's read was released. ``eco/bench_install_race.patch``
+adds a case to the ``preload`` run. Line O lies in locked way 3 with a data
+parity error, and a walk of line N into way 3 has its read held. Six misses
+of other sets are held, so that O's refetch takes the last free miss slot
+and waits for a fill buffer. O is then requested at each edge from 4 before
+to 6 after N's release, in a set of each pipe (22 trials). After the reads
+drain, N and O are looked up, and each must hit or miss as the
+specification gives for that edge; both outcomes are allowed only at the
+tag write and commit edges themselves.
+
+The case passed on the patched RTL and failed with the mutation applied by
+hand to either pipe's slot 7, and with sign-off's mutant netlist at mutant
+31 ("walked line missed, refetched line hit" at offset -1); with no mutant
+it passed. Run ``eco_bench31`` (``--only lock,design,bench``) passed all 16
+items with the same bench figures, and run ``eco_mutants31`` (``--only
+mutants``) caught 24 of 30, with 31 no longer among the survivors. The
+release run ``signoff_8`` was started before this case existed and ran
+without it.
