@@ -106,21 +106,21 @@ drives 20 ns after the edge; the release has no such path.
 Checks
 ------
 
-===========================================  ======================================
-Check                                        Result
-===========================================  ======================================
-Sign-off frozen, equiv, rtl (``icache_eco``)  pass, 7, 6 and 6 items
-Equivalence with the patched RTL             equivalent, exit 0
+=============================================  ======================================
+Check                                          Result
+=============================================  ======================================
+Sign-off frozen, equiv, rtl (``icache_eco``)   pass, 7, 6 and 6 items
+Equivalence with the patched RTL               equivalent, exit 0
 (``make eco-equivalence``)
-Scan shift with the enable check,            pass, 11 enables low at all 6,372
-ECO netlist (``make eco-scan-shift``)        shift edges
-Same check on the release netlist            fails as it must: 11 enable faults,
-(``make eco-scan-shift-release``)            no chain mismatch
-Removed cells, triplication (ECO netlist)    pass: no removed cell, 4,762 register
-                                             and 4,846 voter bits present
-Upset bench, ECO netlist, seeds 1 and 2      pass, 7,488 flips each
-Views check (``FLOW_VARIANT=eco``)           62 of 62 items, planted cases caught
-===========================================  ======================================
+Scan shift with the enable check,              pass, 11 enables low at all 6,372
+ECO netlist (``make eco-scan-shift``)          shift edges
+Same check on the release netlist              fails as it must: 11 enable faults,
+(``make eco-scan-shift-release``)              no chain mismatch
+Removed cells, triplication (ECO netlist)      pass: no removed cell, 4,762 register
+                                               and 4,846 voter bits present
+Upset bench, ECO netlist, seeds 1 and 2        pass, 7,488 flips each
+Views check (``FLOW_VARIANT=eco``)             62 of 62 items, planted cases caught
+=============================================  ======================================
 
 On the release netlist the enables were 1 or unknown at up to 5,572 of the
 6,372 shift edges of a macro. A copy of the bench that binds the check into

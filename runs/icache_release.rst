@@ -1,3 +1,59 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 19077b1, the SRAM scan hold ECO on the routed layout
+of release 1.1 (``icache_eco_scan_hold.rst``). Its release run
+``signoff_8`` ended SIGNOFF FAIL with 30 checks passed and one failed,
+mutants, whose item is listed in ``signoff/pending`` as a ``tool:`` row.
+The release is not signed off. It goes out from the routed database of the
+ECO layout ``icache_eco``.
+
+A clean clone of commit 19077b1 with an empty build folder ran ``make
+signoff`` from 22:06 to 23:49 UTC: the frozen layout (final DEF MD5
+``92070cc9188b543929d1ecd80e53fbf7``, that of ``icache_37``), the ECO
+(final DEF MD5 ``12c1a3254ff1667734eb8294eb31842b``, that of the
+development build), the views of the ECO layout, and the own checks one
+after another beside the release command ``signoff run
+signoff/icache_eco.toml -j 8 --release`` (1 h 43 min). The run's last
+lines were::
+
+  FAIL  mutants      1 of 2 items passed, 3754 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF FAIL icache_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The draw and its survivors are those of run ``icache_eco`` (9, 13, 16, 20,
+22, 24 and 31; control 90, 98 and 108). The directed case that catches 31
+was added after this run (run ``eco_mutants31``: 24 of 30).
+
+==============================  ==============  ==============
+Figure                          signoff_7       signoff_8
+==============================  ==============  ==============
+Layout                          icache_37       icache_eco
+Checks passed                   29              30
+Synthesized cells               100,487         100,652
+Setup slack (ns)                0.141           0.123
+Hold slack (ns)                 0.131           0.131
+Port-register skew, slow (ns)   0.180           0.179
+IR drop, worst rail             1.42%           1.42%
+Line coverage                   98.8%           98.8%
+Branch coverage                 96.1%           96.1%
+Mutants caught, all             24 of 30        23 of 30
+Mutants caught, control         17 of 20        17 of 20
+Power, workload at typical      173.2 mW        173.1 mW
+Wire length (m)                 9.80            9.80
+Exceptions (endpoints)          \-              16 (38,729)
+ECO cells added / removed       \-              11 / 4
+==============================  ==============  ==============
+
+The own checks gave PASS for eco-checks, flow-check, eco-clock-report,
+eco-xprop-rtl, eco-xprop-netlist, model, slot-order-proof and
+slot-order-proof-planted, and FAIL for check-floorplan (the listed slice
+item). Synthesized cells count the patched RTL's synthesis, which the
+frozen check does not lay out; the layout holds the release netlist plus
+the ECO's 11 gates.
+
+
 Release 1.1
 ===========
 

@@ -104,3 +104,4 @@ drc_extra_37,RTL install fix (100498 cells) drc with the kit's extra rules on ic
 icache_eco_final,SRAM scan hold ECO (patched RTL 100663 cells) make eco on icache_37,6_final,0.052,0.0,0.012,,0,5.124,,,icache_eco_scan_hold.rst
 icache_eco,SRAM scan hold ECO whole sign-off with --record (first shift constraints),signoff,0.123,,0.131,,0,5.124,2327197,69.2,icache_eco_scan_hold.rst
 eco_shift_fix,SRAM scan hold ECO corrected shift constraints (exceptions constrained sdc slack clocks),signoff,0.123,,0.131,,,5.124,,,icache_eco_scan_hold.rst
+signoff_8,SRAM scan hold ECO release run of commit 19077b1 on icache_eco,signoff,0.123,,0.131,,0,5.124,2327197,69.2,icache_release.rst
