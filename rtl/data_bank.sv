@@ -48,21 +48,23 @@ module data_bank
                                     fill_group.byte_parity[8*half +: 8]};
 
     sram_data u_data (
-      .clk    (clk),
-      .enable (enable),
-      .write  (write),
-      .addr   (address),
-      .wdata  (data_wdata[half]),
-      .rdata  (data_rdata[half])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (enable),
+      .write   (write),
+      .addr    (address),
+      .wdata   (data_wdata[half]),
+      .rdata   (data_rdata[half])
     );
 
     sram_companion u_companion (
-      .clk    (clk),
-      .enable (enable),
-      .write  (write),
-      .addr   (address),
-      .wdata  (companion_wdata[half]),
-      .rdata  (companion_rdata[half])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (enable),
+      .write   (write),
+      .addr    (address),
+      .wdata   (companion_wdata[half]),
+      .rdata   (companion_rdata[half])
     );
   end
 

@@ -565,6 +565,7 @@ module icache
   snoop u_snoop (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .snoop_valid     (snoop_valid),
     .snoop_ready     (snoop_ready),
     .snoop_addr      (snoop_addr),

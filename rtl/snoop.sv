@@ -6,6 +6,7 @@ module snoop
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // Snoop port
   input  logic                      snoop_valid,
@@ -144,13 +145,14 @@ module snoop
   end
 
   sram_tag u_copy2 (
-    .clk    (clk),
-    .enable (access),
-    .write  (write),
-    .addr   (access_set),
-    .wdata  (write_data),
-    .mask   (write_mask),
-    .rdata  (copy2_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (access),
+    .write   (write),
+    .addr    (access_set),
+    .wdata   (write_data),
+    .mask    (write_mask),
+    .rdata   (copy2_rdata)
   );
 
   always_ff @(posedge clk) begin

@@ -3,6 +3,7 @@
 // -----------------------------------------------------------------------------
 module sram_companion (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [8:0]   addr,
@@ -10,11 +11,13 @@ module sram_companion (
   output logic [15:0]  rdata
 );
 
-  // Read when enabled and not writing. A_DLY is tied high and the BIST
-  // port is unused, as the macro's datasheet asks.
+  // Read when enabled and not writing. The enable is held low while
+  // scan_en is high, so the macro neither reads nor writes during shift.
+  // A_DLY is tied high and the BIST port is unused, as the macro's
+  // datasheet asks.
   RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (enable && !scan_en),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (addr),

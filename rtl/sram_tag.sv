@@ -3,6 +3,7 @@
 // -----------------------------------------------------------------------------
 module sram_tag (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   addr,
@@ -11,12 +12,14 @@ module sram_tag (
   output logic [63:0]  rdata
 );
 
-  // Read when enabled and not writing. A write changes only the bits whose
-  // mask bit is set, so one way's lane is written without reading the row.
+  // Read when enabled and not writing. The enable is held low while
+  // scan_en is high, so the macro neither reads nor writes during shift.
+  // A write changes only the bits whose mask bit is set, so one way's
+  // lane is written without reading the row.
   // A_DLY is tied high and the BIST port is unused, as the datasheet asks.
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (enable),
+    .A_MEN       (enable && !scan_en),
     .A_WEN       (write),
     .A_REN       (~write),
     .A_ADDR      (addr),

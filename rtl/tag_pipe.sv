@@ -217,13 +217,14 @@ module tag_pipe
   assign stage1_d = issue_op;
 
   sram_tag u_tag (
-    .clk    (clk),
-    .enable (issue_possible || tag_write),
-    .write  (tag_write),
-    .addr   (issue_op.line[SET_W-1:0]),
-    .wdata  (tag_write_data),
-    .mask   (tag_write_mask),
-    .rdata  (tag_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (issue_possible || tag_write),
+    .write   (tag_write),
+    .addr    (issue_op.line[SET_W-1:0]),
+    .wdata   (tag_write_data),
+    .mask    (tag_write_mask),
+    .rdata   (tag_rdata)
   );
 
   tmr_reg #(
