@@ -14,6 +14,9 @@ module data_bank
   input  logic [8:0]     address,
   input  group_t         fill_group,
 
+  // Fill group register load at edge 4
+  input  logic           fill_load,
+
   // Operation in cycle 5
   input  pipe_op_t       op,
   input  lookup_result_t result,
@@ -38,6 +41,8 @@ module data_bank
   group_t                    bank_group;
   logic                      hit;
   logic                      fill;
+  logic                      fill_gated_clk;
+  group_t                    fill_q;
 
   // Write words from the fill buffer
   for (genvar half = 0; half < 2; half++) begin : g_half
@@ -123,6 +128,25 @@ module data_bank
     bank_group.error = 1'b0;
   end
 
+  // Fill group register beside the output registers
+  // A fill slot's group is loaded from its fill buffer at slot edge 4, so
+  // the response bus takes its data only from registers
+  // of the bank, for a fill as for a lookup.
+  clk_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_gated_clk)
+  );
+
+  always_ff @(posedge fill_gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_q <= '0;
+    end else begin
+      fill_q <= fill_group;
+    end
+  end
+
   // Response bus
   assign hit = op.valid
             && (op.kind == OP_LOOKUP)
@@ -142,7 +166,7 @@ module data_bank
     response.generation = op.generation;
     response.slot = op.slot;
     response.port_mask = op.port_mask;
-    response.group = fill ? fill_group : bank_group;
+    response.group = fill ? fill_q : bank_group;
   end
 
 endmodule

@@ -285,6 +285,7 @@ module icache
   logic [1:0]                          bank_data_error;
   logic [1:0]                          bank_predecode_error;
   logic [1:0][FILL_W-1:0]              fill_select;
+  logic [1:0]                          fill_load;
   group_t [1:0]                        fill_group;
   response_t [1:0]                     response;
   pipe_op_t [1:0]                      intake_op;
@@ -370,6 +371,7 @@ module icache
       .bank_data_error      (bank_data_error[pipe]),
       .bank_predecode_error (bank_predecode_error[pipe]),
       .fill_select          (fill_select[pipe]),
+      .fill_load            (fill_load[pipe]),
       .intake_op            (intake_op[pipe]),
       .intake_result        (intake_result[pipe]),
       .refetch_accept       (refetch_accept[pipe]),
@@ -444,6 +446,7 @@ module icache
       .write           (bank_write[pipe]),
       .address         (bank_address[pipe]),
       .fill_group      (fill_group[pipe]),
+      .fill_load       (fill_load[pipe]),
       .op              (bank_op[pipe]),
       .result          (bank_result[pipe]),
       .data_error      (bank_data_error[pipe]),

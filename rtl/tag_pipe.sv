@@ -52,6 +52,7 @@ module tag_pipe
   input  logic                     bank_data_error,
   input  logic                     bank_predecode_error,
   output logic [FILL_W-1:0]        fill_select,
+  output logic                     fill_load,
 
   // Refill intake
   output pipe_op_t                 intake_op,
@@ -566,15 +567,20 @@ module tag_pipe
   end
 
   // Fill buffer read by the bank
-  // An install reads its buffer in cycle 3 to write the bank, and a fill slot
-  // in cycle 5 to drive the response bus. Slots of one sequencer are at least
-  // three cycles apart, so the two never meet. The choice is registered one
-  // stage ahead, which keeps the stage decode out of the response bus path.
-  // Fill buffer read by the bank
-  // An install reads its buffer in cycle 3 to write the bank, and a fill slot
-  // in cycle 5 to drive the response bus. Slots of one sequencer are at least
-  // three cycles apart, so the two never need the buffer in one cycle.
-  assign fill_select = (stage2.valid && (stage2.kind == OP_INSTALL)) ? stage2.fill : stage4.fill;
+  // An install reads its buffer in cycle 3 to write the bank. A fill slot
+  // reads its buffer in cycle 4 into the bank's fill group register, loaded
+  // at slot edge 4, which then drives the response bus in cycle 5 as the
+  // output registers do for a lookup. Slots of one sequencer are at
+  // least three cycles apart, so the two reads never need the buffer in one
+  // cycle. A fill slot keeps its buffer until it is freed after delivery,
+  // so the register holds the buffer's group in cycle 5.
+  assign fill_select = (stage2.valid && (stage2.kind == OP_INSTALL)) ? stage2.fill : stage3.fill;
+  assign fill_load = stage3.valid && ((stage3.kind == OP_INSTALL) || (stage3.kind == OP_DELIVER));
+
+  one_fill_read : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(stage2.valid && (stage2.kind == OP_INSTALL) && fill_load)
+  );
 
   tmr_reg #(
     .WIDTH ($bits(late_op_t) + $bits(lookup_result_t))
