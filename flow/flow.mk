@@ -117,3 +117,20 @@ flow-picture:
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_RESULTS_DIR)/$(FLOW_PICTURE_STAGE).odb.def \
 	  IMAGE_FILE=$(abspath $(FLOW_PICTURE)) $(FLOW_MAKE) OPENROAD_EXE=$$(command -v openroad) \
 	  run RUN_SCRIPT=$(CURDIR)/scripts/layout_picture.tcl RUN_LOG_NAME_STEM=picture
+
+# Picture coloured by unit, with each unit's cell count and centre in a
+# table beside it
+FLOW_UNIT_PICTURE = build/flow/$(FLOW_VARIANT)_$(FLOW_PICTURE_STAGE)_units.png
+FLOW_UNIT_BOXES   = $(abspath $(FLOW_UNIT_PICTURE:.png=.boxes))
+
+.PHONY: unit-picture
+unit-picture:
+	$(FLOW_MAKE) $(FLOW_PICTURE_STAGE).odb.def
+	rm -f $(FLOW_UNIT_BOXES)
+	DEF_FILE=$(FLOW_RESULTS_DIR)/$(FLOW_PICTURE_STAGE).odb.def BOXES_FILE=$(FLOW_UNIT_BOXES) \
+	  $(FLOW_MAKE) OPENROAD_EXE=$$(command -v openroad) LOG_DIR=$(abspath $(dir $(FLOW_UNIT_PICTURE))) \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/unit_picture.tcl \
+	  RUN_LOG_NAME_STEM=$(notdir $(basename $(FLOW_UNIT_PICTURE)))
+	$(PYTHON) scripts/unit_picture.py --boxes $(FLOW_UNIT_BOXES) --image $(FLOW_UNIT_PICTURE) \
+	  --table $(FLOW_UNIT_PICTURE:.png=.txt) --title "icache $(FLOW_VARIANT) $(FLOW_PICTURE_STAGE)"
+	rm -f $(FLOW_UNIT_BOXES)
