@@ -120,7 +120,30 @@ export GPL_TIMING_DRIVEN      = 1
 
 # Empty sites on each side of the valid array's cells
 export VALID_ARRAY_PADDING    = 2
-export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/pre_place.tcl
+
+# Placement regions of the port slices, tag pipes and shared units
+# (flow/regions.tcl), off: every region set tried put the slices over their
+# pins but left setup 1.8 to 3.2 ns short and 118 to 843 tracks of overflow
+# at the first global route, against a met route without them (record Port
+# slice regions after the fill group register). UNIT_REGIONS=1 with these
+# settings places as run r2b.
+export UNIT_REGIONS          ?= 0
+export REGION_DENSITY        ?= 0.65
+export REGION_MARGIN         ?= 20
+export SLICE_LOGIC           ?= 1
+export TAG_REGION            ?= over
+export TAG_REGION_SEQUENCER  ?= 1
+export TAG_REGION_GAP        ?= 40
+export TAG_REGION_EXTEND     ?= 0
+export TAG_REGION_DENSITY    ?= 0.65
+export TAG_REGION_WIDTH      ?= 900
+export ARBITER_REGION        ?= 0
+export CENTRE_REGION         ?= 0
+export CENTRE_REGION_DENSITY ?= 0.4
+export VALID_REGION          ?= 0
+export VALID_REGION_WIDTH    ?= 1300
+export VALID_REGION_WIDTH ?= 1300
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/legalize.tcl
 
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
