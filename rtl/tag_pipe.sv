@@ -82,6 +82,21 @@ module tag_pipe
     logic                 stale;
   } late_op_t;
 
+  // Stage 4 needs no fill buffer either: the fill group register is loaded
+  // from stage 3's (cycle 4)
+  typedef struct packed {
+    logic                 valid;
+    logic [2:0]           kind;
+    logic                 waiter;
+    logic [1:0]           port;
+    logic [ENTRY_W-1:0]   entry;
+    logic                 generation;
+    logic [LINE_W-1:0]    line;
+    logic [SLOT_W-1:0]    slot;
+    logic [NUM_PORTS-1:0] port_mask;
+    logic                 stale;
+  } bank_late_t;
+
   typedef struct packed {
     logic                 valid;
     logic [2:0]           kind;
@@ -112,7 +127,7 @@ module tag_pipe
   lookup_result_t result3;
   lookup_result_t result3_d;
   pipe_op_t       stage4;
-  late_op_t       stage4_q;
+  bank_late_t     stage4_q;
   pipe_op_t       stage4_d;
   lookup_result_t result4;
   pipe_op_t       stage5_d;
@@ -189,6 +204,37 @@ module tag_pipe
     late.port_mask = op.port_mask;
     late.stale = op.stale;
     return late;
+  endfunction
+
+  function automatic bank_late_t to_bank_late(input pipe_op_t op);
+    bank_late_t late;
+    late.valid = op.valid;
+    late.kind = op.kind;
+    late.waiter = op.waiter;
+    late.port = op.port;
+    late.entry = op.entry;
+    late.generation = op.generation;
+    late.line = op.line;
+    late.slot = op.slot;
+    late.port_mask = op.port_mask;
+    late.stale = op.stale;
+    return late;
+  endfunction
+
+  function automatic pipe_op_t from_bank_late(input bank_late_t late);
+    pipe_op_t op;
+    op = '0;
+    op.valid = late.valid;
+    op.kind = late.kind;
+    op.waiter = late.waiter;
+    op.port = late.port;
+    op.entry = late.entry;
+    op.generation = late.generation;
+    op.line = late.line;
+    op.slot = late.slot;
+    op.port_mask = late.port_mask;
+    op.stale = late.stale;
+    return op;
   endfunction
 
   function automatic pipe_op_t from_late(input late_op_t late);
@@ -602,18 +648,18 @@ module tag_pipe
   assign stage4_d = advance(stage3, flush, local_snoop_valid, local_snoop_line, clear_all);
 
   tmr_reg #(
-    .WIDTH ($bits(late_op_t) + $bits(lookup_result_t))
+    .WIDTH ($bits(bank_late_t) + $bits(lookup_result_t))
   ) u_stage4 (
     .clk     (clk),
     .rst_n   (rst_n),
-    .d       ({to_late(stage4_d), result3}),
+    .d       ({to_bank_late(stage4_d), result3}),
     .q       ({stage4_q, result4}),
     .copy0_q (),
     .copy1_q (),
     .copy2_q ()
   );
 
-  assign stage4 = from_late(stage4_q);
+  assign stage4 = from_bank_late(stage4_q);
 
   assign bank_op = stage4;
   assign bank_result = result4;
