@@ -213,11 +213,28 @@ Signal              Dir  Width  Meaning
 
 Once ``snoop_valid`` is high, it must stay high with a stable address until the
 acceptance edge. The arrival edge is the first edge at which ``snoop_valid`` is
-high. ``snoop_ready`` comes from a register. It is low in reset, and in the
-single cycle before each edge at which the cache reads or writes the snoop tag
-copy itself. Outside reset it is never low in two cycles in a row, so a snoop
-is accepted at its arrival edge or at the next edge. Snoops can be accepted at
-consecutive edges.
+high. ``snoop_ready`` comes from a register and is low in reset. Outside reset
+it is low for one cycle for each install slot and each tag repair, because
+these use the tag copy that snoops read. A repair reads that copy, and an
+install writes it, at edge k, and ``snoop_ready`` is low in the cycle that ends
+at edge k-1, since a snoop accepted at edge k-1 would read the copy at edge k.
+
+For an install the low cycle is decided when its slot is committed, at edge
+k-2. The install can still be abandoned after that edge. ``snoop_ready`` is
+then low in the same cycle, although the copy is not written at edge k. The
+causes are listed below.
+
+* A snoop of the line is accepted at one of the two edges before the commit
+  edge.
+* INVALIDATE or a ``WINDOW`` write is performed at the commit edge or at the
+  edge before it.
+* Another miss reserves the same set and way at the commit edge, as a refetch
+  after a data parity error can against a walker fill of its way (section 9).
+
+A fill that lost its way before its commit edge, or that is delivered without
+install, does not lower ``snoop_ready``. Outside reset ``snoop_ready`` is never
+low in two cycles in a row, so a snoop is accepted at its arrival edge or at
+the next edge. Snoops can be accepted at consecutive edges.
 
 From the fourth edge after the arrival edge on, no port delivers a group of the
 snooped line that holds data older than the write. By design the last such
@@ -251,8 +268,10 @@ Signal             Dir  Width  Meaning
 
 The bridge takes a transfer on ``apb_psel`` alone, in its setup phase, and
 does not examine ``apb_penable``. A master that keeps to the APB3 protocol
-sees no difference. The bridge holds one transfer at a time, and a transfer
-may follow the previous one without an idle cycle.
+sees no difference. ``apb_pready`` is high for one cycle at the end of each
+transfer. The bridge holds one transfer at a time, and a transfer may follow
+the previous one without an idle cycle, with ``apb_psel`` held high and its
+setup phase in the cycle after ``apb_pready``.
 
 The registers live in the ``clk`` domain, so every access crosses to ``clk``
 and back. At the stated clock frequencies an access has three wait states, or
@@ -281,8 +300,9 @@ While ``rst_n`` is low, every access completes with ``apb_pslverr`` = 1 and no
 effect. An access waiting for the ``clk`` domain when ``rst_n`` falls completes
 within three ``pclk`` cycles with ``apb_pslverr`` = 1, unless its answer had
 already been registered. The bridge's view of ``rst_n`` is released at the
-second or third ``pclk`` edge after ``rst_n`` rises, so an access whose access
-phase begins at the first ``pclk`` edge after the rise is refused. From then on
+second or third ``pclk`` edge after ``rst_n`` rises. An access whose access
+phase begins at that edge or earlier is refused, so one that begins at the
+first or second ``pclk`` edge after the rise always is. From the next edge on
 accesses are performed normally, and every register reads its reset value
 until written.
 

@@ -2310,10 +2310,10 @@ module icache_tb;
   // ---------------------------------------------------------------------------
   // model_cases: traces of the refill model that no other run repeats
   // ---------------------------------------------------------------------------
-  // Cycles with snoop_ready low outside reset. snoop_ready is low in the one
-  // cycle before each access of the snoop tag copy by the cache itself, that
-  // is each install and each repair read (Instruction cache interface,
-  // section 4), so with no tag error this counts installs.
+  // Cycles with snoop_ready low outside reset. snoop_ready is low for one
+  // cycle for each install slot, including one abandoned after it lowered
+  // snoop_ready, and each repair (Instruction cache interface, section 4), so
+  // with no tag error this counts install slots.
   int unsigned copy2_accesses = 0;
   longint unsigned copy2_cycles [$];
 
@@ -2519,14 +2519,20 @@ module icache_tb;
     // sets are held, so that O's refetch takes the last free miss slot and
     // gets no fill buffer until they are released. O is requested at each
     // edge from 4 before to 6 after the release of N's read, in a set of each
-    // pipe. Until the held misses are released only N's install slot can
-    // lower snoop_ready, which marks its slot edge 0. O's lookup reads the
-    // tags 2 edges after its request and reserves way 3 at edge 6. By the
-    // Instruction cache specification, sections 7.2 and 7.4, a lookup after
-    // N's tag write at slot edge 1 misses O. A refetch whose lookup came
-    // before it takes way 3 if it reserves the way before the commit at slot
-    // edge -1, and otherwise only delivers O, so that N stays in way 3. At
-    // either edge itself both outcomes are allowed.
+    // pipe. O's lookup reads the tags 2 edges after its request and reserves
+    // way 3 at edge 6. N's second beat is taken at edge B and registered in
+    // the refill engine at B+1, where its slot becomes Ready. The offer
+    // register holds the slot from B+2, and the idle sequencer commits N's
+    // install slot at B+3, its slot edge -1. By the Instruction cache
+    // specification, sections 7.2 and 7.4, a lookup after N's tag write at
+    // slot edge 1 misses O. A refetch whose lookup came before it takes way 3
+    // if it reserves the way before the commit, so that N gets no install
+    // slot, or at the commit edge itself, so that N's slot is committed and
+    // then abandoned. Otherwise it only delivers O, so that N stays in way 3.
+    // Until the held misses are released only N's slot can lower snoop_ready,
+    // and by the Instruction cache interface, section 4, an abandoned install
+    // slot lowers it at slot edge 0 all the same. When O's tags are read at
+    // slot edge 1 itself both outcomes are allowed.
     for (int trial = 0; trial < 22; trial++) begin
       int offset;
       int unsigned target;
@@ -2534,6 +2540,7 @@ module icache_tb;
       int unsigned first_access;
       int unsigned first_cycle;
       int unsigned early;
+      int unsigned expect_early;
       int unsigned installs;
       int unsigned held [6];
       int polls;
@@ -2606,12 +2613,22 @@ module icache_tb;
       cycles(16);
       early = copy2_accesses - first_access;
       request = watched_request;
-      commit = (early > 0) ? copy2_cycles[first_cycle] - 1 : 0;
+      commit = axi_last_done[line] + 3;
       tag_read = request + 2;
       tag_write = commit + 2;
       reserve = request + 6;
-      if (early > 1) begin
-        fail($sformatf("%s: snoop_ready low in %0d cycles before the held misses, expected 0 or 1", what, early));
+      timing = $sformatf("request at %0d, commit at %0d", longint'(request) - longint'(released),
+                         longint'(commit) - longint'(released));
+
+      // N's slot: none when O took way 3 before the commit
+      expect_early = (reserve >= commit) ? 1 : 0;
+      if (early != expect_early) begin
+        fail($sformatf("%s: snoop_ready low in %0d cycles before the held misses, expected %0d (%s)",
+                       what, early, expect_early, timing));
+      end else if (early == 1 && copy2_cycles[first_cycle] != commit + 1) begin
+        fail($sformatf("%s: snoop_ready low at %0d after the release, expected %0d (%s)", what,
+                       longint'(copy2_cycles[first_cycle]) - longint'(released),
+                       longint'(commit + 1) - longint'(released), timing));
       end
 
       // Release of the held misses
@@ -2631,19 +2648,12 @@ module icache_tb;
       end
 
       // Expected outcome: 1 hit, 0 miss, -1 either
-      if (early == 0) begin
-        timing = "no install slot for N";
+      if (tag_read > tag_write) begin
+        expect_refetch = 0;
+      end else if (tag_read < tag_write) begin
         expect_refetch = 1;
       end else begin
-        timing = $sformatf("request at %0d, commit at %0d", longint'(request) - longint'(released),
-                           longint'(commit) - longint'(released));
-        if (tag_read > tag_write) begin
-          expect_refetch = 0;
-        end else if (tag_read < tag_write) begin
-          expect_refetch = 1;
-        end else begin
-          expect_refetch = -1;
-        end
+        expect_refetch = -1;
       end
       if (expect_refetch >= 0 && count != expect_refetch) begin
         fail($sformatf("%s: ERR_DATA %0d, expected %0d (%s)", what, count, expect_refetch, timing));
@@ -2652,18 +2662,18 @@ module icache_tb;
         outcome = "O missed after N's install";
         expect_line = 1;
         expect_other = 1;
-      end else if (early == 0 || reserve < commit) begin
+      end else if (reserve < commit) begin
         outcome = "walker fill lost its install to the refetch";
         expect_line = 0;
         expect_other = 1;
-      end else if (reserve > commit) begin
+      end else if (reserve == commit) begin
+        outcome = "walker install slot abandoned at its commit edge";
+        expect_line = 0;
+        expect_other = 1;
+      end else begin
         outcome = "refetch only delivered O";
         expect_line = 1;
         expect_other = 0;
-      end else begin
-        outcome = "refetch reserved the way at the commit edge";
-        expect_line = -1;
-        expect_other = -1;
       end
 
       // Both lines looked up
@@ -2909,12 +2919,200 @@ module icache_tb;
     end
   endtask
 
+  // Transfers back to back, psel held high from the first to the last
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit          slverr;
+    int unsigned wait_states;
+    realtime     access_edge;
+  } apb_item_t;
+
+  apb_item_t   apb_items [$];
+  logic [31:0] apb_expected [logic [11:0]];
+
+  function automatic bit apb_mapped(logic [11:0] address);
+    return address[1:0] == 2'b00
+        && (address <= REG_LOCK || (address >= REG_DESC && address <= REG_ERRLOG_ADDR));
+  endfunction
+
+  // Register contents after a write of `data`
+  function automatic logic [31:0] apb_written(logic [11:0] address, logic [31:0] data, logic [31:0] old);
+    logic [31:0] value;
+    value = old;
+    if (address == REG_LOCK) begin
+      value = data & 32'hf;
+    end else if (address >= REG_DESC && address < REG_ERR_TAG && !address[2]) begin
+      value = data & 32'hffff_fff0;
+    end else if (address >= REG_DESC && address < REG_ERR_TAG) begin
+      value = data & 32'h8003_01ff;
+      if (value[8:0] > 9'd256) begin
+        value[8:0] = 9'd256;
+      end
+    end else if (address >= REG_ERR_TAG && address <= REG_ERR_AXI) begin
+      value = '0;
+    end else if (address == REG_ERRLOG_INFO) begin
+      value = old & ~32'h3;
+    end
+    return value;
+  endfunction
+
+  // Expected contents: read now, or the reset values
+  task automatic apb_expect_current();
+    logic [31:0] data;
+    apb_expected.delete();
+    for (logic [11:0] address = REG_CTRL; address <= REG_ERRLOG_ADDR; address += 4) begin
+      if (apb_mapped(address)) begin
+        reg_read(address, data);
+        apb_expected[address] = data;
+      end
+    end
+  endtask
+
+  function automatic void apb_expect_reset();
+    apb_expected.delete();
+    for (logic [11:0] address = REG_CTRL; address <= REG_ERRLOG_ADDR; address += 4) begin
+      if (apb_mapped(address)) begin
+        apb_expected[address] = (address == REG_CTRL) ? CTRL_ENABLE : 32'h0;
+      end
+    end
+  endfunction
+
+  // Random reads and writes. CTRL and WINDOW are only read, because their
+  // writes start commands. Half of the reads take the address of the write
+  // before them.
+  function automatic void apb_random_items(int count);
+    logic [11:0] written;
+    apb_item_t item;
+    apb_items.delete();
+    written = REG_LOCK;
+    for (int index = 0; index < count; index++) begin
+      item = '{default: '0};
+      item.write = 1'($urandom_range(1));
+      case ($urandom_range(9))
+        0: item.address = REG_LOCK;
+        1: item.address = REG_STATUS;
+        2: item.address = 12'h010 + 12'(4 * $urandom_range(3));
+        3: item.address = 12'h078 + 12'(4 * $urandom_range(1));
+        4: item.address = 12'(1 + $urandom_range(2)) | (12'($urandom_range(63)) << 6);
+        5: item.address = REG_ERR_TAG + 12'(4 * $urandom_range(5));
+        default: item.address = REG_DESC + 12'(4 * $urandom_range(15));
+      endcase
+      if (!item.write && $urandom_range(1) == 0) begin
+        item.address = written;
+      end
+      if (!item.write && $urandom_range(9) == 0) begin
+        item.address = ($urandom_range(1) == 0) ? REG_CTRL : REG_WINDOW;
+      end
+      item.data = $urandom;
+      if (item.write) begin
+        written = item.address;
+      end
+      apb_items.push_back(item);
+    end
+  endfunction
+
+  task automatic apb_back_to_back();
+    bit aborted;
+    foreach (apb_items[index]) begin
+      u_apb.transfer(apb_items[index].write, apb_items[index].address, apb_items[index].data,
+                     apb_items[index].read_data, apb_items[index].slverr, aborted,
+                     index < apb_items.size() - 1);
+      apb_items[index].wait_states = u_apb.wait_states;
+      apb_items[index].access_edge = u_apb.access_edge;
+      if (aborted) begin
+        fail($sformatf("APB back-to-back transfer %0d to %03h aborted", index, apb_items[index].address));
+      end
+    end
+  endtask
+
+  // Scoreboard of the transfers. An access phase that begins at or before
+  // refused_until must be refused (pslverr, no wait state, no effect), one
+  // from performed_from on must be performed, and one between may be either.
+  task automatic apb_score(realtime refused_until, realtime performed_from, string what);
+    apb_item_t item;
+    bit refused;
+    int unsigned refusals;
+    int unsigned wait_min;
+    int unsigned wait_max;
+    int unsigned reads;
+    refusals = 0;
+    reads = 0;
+    wait_min = '1;
+    wait_max = 0;
+    foreach (apb_items[index]) begin
+      item = apb_items[index];
+      refused = item.wait_states == 0 && item.slverr;
+      if (item.access_edge <= refused_until && !refused) begin
+        fail($sformatf("%s, transfer %0d: %s of %03h not refused (pslverr %b, %0d wait states)", what, index,
+                       item.write ? "write" : "read", item.address, item.slverr, item.wait_states));
+        continue;
+      end
+      if (item.access_edge >= performed_from && refused && apb_mapped(item.address)) begin
+        fail($sformatf("%s, transfer %0d: %s of %03h refused", what, index,
+                       item.write ? "write" : "read", item.address));
+        continue;
+      end
+      if (item.read_data !== 32'h0 && (refused || item.write || !apb_mapped(item.address))) begin
+        fail($sformatf("%s, transfer %0d: %s of %03h returned %08h", what, index,
+                       item.write ? "write" : "read", item.address, item.read_data));
+      end
+      if (refused) begin
+        refusals++;
+        continue;
+      end
+      if (item.wait_states < wait_min) begin
+        wait_min = item.wait_states;
+      end
+      if (item.wait_states > wait_max) begin
+        wait_max = item.wait_states;
+      end
+      if (!item.write) begin
+        reads++;
+      end
+      if (!apb_mapped(item.address)) begin
+        if (!item.slverr) begin
+          fail($sformatf("%s, transfer %0d: %s of unmapped %03h without pslverr", what, index,
+                         item.write ? "write" : "read", item.address));
+        end
+      end else if (item.slverr) begin
+        fail($sformatf("%s, transfer %0d: %s of %03h answered pslverr after %0d wait states", what, index,
+                       item.write ? "write" : "read", item.address, item.wait_states));
+      end else if (item.write) begin
+        apb_expected[item.address] = apb_written(item.address, item.data, apb_expected[item.address]);
+      end else begin
+        if (item.read_data !== apb_expected[item.address]) begin
+          fail($sformatf("%s, transfer %0d: read of %03h gave %08h, expected %08h", what, index,
+                         item.address, item.read_data, apb_expected[item.address]));
+        end
+      end
+    end
+    if (wait_max == 0) begin
+      $display("apb: %s, %0d transfers, %0d refused without wait states", what, apb_items.size(), refusals);
+    end else begin
+      $display("%s", $sformatf({"apb: %s, %0d transfers, %0d refused without wait states, %0d performed ",
+                                "with %0d to %0d wait states, %0d reads checked"}, what, apb_items.size(),
+                               refusals, apb_items.size() - refusals, wait_min, wait_max, reads));
+    end
+  endtask
+
+  // Every register against its expected contents, with single transfers
+  task automatic apb_expect_all(string what);
+    foreach (apb_expected[address]) begin
+      reg_expect(address, apb_expected[address], $sformatf("%s, register %03h", what, address));
+    end
+  endtask
+
   task automatic test_apb();
     logic [31:0] data;
     bit slverr;
     int unsigned line;
     logic [11:0] unmapped [10];
     logic [31:0] count;
+    realtime refused_until;
+    realtime performed_from;
 
     // Reset values
     reg_expect(REG_CTRL, CTRL_ENABLE, "CTRL reset value");
@@ -3030,6 +3228,54 @@ module icache_tb;
     axi_hold[line] = 1'b0;
     wait_quiet();
     reg_expect(REG_STATUS, 32'h0, "STATUS after a fill", 32'h3);
+
+    // Back to back with psel held high, each access with wait states
+    apb_expect_current();
+    for (int burst = 0; burst < 4; burst++) begin
+      apb_random_items(24);
+      apb_back_to_back();
+      apb_score(0.0, 0.0, $sformatf("back to back, burst %0d", burst));
+    end
+    apb_expect_all("after back-to-back transfers");
+
+    // Back to back while rst_n is low, every access refused at once
+    @(posedge pclk);
+    #7.0;
+    rst_n = 1'b0;
+    @(posedge pclk);
+    apb_random_items(16);
+    apb_back_to_back();
+    apb_score(1.0e12, 1.0e12, "back to back while rst_n is low");
+    release_clk_reset();
+    repeat (4) @(posedge pclk);
+    apb_expect_reset();
+    apb_expect_all("after back-to-back refusals");
+
+    // One burst across the end of rst_n. The bridge's view of rst_n is
+    // released at the second or third pclk edge after the rise, and refuses
+    // an access phase that begins at that edge or before it.
+    for (int variant = 0; variant < 6; variant++) begin
+      @(posedge pclk);
+      #7.0;
+      rst_n = 1'b0;
+      apb_expect_reset();
+      apb_random_items(20);
+      fork
+        apb_back_to_back();
+        begin
+          repeat (2 + variant / 2) @(posedge pclk);
+          repeat (variant % 2 + 1) @(posedge clk);
+          release_clk_reset();
+          repeat (2) @(posedge pclk);
+          refused_until = $realtime;
+          repeat (2) @(posedge pclk);
+          performed_from = $realtime;
+        end
+      join
+      apb_score(refused_until, performed_from,
+                $sformatf("back to back across the end of rst_n, variant %0d", variant));
+      apb_expect_all($sformatf("after back-to-back transfers across the end of rst_n, variant %0d", variant));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -19,7 +19,13 @@ module icache_tb_apb (
 
   int unsigned transfers = 0;
   int unsigned wait_states = 0;
+  realtime     access_edge = 0;
   bit          hold_in_reset = 1'b0;
+
+  // psel left high by a transfer for the next one
+  bit          selected = 1'b0;
+  realtime     held_edge = 0;
+  realtime     last_edge = 0;
 
   initial begin
     psel = 1'b0;
@@ -27,6 +33,16 @@ module icache_tb_apb (
     pwrite = 1'b0;
     paddr = '0;
     pwdata = '0;
+  end
+
+  // A transfer that keeps psel high must be followed by a setup phase in
+  // the next cycle, or the bridge would take the held transfer again.
+  always @(posedge pclk) begin
+    last_edge = $realtime;
+    if (selected && $realtime > held_edge) begin
+      fail("APB psel held high after pready with no transfer following");
+      selected = 1'b0;
+    end
   end
 
   // Outputs are 0 while the APB side is in reset
@@ -38,20 +54,31 @@ module icache_tb_apb (
 
   // One transfer. A prst_n during it resets this master too, unless
   // hold_in_reset is set: the transfer is then dropped and aborted returns 1.
-  // wait_states gives the access-phase cycles before pready.
+  // wait_states gives the access-phase cycles before pready, and access_edge
+  // the rising edge that starts the access phase. With hold_select the task
+  // returns at pready with psel still high, and the caller must start the
+  // next transfer at once, so that its setup phase follows without an idle
+  // cycle.
   task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                          output logic [31:0] read_data, output bit slverr, output bit aborted);
+                          output logic [31:0] read_data, output bit slverr, output bit aborted,
+                          input bit hold_select = 1'b0);
     int waited;
     read_data = '0;
     slverr = 1'b0;
     aborted = 1'b0;
 
     @(negedge pclk);
+    if (selected && last_edge != held_edge) begin
+      fail($sformatf("APB %03h: setup phase not in the cycle after the previous pready", address));
+    end
+    selected = 1'b0;
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
     paddr = address;
     pwdata = data;
+    @(posedge pclk);
+    access_edge = $realtime;
     @(negedge pclk);
     penable = 1'b1;
     waited = 0;
@@ -90,6 +117,10 @@ module icache_tb_apb (
     if (aborted) begin
       psel = 1'b0;
       penable = 1'b0;
+    end else if (hold_select) begin
+      selected = 1'b1;
+      held_edge = $realtime;
+      transfers++;
     end else begin
       @(negedge pclk);
       psel = 1'b0;
