@@ -9,11 +9,16 @@ BENCH_TESTS    ?= workload throughput latency snoop parity axi_error preload flu
 BENCH_SEED     ?= 1
 BENCH_PERIOD   ?= 8
 
+# C++ split into groups and built at -O1, as sign-off builds the bench: as
+# one file at the default optimization the build took over an hour
+BENCH_SPLIT    := --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
 BENCH_RTL      := rtl/icache_pkg.sv $(filter-out rtl/icache_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_CELLS    := build/cells/kit_cells.v tb/cells/sg13g2_slgcp_1.v
 BENCH_TB       := tb/icache_tb_pkg.sv $(sort $(wildcard tb/sram/*.sv)) \
                   tb/icache_tb_fetch_port.sv tb/icache_tb_axi_slave.sv \
-                  tb/icache_tb_snoop.sv tb/icache_tb_apb.sv tb/icache_tb.sv
+                  tb/icache_tb_snoop.sv tb/icache_tb_apb.sv tb/icache_tb.sv \
+                  tb/icache_fill_check.sv
 BENCH_FILES    := $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 
 .PHONY: bench bench-build bench-poppy bench-upset bench-depth bench-check
@@ -23,7 +28,7 @@ BENCH_FILES    := $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB)
 # Verilator, as sign-off builds the bench
 $(BENCH_DIR)/verilator/Vicache_tb: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) $(BENCH_SPLIT) \
 	  --top-module icache_tb --Mdir $(BENCH_DIR)/verilator $(BENCH_FILES) \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1
 
@@ -52,7 +57,7 @@ bench-poppy: $(BENCH_DIR)/poppy.f
 # BLKANDNBLK; with it waived the bench passes lint, and its build was not run.
 $(BENCH_DIR)/upset_verilator/Vicache_upset_tb: $(BENCH_FILES) tb/icache_upset_tb.sv tb/icache_upset_targets.svh
 	mkdir -p $(BENCH_DIR)/upset_verilator
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-BLKANDNBLK -j $(BENCH_THREADS) \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-BLKANDNBLK -j $(BENCH_THREADS) $(BENCH_SPLIT) \
 	  --top-module icache_upset_tb --Mdir $(BENCH_DIR)/upset_verilator -Itb $(BENCH_FILES) tb/icache_upset_tb.sv \
 	  > $(BENCH_DIR)/upset_verilator/build.log 2>&1
 

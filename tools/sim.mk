@@ -27,6 +27,7 @@ SHIFT_NETLIST    ?= $(or $(NETLIST),$(SHIFT_FLOW_DIR)/results/ihp-sg13g2/icache/
 SHIFT_CHAINS     ?= $(or $(CHAINS),$(SHIFT_FLOW_DIR)/reports/ihp-sg13g2/icache/base/scan_chains.rpt)
 SHIFT_CUT        ?= tests/cases/scan_chain_cut.sed
 SHIFT_LONG       ?= tests/cases/scan_report_long_chain.awk
+SHIFT_ENABLE     ?= tests/cases/scan_enable_high.sed
 
 # A time-out, a crash or a missing PASS line fails a run, whatever the exit
 # status. The bench's top module follows.
@@ -121,9 +122,10 @@ scan-shift: $(SIMCHK_CELLS)
 	$(call shift_run,$(SHIFT_NETLIST),$(SHIFT_CHAINS),$(SIMCHK_DIR)/scan); \
 	$(call simchk_verdict,$(SIMCHK_DIR)/scan/shift.log,SCAN)
 
-# Two planted cases: a chain cut open in a copy of the netlist, and a
+# Three planted cases: a chain cut open in a copy of the netlist, a
 # report that gives one chain a wrong length, for the simulation and for
-# the flop count
+# the flop count, and a copy of the netlist with one SRAM macro's enable
+# tied high, which the enable check must name
 scan-planted: $(SIMCHK_CELLS)
 	test -f $(SHIFT_NETLIST) || (echo "SCAN FAIL: no netlist $(SHIFT_NETLIST)"; exit 1)
 	mkdir -p $(SIMCHK_DIR)/scan_cut $(SIMCHK_DIR)/scan_long
@@ -138,6 +140,14 @@ scan-planted: $(SIMCHK_CELLS)
 	$(call shift_lists,$(SHIFT_NETLIST),$(SIMCHK_DIR)/scan_long/chains.rpt,$(SIMCHK_DIR)/scan_long)
 	$(call shift_run,$(SHIFT_NETLIST),$(SIMCHK_DIR)/scan_long/chains.rpt,$(SIMCHK_DIR)/scan_long); \
 	$(call simchk_planted,$(SIMCHK_DIR)/scan_long/shift.log,SCAN FAIL,$(notdir $(SHIFT_LONG)))
+
 	! ($(call shift_count,$(SHIFT_NETLIST),$(SIMCHK_DIR)/scan_long)) \
 	  || (echo "planted case $(notdir $(SHIFT_LONG)): flop count not caught"; exit 1)
 	@echo "planted case $(notdir $(SHIFT_LONG)): flop count failed as expected"
+
+	mkdir -p $(SIMCHK_DIR)/scan_enable
+	sed -f $(SHIFT_ENABLE) $(SHIFT_NETLIST) > $(SIMCHK_DIR)/scan_enable/netlist.v
+	! cmp -s $(SHIFT_NETLIST) $(SIMCHK_DIR)/scan_enable/netlist.v
+	$(call shift_lists,$(SIMCHK_DIR)/scan_enable/netlist.v,$(SHIFT_CHAINS),$(SIMCHK_DIR)/scan_enable)
+	$(call shift_run,$(SIMCHK_DIR)/scan_enable/netlist.v,$(SHIFT_CHAINS),$(SIMCHK_DIR)/scan_enable); \
+	$(call simchk_planted,$(SIMCHK_DIR)/scan_enable/shift.log,SCAN FAIL memory enable of,$(notdir $(SHIFT_ENABLE)))
