@@ -17,9 +17,9 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/eco.mk
 include flow/views.mk
-include eco/eco.mk
-include tools/eco.mk
 include scripts/slot_order.mk
+include scripts/fill_register.mk
+include scripts/port_trace.mk
 
 .DEFAULT_GOAL := help
 
@@ -35,7 +35,6 @@ help:
 	@echo "make views-check  timing model and abstract against the final layout"
 	@echo "make checks     the project's own checks"
 	@echo "make ci         what CI runs"
-	@echo "make eco        SRAM scan hold ECO on the routed release layout"
 	@echo "make signoff    every level from a clean checkout to sign-off"
 
 # ------------------------------------------------------------------------------
@@ -157,69 +156,58 @@ equivalence-final:
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout: the frozen release layout, the SRAM
-# scan hold ECO on it, the hand-off views of the ECO layout, the project's
-# own checks and, last, the release run of the ECO's sign-off. Each own
+# Every level from a clean checkout: the layout to GDS, the hand-off views,
+# the project's own checks and, last, the release run of sign-off. Each own
 # check logs to the sign-off folder; one that fails is listed and fails the
 # target, but the release run still goes ahead. A release compares its
 # figures with runs/signoff.csv and cannot renew it, so it takes no
-# SIGNOFF_FLAGS; make signoff-eco-full SIGNOFF_FLAGS=--record renews the
-# record.
-OWN_CHECKS := eco-checks flow-check eco-clock-report check-floorplan eco-xprop-rtl eco-xprop-netlist model \
-  slot-order-proof slot-order-proof-planted
+# SIGNOFF_FLAGS; make signoff-full SIGNOFF_FLAGS=--record renews the record.
+OWN_CHECKS := checks scan-enable-final upset-final xprop-final flow-check clock-report check-floorplan \
+  xprop-rtl model slot-order-proof slot-order-proof-planted fill-register-proof fill-register-proof-planted
+OWN_BENCH_CHECKS := fill-check fill-check-planted port-trace-compare port-trace-compare-planted
 
-# The own checks run one after another beside the release run, which
-# reads none of their results.
-signoff: layout eco eco-views
+# Arguments: list of own checks. They run one after another, each logged.
+define own_lane
+for step in $(1); do \
+  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/own/$$step.log 2>&1; then \
+    echo "PASS $$step" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
+  else \
+    echo "FAIL $$step (log $(SIGNOFF_DIR)/own/$$step.log)" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
+  fi; \
+done
+endef
+
+# The own checks run in two lanes, the Verilator benches in the second,
+# beside the release run, which reads none of their results.
+signoff: layout views
 	mkdir -p $(SIGNOFF_DIR)/own
 	rm -f $(SIGNOFF_DIR)/own/results.txt
-	@( for step in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step > $(SIGNOFF_DIR)/own/$$step.log 2>&1; then \
-	    echo "PASS $$step" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
-	  else \
-	    echo "FAIL $$step (log $(SIGNOFF_DIR)/own/$$step.log)" | tee -a $(SIGNOFF_DIR)/own/results.txt; \
-	  fi; \
-	done ) & own=$$!; \
-	signoff run $(ECO_CONFIG) -j 8 --release --out $(SIGNOFF_DIR)/icache_eco; status=$$?; \
-	wait $$own; \
+	@( $(call own_lane,$(OWN_CHECKS)) ) & own=$$!; \
+	( $(call own_lane,$(OWN_BENCH_CHECKS)) ) & bench=$$!; \
+	signoff run $(CONFIG) -j 8 --release --out $(SIGNOFF_DIR)/icache; status=$$?; \
+	wait $$own $$bench; \
 	test -f $(SIGNOFF_DIR)/own/results.txt && ! grep '^FAIL' $(SIGNOFF_DIR)/own/results.txt && exit $$status
 
-# The frozen release's own sign-off, as release 1.1 was made
-.PHONY: signoff-frozen
-signoff-frozen: layout views
-	signoff run $(CONFIG) -j 8 --release --out $(SIGNOFF_DIR)/icache
-
 # ------------------------------------------------------------------------------
-# Own checks on the ECO layout
+# Own checks on the final netlist
 # ------------------------------------------------------------------------------
 
-# The planted cases stay on the frozen layout. The customer's two conditions,
-# the scan shift with the SRAM enable check (on the release netlist, where
-# it must fail, and on the ECO netlist), the equivalence with the patched
-# RTL and the views check run on the ECO layout. The flow check and the
-# floorplan check judge the frozen layout's stages, which the ECO keeps.
-ECO_CONFIG     := signoff/icache_eco.toml
-ECO_FINAL_DIR  := $(BUILD_DIR)/flow/results/ihp-sg13g2/icache/$(ECO_VARIANT)
+# The SRAM enable lines of the scan shift through every chain, which
+# checks runs on the final netlist (scan-shift-final); the upset bench and
+# the four-state reset run on the final netlist
+.PHONY: scan-enable-final upset-final xprop-final
+scan-enable-final:
+	test -s $(SIMCHK_DIR)/scan/shift.log || (echo "SCAN FAIL: no shift log"; exit 1)
+	grep -E '^SCAN memory enable (of [^ ]*|check):' $(SIMCHK_DIR)/scan/shift.log
+	! grep -q '^SCAN FAIL' $(SIMCHK_DIR)/scan/shift.log
+	test $$(grep -c '^SCAN memory enable of .*: low at all' $(SIMCHK_DIR)/scan/shift.log) -eq 11 \
+	  || (echo "SCAN FAIL: not every one of the 11 SRAM macros was seen low"; exit 1)
 
-.PHONY: eco-views eco-checks eco-clock-report eco-xprop-rtl eco-xprop-netlist
-eco-views: $(ECO_STAMP)
-	$(MAKE) --no-print-directory views FLOW_VARIANT=$(ECO_VARIANT) VIEWS_SDC_DIR=$(ECO_SRC)/constraints
+upset-final:
+	$(MAKE) --no-print-directory bench-upset-netlist UPSET_NETLIST=$(FINAL_NETLIST)
 
-eco-checks: $(ECO_STAMP)
-	$(MAKE) --no-print-directory check-planted xprop-planted check-floorplan-planted scan-planted \
-	  equivalence-planted
-	$(MAKE) --no-print-directory check-removed-cells check-tmr FINAL_DIR=$(ECO_FINAL_DIR)
-	$(MAKE) --no-print-directory eco-scan-shift-release eco-scan-shift eco-equivalence
-	$(MAKE) --no-print-directory views-check views-check-planted FLOW_VARIANT=$(ECO_VARIANT)
-
-eco-clock-report:
-	$(MAKE) --no-print-directory clock-report FLOW_VARIANT=$(ECO_VARIANT)
-
-eco-xprop-rtl: $(ECO_STAMP)
-	$(MAKE) --no-print-directory xprop-rtl SIMCHK_RTL="$(addprefix $(ECO_SRC)/,$(SIMCHK_RTL))"
-
-eco-xprop-netlist: $(ECO_SYNTH)
-	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(ECO_SYNTH)
+xprop-final:
+	$(MAKE) --no-print-directory xprop-netlist NETLIST=$(FINAL_NETLIST)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -253,14 +241,6 @@ signoff-early-place:
 
 signoff-full:
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/icache
-
-# The ECO's configuration, whole and its frozen check alone
-.PHONY: signoff-eco-full signoff-eco-frozen
-signoff-eco-full:
-	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/icache_eco
-
-signoff-eco-frozen:
-	signoff run $(ECO_CONFIG) --only frozen $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/eco_frozen
 
 # The kit's DRC with its extra rules, which the whole run leaves out for run
 # time, on the same layout. The configuration is a run-time copy with only

@@ -105,3 +105,10 @@ icache_eco_final,SRAM scan hold ECO (patched RTL 100663 cells) make eco on icach
 icache_eco,SRAM scan hold ECO whole sign-off with --record (first shift constraints),signoff,0.123,,0.131,,0,5.124,2327197,69.2,icache_eco_scan_hold.rst
 eco_shift_fix,SRAM scan hold ECO corrected shift constraints (exceptions constrained sdc slack clocks),signoff,0.123,,0.131,,,5.124,,,icache_eco_scan_hold.rst
 signoff_8,SRAM scan hold ECO release run of commit 19077b1 on icache_eco,signoff,0.123,,0.131,,0,5.124,2327197,69.2,icache_release.rst
+r2a,release 2.0 first netlist 9a2b104 (100731 cells) no regions,5_1_grt,0.00,,,2,,5.124,,,icache_slices_2.rst
+r2b,release 2.0 first netlist; slice regions with logic and tag pipe strips,5_1_grt,-1.77,,,119,,5.124,,,icache_slices_2.rst
+r2c,release 2.0 first netlist; as r2b at density 0.55,5_1_grt,-2.32,,,843,,5.124,,,icache_slices_2.rst
+r2j,release 2.0 first netlist; wider tag strips and centre box,5_1_grt,-2.44,,,248,,5.124,,,icache_slices_2.rst
+r2r,release 2.0 first netlist; tag strips without sequencers,5_1_grt,-3.22,,,118,,5.124,,,icache_slices_2.rst
+r2s,release 2.0 first netlist; as r2r with centre box,5_1_grt,-2.57,,,1026,,5.124,,,icache_slices_2.rst
+icache_38,release 2.0 RTL 017a5a7 (100838 cells) make layout,6_final,0.075,0.0,-0.014,0,0,5.124,2345020,69.6,icache_release.rst

@@ -9,9 +9,9 @@
 # step that cannot run, because the step it needs failed, is judged like a
 # failed one.
 #
-# The testbench, coverage and mutants steps spend most of their time in one
-# C++ build of four jobs each, so they run in a lane of their own beside the
-# synthesis and layout lane. Each lane's sign-off runs get a share of the
+# The testbench, coverage, mutants and fill check steps spend most of their
+# time in one C++ build of four jobs each, so they run in a lane of their
+# own beside the synthesis and layout lane. Each lane's sign-off runs get a share of the
 # cores: the layout itself takes eight threads (flow/config.mk).
 
 set -u
@@ -134,6 +134,8 @@ function_lane() {
   run_step bench --report $SIGNOFF_DIR/bench make signoff-bench
   run_step coverage --report $SIGNOFF_DIR/coverage make signoff-coverage
   run_step mutants --report $SIGNOFF_DIR/mutants make signoff-mutants
+  run_step fill_check make fill-check
+  run_step fill_check_planted make fill-check-planted
 }
 
 function_lane > "$LOG_DIR/function_lane.out" 2>&1 &
@@ -174,20 +176,10 @@ run_step planted_flow make flow-check-planted
 run_step removed_cells make check-removed-cells
 run_step triplication make check-tmr
 run_step scan_shift make scan-shift-final
+run_step scan_enable make scan-enable-final
 run_step equivalence_final make equivalence-final
 run_step planted_scan make scan-planted
 run_step planted_equivalence make equivalence-planted
-
-# SRAM scan hold ECO on the routed layout, its frozen check, the scan shift
-# with the enable check on both netlists, and its equivalence
-if run_step eco make eco; then
-  run_step eco_frozen --report $SIGNOFF_DIR/eco_frozen make signoff-eco-frozen
-  run_step eco_scan_shift make eco-scan-shift
-  run_step eco_scan_release make eco-scan-shift-release
-  run_step eco_equivalence make eco-equivalence
-else
-  skip_steps "the ECO failed" eco_frozen eco_scan_shift eco_scan_release eco_equivalence
-fi
 
 # ------------------------------------------------------------------------------
 # Summary
@@ -203,9 +195,9 @@ cat "$LOG_DIR"/results_*.txt | tee "$LOG_DIR/results.txt"
 passed=$(grep -c '^PASS' "$LOG_DIR/results.txt")
 failed=$(grep -c '^FAIL' "$LOG_DIR/results.txt")
 listed=$(grep -c '^MISS' "$LOG_DIR/results.txt")
-# One step before the lanes, three in the function lane and twenty-five in
+# One step before the lanes, five in the function lane and twenty-one in
 # the layout lane: a lane that ended early leaves the count short
-expected=29
+expected=27
 total=$((passed + failed + listed))
 echo "$passed passed, $failed failed, $((SECONDS - ci_start)) s"
 if [ "$listed" -gt 0 ]; then

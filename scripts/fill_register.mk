@@ -12,7 +12,7 @@ FILL_REGISTER_TIMEOUT ?= 1800
 # Release 1.2 with its ECO patch, and the change
 FILL_REGISTER_RELEASE := 19077b1fd7edd69f6817a64bf424856d156b659a
 FILL_REGISTER_ECO     := eco/sram_scan_hold.patch
-FILL_REGISTER_COMMIT  := 9a2b104a9f6957d52100165c26e52ea2786a881f
+FILL_REGISTER_COMMIT  := 017a5a7186e34603b8a6f4f072191e250a80b54e
 
 # Modules cut out of both caches, as the SRAM macros are
 FILL_REGISTER_CUT     := fetch_port csr valid_array snoop preload error_collect response_xbar

@@ -214,6 +214,19 @@ module fill_register_check
         || ((states[op.slot] == S_DELIVER) && (fills[op.slot] == op.fill));
   endfunction
 
+  // In stage 4 the buffer is compared only where the pipe still carries it
+  function automatic logic owns_stage4(
+    input pipe_op_t                         op,
+    input logic [NUM_SLOTS-1:0][2:0]        states,
+    input logic [NUM_SLOTS-1:0][FILL_W-1:0] fills
+  );
+`ifdef FILL_REGISTER_STAGE4_NO_FILL
+    return !is_fill(op) || (states[op.slot] == S_DELIVER);
+`else
+    return owns(op, states, fills);
+`endif
+  endfunction
+
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_pipe
     logic taken;
 
@@ -252,7 +265,7 @@ module fill_register_check
                             && owns(stage1[pipe], slot_state, slot_fill)
                             && owns(stage2[pipe], slot_state, slot_fill)
                             && owns(stage3[pipe], slot_state, slot_fill)
-                            && owns(stage4[pipe], slot_state, slot_fill)
+                            && owns_stage4(stage4[pipe], slot_state, slot_fill)
                             && !(intake_valid[pipe]
                                  && ((intake_kind[pipe] == OP_INSTALL) || (intake_kind[pipe] == OP_DELIVER))
                                  && (slot_state[intake_slot[pipe]] != S_DELIVER))

@@ -42,7 +42,16 @@ proc read_cache {folder} {
     lappend cut_cells "icache/t:$module"
   }
 
-  yosys read_slang --threads 1 --top icache {*}$cut_options {*}$check_options \
+  # A tag pipe whose stage 4 carries no fill buffer number (from commit
+  # 017a5a7 on) is checked without it
+  set stage_options {}
+  set handle [open $folder/rtl/tag_pipe.sv]
+  if {[string first "bank_late_t" [read $handle]] >= 0} {
+    set stage_options {-D FILL_REGISTER_STAGE4_NO_FILL}
+  }
+  close $handle
+
+  yosys read_slang --threads 1 --top icache {*}$cut_options {*}$check_options {*}$stage_options \
     {*}$sources {*}$models
   yosys hierarchy -top icache
   yosys proc
