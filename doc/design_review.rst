@@ -456,6 +456,22 @@ far.
        netlist, passes on the ECO netlist), the ECO's frozen, equiv and rtl
        checks, and shift timing of ``scan_en`` at 50 ns
        (``runs/icache_eco_scan_hold.rst``)
+   * - A fill group register in each data bank, loaded at slot edge 4 from
+       the slot's fill buffer, drives response bus B for a fill (sections
+       6.1, 7.2 and 17.1, release 2.0)
+     - Response bus B took a fill's group from the four fill buffers in
+       cycle 5, so every port slice reached them within one cycle.
+       Placement packed the slices round the buffers and not over their
+       pins (the floorplan check's slice item), and three region attempts
+       moved the congestion and the timing miss to that bus. The bus now
+       starts only at registers of the bank channel, and the ports see the
+       same values at the same edges.
+     - Port traces of the twelve bench runs against release 1.2's patched
+       RTL (``make port-trace-compare``), the fill check bound into the
+       testbench at every fill delivery with a planted wrong buffer select
+       (``make fill-check-planted``), and a sequential equivalence proof of
+       the changed modules (``make fill-register-proof``) (result: see the
+       release record)
 
 Faults found after the reviews
 ==============================
@@ -484,3 +500,62 @@ specification, section 17.1).
        model/murphi handoff`` for the old split
      - Fixed: fails at offsets 0 and 1 before the change, passes after it
        (``runs/icache_model_cases.rst``)
+
+
+Findings on the testbench and the interface
+===========================================
+
+The findings below concern the Instruction cache interface and the
+testbench, and are settled as described.
+
+.. list-table:: Findings on the testbench and the interface
+   :header-rows: 1
+   :widths: 6 7 27 26 24 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R-16
+     - minor
+     - The interface had ``snoop_ready`` low only before an access of the
+       snoop tag copy. A walker fill's install slot is committed, and a
+       refetch reserves the same way at that commit edge. The install is
+       abandoned, with no tag copy 2 write, yet ``snoop_ready`` was already
+       low for one cycle. The directed case accepted that slot with or
+       without its low cycle.
+     - The interface (section 4) now gives one low cycle for each committed
+       install slot and each repair, and lists what can abandon an install
+       after its commit. The directed case predicts the commit edge from the
+       walker line's last read beat. It requires the low cycle, at the edge
+       after the commit, exactly when the refetch reserves the way at or
+       after the commit edge. When the two fall at one edge it requires the
+       walker line missed and the refetched line hit.
+     - ``preload``, the hand-off with the other slots busy, at offsets -4
+       to 6 in both pipes
+     - Passes in the four-state simulator. Fails as expected when the case
+       expects no low cycle for an abandoned slot. Passes in Verilator
+       in the sign-off bench (run ``bench2``, all twelve runs)
+   * - R-17
+     - minor
+     - The interface lets an APB transfer follow the previous one without an
+       idle cycle, but the testbench's APB master always returned
+       ``apb_psel`` low between transfers, so no back-to-back transfer was
+       ever made.
+     - The master can keep ``apb_psel`` high after ``apb_pready`` and start
+       the next setup phase in the next cycle. The interface states the
+       one-cycle ``apb_pready`` and the setup phase that follows it (section
+       5.1), and which access phases after the end of ``rst_n`` are refused
+       (section 5.2).
+     - ``apb``: four random bursts of 24 mixed reads and writes with wait
+       states (three each with seed 1), a burst of 16 refused without wait
+       states while ``rst_n`` is low, and six bursts across the end of
+       ``rst_n``. A
+       scoreboard checks every answer against the expected register
+       contents, and every register is read back after each burst.
+     - Passes in the four-state simulator. Fails as expected on a bridge
+       that takes a transfer only at the rise of ``apb_psel``, and on a
+       scoreboard that ignores writes. Passes in Verilator in the sign-off
+       bench (run ``bench2``, all twelve runs)

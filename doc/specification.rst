@@ -41,7 +41,7 @@ Preload                     8 descriptor regions into lockable ways
 Protection                  Triplicated control, parity on data and tags
 Memories                    11 single-port SRAM macros, 1.061 mm2
 Clocks                      ``clk`` 125 MHz, ``pclk`` 25 MHz asynchronous
-Size at ``FQ_DEPTH`` = 5    96,758 logic cells and 20,234 flops after synthesis
+Size at ``FQ_DEPTH`` = 5    96,914 logic cells and 20,530 flops after synthesis
 ==========================  ==================================================
 
 
@@ -52,9 +52,11 @@ The design has one parameter, ``FQ_DEPTH``, the number of entries of each
 fetch queue. Its range is 3 to 10 and its default 5. The default was set at
 the first synthesis to the depth whose count of logic cells comes nearest the
 planned 95,000, and is kept from then on. Depth 5 gave 95,735 logic cells
-at that count, 0.8% over the plan, 95,273 at RTL freeze and 96,746 after
-the three changes that followed it. Depth 4 gave
-3.0% under the plan and depth 6 3.5% over it (section 16).
+at that count, 0.8% over the plan. Depth 4 gave 3.0% under the plan and
+depth 6 3.5% over it (section 16). Depth 5 then gave 95,273 logic cells at
+RTL freeze, 96,746 after the three changes that followed it, 96,749 with
+the SRAM enable hold of release 1.2, and 96,914 with the fill group
+register of release 2.0, 2.0% over the plan (section 17.1).
 
 The range follows from the throughput rules. A lookup takes 6 cycles from
 acceptance to delivery, so a port needs 6 requests in flight to receive one
@@ -187,7 +189,8 @@ Unit                Count  Function
                            replay decisions, replacement state (``replacement``)
 ``tag_sequencer``   2      Install, delivery and repair slots of pipe B
 ``data_bank``       2      Two data and two companion macros, output register at the
-                           macro pins, parity check, response bus B
+                           macro pins, fill group register, parity check, response
+                           bus B
 ``response_xbar``   1      Response buses of both banks to the four port slices
 ``refill``          1      Miss slots and miss queue, fill buffers, AXI4 read master,
                            predecode and parity generation, snoop compare
@@ -286,9 +289,11 @@ Cycle  Work                                                         Registered a
 3      Window check, tag parity on valid ways, compare of four      Data and companion macros, edge 3
        ways, hit way, data address. Miss, repair or replay
        decision. Victim choice. Replacement update
-4      Data and companion access                                    Bank output register at the pins, edge 4
+4      Data and companion access. An install or delivery slot       Bank output register at the pins, or the
+       reads its fill buffer                                        bank's fill group register for an install
+                                                                    or delivery slot, edge 4
 5      Byte and predecode parity check. Response bus to the port    Delivery register of the port when the
-                                                                    group is the next to be delivered, else
+       from the register loaded at edge 4                           group is the next to be delivered, else
                                                                     the entry's group storage, edge 5
 6      Delivery register to the pins. ``rsp_valid`` through the     Core, edge 6
        parity check of the held group
@@ -323,6 +328,13 @@ flag that marks a failed check. The port stores the group in either case,
 because the enable of its clock gate must not wait for the check, but a
 flagged group never becomes ready. A failed check starts a refetch (section
 8.1).
+
+Response bus B is driven only from registers of the bank channel: the bank
+output register for a lookup, and the bank's fill group register for an
+install or delivery slot, which loads it from the slot's fill buffer at
+edge 4 (section 7.2). No port slice therefore reaches a fill buffer within
+one cycle. The fill buffers feed only the macros' write data and the two
+fill group registers.
 
 Arbitration
 -----------
@@ -479,8 +491,10 @@ Slot edge   Step
 -1          Slot committed. ``snoop_ready`` is low in the next cycle
 1           Lane of the reserved way written in tag copy B and copy 2.
             Valid bit set
-3           Data and companion words written
-5           Response bus B carries the line to every waiting entry
+3           Data and companion words written from the fill buffer
+4           Fill group register of bank B loaded from the fill buffer
+5           Response bus B carries the line from the fill group register to
+            every waiting entry
 6           Slot leaves the last pipe stage. Fill buffer freed, and the miss
             slot becomes Recent
 ==========  ==================================================================
@@ -489,7 +503,23 @@ A lookup of pipe B whose tags are read before slot edge 1 reads the old tags
 and, two edges later, the old data, because both the lookup and the install
 keep the same distance between tag and data edges. A lookup whose tags are
 read after slot edge 1 reads the new line. A delivery slot has the same timing
-without the writes, and does not lower ``snoop_ready``.
+without the tag and data writes. It loads the fill group register at slot
+edge 4 as an install does, and does not lower ``snoop_ready``.
+
+The fill group register holds a group in 154 single flops (data, predecode,
+16 byte-parity bits, the predecode parity bit and the error flag). It stands
+beside the bank output register in the bank channel, with a clock gate of
+its own, enabled in cycle 4 of an install or delivery slot, and an
+asynchronous reset. Response bus B thus starts only at registers of the
+bank channel, for a fill as for a lookup, and no path runs from a fill
+buffer to a port slice within one cycle. A fill slot (an install or
+delivery slot) keeps its buffer until slot edge 6, so the buffer still
+holds the slot's line at edge 4 and the register holds the buffer's group
+through cycle 5. An install reads its buffer twice, in cycle 3 for
+the macro write and in cycle 4 for the register. Slots of one sequencer are
+at least three cycles apart, so no two slots read a buffer in one cycle.
+The register adds no cycle, because the group is on the bus in cycle 5 as
+a lookup's is.
 
 Tag copy 2 is read by snoops and repairs and written by installs of both
 pipes. The refill engine and the repair logic keep at least one free edge
@@ -585,7 +615,8 @@ valid in two ways.
 The line is read again into its way, whose tag matched with good parity, so a
 locked line stays locked. This follows the detect-and-refetch scheme of the
 references (section 21). The refetched group is delivered from the fill
-buffer and not read back from the macro, so a stuck data bit costs one read
+buffer, through the fill group register, and not read back from the macro,
+so a stuck data bit costs one read
 per access and never loops. A snoop of the line during the refetch marks the
 slot stale like any other (section 9.2). Lookups that read the valid bits
 before the way was invalidated reach cycle 5 up to three edges after the
@@ -1397,9 +1428,11 @@ Exceptions
 ----------
 
 The constraints hold no multicycle path, no false path between registers of
-one clock and no clock group. The transitions of ``scan_en`` are timed in
-neither mode, because the ``shift`` mode holds it high and there is no capture
-mode at speed. Every exception is listed below with its reason.
+one clock and no clock group. ``scan_en`` is held at 0 in ``func``. In
+``shift`` it is timed as an input that the tester drives 20 ns after the
+``clk`` edge, so that the gates that hold the SRAM enables low are timed in
+both modes (section 3.3); there is no capture mode at speed. Every
+exception is listed below with its reason.
 
 .. list-table:: Timing exceptions
    :header-rows: 1
@@ -1416,9 +1449,15 @@ mode at speed. Every exception is listed below with its reason.
      - func
      - Functional value. The scan inputs of the flops are checked whatever
        the enable is, so the shift paths still get hold repair
-   * - ``scan_mode`` and ``scan_en`` held at 1
+   * - ``scan_mode`` held at 1
      - shift
      - Held high by the tester for the whole shift
+   * - Maximum delay of 50 ns from ``scan_en`` to the ``pclk`` registers,
+       clock latency ignored
+     - shift
+     - The tester drives ``scan_en`` against ``clk``; it must reach the
+       ``pclk`` registers of chain 15 within one shift period, as it reaches
+       the ``clk`` registers
    * - Maximum delay from ``rst_n`` and ``prst_n`` (8.0 ns func, 20 ns
        shift), no hold check
      - both
@@ -1461,32 +1500,33 @@ triplicated bits of control, which is 4 x (154 + 3 x 35) = 1,036 flops. The
 estimate made before synthesis, 21,000 flops and about 69,000 cells at depth
 10, is replaced by these counts.
 
-The flops of the depth-5 netlist are divided among the units as listed below.
-A triplicated bit counts three flops.
+The flops of the depth-5 netlist of release 2.0 are divided among the units
+as listed below. A triplicated bit counts three flops.
 
 ==================================  ======  ===========  ======
 Unit                                Single  Triplicated  Flops
 ==================================  ======  ===========  ======
 Fetch ports (4)                     3,696   2,628        6,324
-Tag pipes and replacement state     1,160   2,256        3,416
+Tag pipes and replacement state     1,160   2,058        3,218
 Valid array                         0       3,072        3,072
-Refill engine                       684     1,452        2,136
-Error collection                    0       1,764        1,764
+Refill engine                       684     1,599        2,283
+Error collection                    0       2,016        2,016
 Registers and APB3 bridge           30      1,665        1,695
-Slot sequencers (2)                 0       636          636
+Slot sequencers (2)                 0       654          654
+Data banks (2)                      616     6            622
 Snoop unit                          64      423          487
-Data banks (2)                      308     6            314
 Preload walker                      0       138          138
 Arbiter and reset synchronizers     6       15           21
-Total                               5,948   14,055       20,003
+Total                               6,256   14,274       20,530
 ==================================  ======  ===========  ======
 
 The fetch ports hold four delivery registers of 154 bits and 20 entries of
-154 bits in single flops. The replacement state takes 1,024 single flops, 4
-per set. The error collection holds one event in each of its 14 sources.
-Standard cells take 1.68 mm2 after synthesis and the macros 1.06 mm2.
-With every flop counted at the area of its scan flop, the cells that enter
-placement take 1.97 mm2 (section 17.1).
+154 bits in single flops. Each data bank holds its output register (128
+data and 26 companion bits) and its fill group register of 154 bits. The
+replacement state takes 1,024 single flops, 4 per set. The error collection
+holds one event in each of its 14 sources. Standard cells take 1.72 mm2
+after synthesis and the macros 1.06 mm2. After the scan swap the cells and
+macros fill 63.7% of the core (section 17.1.2).
 
 
 Floorplan
@@ -1564,13 +1604,78 @@ the slot waits (section 7.4). No register is added. The netlist has 100,498
 cells, of which 96,746 are logic cells, and 20,234 flops, in 1,706,675 um2
 of standard cells.
 
-A fourth change holds the SRAM enables low in scan shift (section 3.3). It
-was made as an ECO on the routed layout of the third change (release 1.1),
-with the RTL change kept as a patch beside the frozen RTL. Each macro's
-``A_MEN`` is driven through one two-input gate, ``enable`` and not
-``scan_en``, placed at the pin, and four clock-tree buffers that drove no
-load were removed. No other cell was moved, and the outline, the pins and
-the clock tree's sinks and places are unchanged.
+A fourth change holds the SRAM enables low in scan shift (section 3.3).
+Release 1.2 made it as an ECO on the routed layout of the third change
+(release 1.1). Each macro's ``A_MEN`` was driven through one two-input
+gate, ``enable`` and not ``scan_en``, placed at the pin, and four
+clock-tree buffers that drove no load were removed. No other cell was
+moved, and the outline, the pins and the clock tree's sinks and places
+were kept. In release 2.0 the change is part of the RTL, and synthesis
+builds the gates with the rest of the block. The shift constraints time
+``scan_en`` against ``clk``, and the scan testbench checks every macro's
+enable at each shift edge. Release 1.2's RTL with this change synthesizes
+to 100,663 cells, of which 96,749 are logic cells, and 20,234 flops, in
+1,711,846 um2 of standard cells.
+
+A fifth change, the fill group register, is made for release 2.0. Each
+data bank loads the group of a fill slot from its fill buffer at slot edge
+4, and response bus B takes a fill's group from that register instead of
+from the fill buffers (sections 6.1 and 7.2). Before the change the bus
+took the group from the four fill buffers through their select
+multiplexer in cycle 5, so every port slice reached all four buffers, 644
+to 649 registers placed as one group, within one cycle. Placement
+therefore packed the port slices round the fill buffers, which is the
+floorplan check's slice item (section 17.3). Three attempts with placement
+regions, in runs ``icache_5``, ``icache_9`` and ``icache_28`` to
+``icache_30``, moved the congestion and the timing miss to that bus
+instead (record Port slice regions). With the register the bus starts
+only at registers of the bank channel, and the fill buffers feed only the
+macros' write data and the fill group registers. What each port sees is
+unchanged cycle for cycle. Stage 4 of each tag pipe then no longer needs
+the slot's fill buffer number, so its register leaves it out (two
+triplicated bits a pipe, which synthesis had otherwise removed without a
+load). The netlist has 100,838 cells, of which 96,914 are logic cells, and
+20,530 flops, in 1,721,788 um2 of standard cells. Against release 1.2's
+RTL the change adds 296 flops (154 in each bank, less 6 in each tag pipe),
+165 logic cells and 9,942 um2. It is checked as follows.
+
+* The port traces of the twelve testbench runs, written at every edge of
+  both clocks, are identical line by line to those of release 1.2's
+  patched RTL (``make port-trace-compare``) (result: see the release
+  record).
+* A check bound into the testbench (``tb/icache_fill_check.sv``) compares
+  the group on the response bus at every fill delivery with the group of
+  the slot's fill buffer, in every run. A copy of the RTL with a wrong
+  buffer select planted must fail it (``make fill-check-planted``)
+  (result: see the release record).
+* A sequential equivalence proof compares release 1.2's patched RTL with
+  the new RTL in the ``func`` mode, over the tag pipes, slot sequencers,
+  data banks and refill engine, with the other units and the macros cut
+  out (``make fill-register-proof``) (result: see the release record).
+
+RTL freeze for release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The freeze of release 1.2 ended, for release 2.0 only, with the fill
+group register change, the fifth change above. The fourth change, which
+release 1.2 already holds, is carried into the RTL as it stands. The RTL of
+release 2.0 is frozen at commit 017a5a7 (RTL ``1bc0028cf071``), which also leaves the
+fill buffer number out of each tag pipe's stage 4 register, where the
+change had left it without a load. The freeze is declared there after the
+checks of the fifth change: the testbench in Verilator with the fill group
+check bound in (run ``bench2``), the sequential equivalence proof on that
+RTL (``make fill-register-proof``) and the port trace comparison (release
+record).
+
+The outline of release 1.2 is kept: a die of 3872.64 x 1323.00 um
+(5,123,502.72 um2), 3:1, with the core of 4,896,325 um2 and the pins of
+section 17.2. The netlist of release 2.0 starts placement at 63.7% of the
+core (106,801 cells in 2,055,497 um2 with 1,061,188 um2 of macros, layout
+``icache_38``), counting the cells of the netlist that enters placement after the
+scan swap, with the scan flops and the tie cells of the swap, and the
+macros. Release 1.2's netlist gives 63.3% by the same count. The plan is
+62%, and the figure lies 0.7 points above the band of 61% to 63%. The
+placement regions tried for release 2.0 are given in section 17.3.
 
 Pins
 ----
@@ -1655,7 +1760,17 @@ their pins. In the runs so far placement put all four in the east half.
 Regions that held each port slice in its quarter (run ``icache_5_gp``), and
 regions that held each tag pipe over its bank (run ``icache_9_gp``), were
 tried and dropped, because they left too little room for the rest of the
-design.
+design. For release 2.0, after the fill group register, fifteen placements
+with regions (``flow/regions.tcl``: slices with their own logic along
+their quarters, tag pipes over their tag copies, and in some runs the
+walker, the arbiter and the valid array at the centre) put the slices over
+their pins, but each left the first global route 1.8 to 3.2 ns short of
+setup with 118 to 1,026 tracks of overflow, against a met route without
+regions (runs ``r2a`` to ``r2s``, record Port slice regions after the fill
+group register). The slices now gather round the lookup arbiter, whose
+one-cycle cone joins all four slices, both slot sequencers and both tag
+pipes. The regions are off (``UNIT_REGIONS`` = 0), and the slice item of
+the floorplan check stays open.
 
 Routing and timing
 ------------------
@@ -1738,9 +1853,9 @@ about 1.4 ns apart.
 
 Clock gates (``clk_gate``) gate only single data registers: the group storage
 of each queue entry, the delivery register of each port, the fill buffer
-data, the bank output registers, and the replacement state of each group of
-sets. Each gate moves to the centre of its registers and gets a driver and
-levels of its own, and joins its tap's tree at the height that gives its
+data, the bank output registers, the fill group registers, and the
+replacement state of each group of sets. Each gate moves to the centre of
+its registers and gets a driver and levels of its own, and joins its tap's tree at the height that gives its
 registers the same number of stages as the others, the gate and its driver
 counting as one stage each. A gate whose registers spread wider than 400 um
 gets a copy for each part of the spread, with the same enable and test
