@@ -128,3 +128,11 @@ now binds the slices in the same way. Holding them over their pins would
 need that cone cut by a register, with a cycle more of hit latency or a
 grant one cycle ahead; that is an RTL change with its own checks, which
 this release does not make.
+
+Pictures
+--------
+
+``icache_r2b_placement.png`` is the placement of ``r2b`` coloured by unit
+(``make unit-picture``): the slices in their strips, the tag pipes over
+their tag copies, the valid array in the east half. The release placement
+without regions is ``icache_38_placement.png`` (record Release 2.0).
