@@ -9,9 +9,10 @@ BENCH_TESTS    ?= workload throughput latency snoop parity axi_error preload flu
 BENCH_SEED     ?= 1
 BENCH_PERIOD   ?= 8
 
-# C++ split into groups and built at -O1, as sign-off builds the bench: as
-# one file at the default optimization the build took over an hour
-BENCH_SPLIT    := --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+# C++ split into groups and built without optimization: the root
+# evaluation function is one 74 MB file, which took over 40 minutes at -O1
+# and 9 at -O0; a run then takes about 10 s
+BENCH_SPLIT    := --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0"
 
 BENCH_RTL      := rtl/icache_pkg.sv $(filter-out rtl/icache_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_CELLS    := build/cells/kit_cells.v tb/cells/sg13g2_slgcp_1.v
