@@ -112,3 +112,8 @@ r2j,release 2.0 first netlist; wider tag strips and centre box,5_1_grt,-2.44,,,2
 r2r,release 2.0 first netlist; tag strips without sequencers,5_1_grt,-3.22,,,118,,5.124,,,icache_slices_2.rst
 r2s,release 2.0 first netlist; as r2r with centre box,5_1_grt,-2.57,,,1026,,5.124,,,icache_slices_2.rst
 icache_38,release 2.0 RTL 017a5a7 (100838 cells) make layout,6_final,0.075,0.0,-0.014,0,0,5.124,2345020,69.6,icache_release.rst
+bench2,release 2.0 RTL 017a5a7; sign-off bench with the fill group check in its file list (design check fails on it),signoff,,,,,,,,,icache_release.rst
+mutants3,release 2.0 RTL 017a5a7 mutants only (24 of 30 all; 17 of 20 control),signoff,,,,,,,,,icache_release.rst
+rec3,icache_38 size placement routing power slack constrained exceptions with --record,signoff,0.223,,0.123,,0,5.124,2345020,,icache_release.rst
+rec3b,release 2.0 bench and goals with --record,signoff,,,,,,,,,icache_release.rst
+views_38,icache_38 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
