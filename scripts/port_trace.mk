@@ -99,7 +99,7 @@ endef
 
 PORT_TRACE_TB_FILES := $(BENCH_TB) tb/icache_port_trace.sv
 
-port-trace-tb:
+port-trace-tb: $(BENCH_CELLS)
 	$(call port_trace_tb_copy,$(PORT_TRACE_DIR)/testbench,$(PORT_TRACE_TB_FILES))
 
 port-trace-old: port-trace-tb
@@ -145,7 +145,7 @@ port-trace-compare-planted: port-trace-old port-trace-planted
 
 # Every run of the bench, whose file list holds the check, on the working
 # tree's RTL, or on a copy with the planted patch
-fill-check-tb:
+fill-check-tb: $(BENCH_CELLS)
 	$(call port_trace_tb_copy,$(FILL_CHECK_DIR)/testbench,$(BENCH_TB))
 
 fill-check-build: fill-check-tb
