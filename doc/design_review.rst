@@ -559,3 +559,46 @@ testbench, and are settled as described.
        that takes a transfer only at the rise of ``apb_psel``, and on a
        scoreboard that ignores writes. Passes in Verilator in the sign-off
        bench (run ``bench2``, all twelve runs)
+
+Findings on the records
+=======================
+
+The findings below concern the README and the run records of release 1.2,
+and are settled as described.
+
+.. list-table:: Findings on the records
+   :header-rows: 1
+   :widths: 6 7 27 26 24 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R-13
+     - minor
+     - The README gave the capacity as 32 KiB; the specification gives
+       16 KB (4 ways, 256 sets, 16-byte lines).
+     - The README gives 16 KB.
+     - Reading of the README against the specification, section 1
+     - Fixed
+   * - R-14
+     - minor
+     - The kit's extra DRC rules were run on ``icache_37`` only, not on the
+       ECO layout that release 1.2 ships.
+     - The README's section on release 1.2 says so. The extra rules are run
+       on release 2.0's layout (``make signoff-drc-extra``).
+     - ``drc_extra_38`` (release record)
+     - See the release record
+   * - R-15
+     - minor
+     - Release 1.2's record gives 37 rerouted nets from the frozen check and
+       34 from the ECO script, and the other three are not named.
+     - The frozen check's report gives the count only and names no net. A
+       net-by-net comparison of the two DEFs that it read finds 25 changed
+       and 11 new nets (36), and 4 nets gone; it does not reproduce 37, so
+       the three nets are not named (README, section 3).
+     - Comparison of the ``NETS`` sections of the frozen check's start and
+       final DEFs (script not committed)
+     - Settled: not named
