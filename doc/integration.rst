@@ -10,35 +10,36 @@ cluster fabric on its south side. These notes give what the cluster top needs
 to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
-Release 1.2 goes out from layout ``icache_eco`` (flow variant ``eco``), the
-SRAM scan hold ECO on ``icache_37``, the routed layout of release 1.1. The
-ECO adds eleven ``sg13g2_nor2b_1`` gates, one at the enable pin of each SRAM
-macro, and removes four clock buffers that drove no load. No cell was moved.
-The outline, pins and power grid are those of ``icache_37``, so the pin map,
-which is generated from the abstract of ``icache_37``, holds unchanged.
+Release 2.0 goes out from layout ``icache_38`` (flow variant ``base``), a new
+layout of the release 2.0 RTL. In it each data bank's response bus takes a
+fill's group from a register in the bank, and the SRAM enable hold of
+release 1.2 is part of the RTL, so the release has no ECO stage. The layout
+was placed without placement regions. Its outline, layers and power grid are
+those of release 1.2. Its pins keep their names, edges and layers, but most
+of them lie at other positions along their edges (section 2), so the pin map
+is generated again from the abstract of ``icache_38``.
 
-Every figure of these notes is taken from layout ``icache_eco`` or from its
-hand-off views, which ``make eco-views`` builds. Each figure names its run,
-either a make target run on the ECO layout or the ECO's sign-off run
-``icache_eco``. Each kind of figure stands in one table, so that the tables
-can be refreshed from the final layout.
+Every figure of these notes is taken from layout ``icache_38`` or from its
+hand-off views, which ``make views`` builds (views run ``views_38``). Each
+figure names its run, either a make target run on ``icache_38`` or the
+release sign-off run on it. Each kind of figure stands in one table, so that
+the tables can be refreshed from the final layout.
 
 
 Hand-off views
 ==============
 
-``make eco-views`` builds the views below into ``build/views`` from the
-final routed database of the ECO layout (``6_final.odb``, ``.def``, ``.sdc``
-and ``.gds`` of flow variant ``eco``) and the ECO's constraints.
-``make views`` builds the same files from the frozen layout.
+``make views`` builds the views below into ``build/views`` from the final
+routed database of the layout (``6_final.odb``, ``.def``, ``.sdc`` and
+``.gds`` of flow variant ``base``) and the constraints of the repository.
 
 ==========================  =================================================================
 File                        Contents
 ==========================  =================================================================
 ``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
 ``icache.v``                Final netlist with scan and voter cells, without physical-only
-                            cells (154,398 filler cells and 53 antenna diodes left out,
-                            134,937 instances kept)
+                            cells (153,234 filler cells and 42 antenna diodes left out,
+                            134,683 instances kept)
 ``icache.lef``              Abstract: outline, signal and supply pins, obstructions
 ``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
 ``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
@@ -54,20 +55,23 @@ every model the slow corner's clock-to-output delays.
 The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
 the platform's rules, which is how sign-off extracts it. Each corner's file
 scales that capacitance through its ``C_UNIT`` line (1.12 at slow, 1.0 at
-typical, 0.88 at fast), with resistance unchanged, as sign-off does. For
-layout ``icache_eco`` the nominal file of ``make eco-views`` equals the
-typical SPEF of sign-off run ``icache_eco`` apart from the date line, and so
-do the slow and fast files (135,716 nets). The layout tool's own extraction
-differs from sign-off's and is not used.
+typical, 0.88 at fast), with resistance unchanged, as sign-off does. Each
+file of run ``views_38`` holds 135,457 nets. They were not compared with a
+sign-off run's SPEF, since the release sign-off run of ``icache_38`` did
+not complete (see the README). The
+layout tool's own extraction differs from sign-off's and is not used.
 
-The SPEF holds the 53 antenna diodes (``ANTENNA_1`` to ``ANTENNA_53``) that
+The SPEF holds the 42 antenna diodes (``ANTENNA_1`` to ``ANTENNA_42``) that
 the netlist leaves out, so a timer that reads both warns about them and drops
-their pin load (about 1.1 fF each). Of the drivers, 31 have no parasitics,
+their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics,
 because their nets have no load. They are the 19 unused inputs
-(``fetchP_req_addr[3:0]``, ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``)
-and read data bits 13 to 15 of each of the four companion macros, which are
-written as zero and never read. No standard cell drives an unloaded net,
-since the ECO removed the four unloaded clock buffers of ``icache_37``.
+(``fetchP_req_addr[3:0]``, ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``),
+read data bits 13 to 15 of each of the four companion macros, which are
+written as zero and never read, and five standard cells. Four of them are
+clock buffers (``clk_tree_4_5``, ``clk_tree_4_21``, ``clk_tree_4_25`` and
+``clk_tree_4_28``, each ``sg13g2_buf_8``) and one is an inverter that
+repair inserted (``rebuffer39418``, ``sg13g2_inv_1``). Release 1.2 had
+removed four such clock buffers in its ECO, and release 2.0 has no ECO stage.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -78,11 +82,11 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. On the views of ``make eco-views``,
-``make views-check FLOW_VARIANT=eco`` passed all 62 items in 5 min 51 s on
-one thread. ``make views-check-planted`` shows each kind of its checks failing
-on a planted fault, and with ``FLOW_VARIANT=eco`` each of its five planted
-cases failed as it should, naming the planted item (1 min 16 s).
+and every other instance kept. On the views of run ``views_38``,
+``make views-check`` passed all 62 items. ``make views-check-planted`` shows
+each kind of its checks failing on a planted fault, and each of its five
+planted cases failed as it should, naming the planted item. The two targets
+took 4 min 43 s together (``make -j 2``, one thread each).
 
 Views scripts
 -------------
@@ -122,18 +126,43 @@ edge has no pins. The full map by edge, interface and position is the
 Instruction cache pin map, which ``make pin-table`` generates from the
 abstract.
 
+The flow places the pins within each interface's span once the macros are
+placed, so a new netlist moves them along the edge. Compared with release 1.2
+(final DEF of ``icache_eco``), every pin of ``icache_38`` has the same name,
+direction, layer, shape and edge. The fetch ports and APB3 keep their spans,
+while the spans of AXI4, snoop and the test pins change a little. Of the 973
+signal pins, 941 lie at another position. Only ``clk``, ``rst_n``,
+``apb_penable``, ``fetch0_flush``, ``fetch3_flush``, ``fetch0_req_addr[3:0]``,
+``fetch3_req_addr[31:10]`` and ``fetch3_req_addr[0]`` are where they were. The
+cluster's wiring to the block must therefore follow the pin map of release
+2.0. The moves are listed below by interface.
+
+===========  =====  ==========================================  =================
+Interface    Moved  Span in release 2.0 (um)                    Largest move (um)
+===========  =====  ==========================================  =================
+``fetch0``   169    x = 30.72 to 967.68, unchanged              788.16
+``fetch1``   174    x = 988.80 to 1925.76, unchanged            936.00
+``fetch2``   174    x = 1946.88 to 2883.84, unchanged           934.08
+``fetch3``   150    x = 2904.96 to 3841.92, unchanged           878.40
+``axi_*``    128    x = 1773.12 to 2103.36                      247.68
+``snoop_*``  30     x = 1769.28 to 2041.92                      270.72
+``apb_*``    80     y = 1055.88 to 1241.52, unchanged           73.08
+``scan_*``   34     y = 812.28 to 1149.96                       25.20
+``pclk``     1      y = 1121.40                                 7.56
+``prst_n``   1      y = 1172.64                                 14.28
+===========  =====  ==========================================  =================
+
 The abstract blocks every layer over the whole die, except the gaps at the
 supply strap ends (section 4), so the cluster's wires reach the block only at
 its pins. ``make views-check`` compares every pin of the abstract with the
 final DEF (name, direction, layer, shapes within 0.005 um and edge), the
 outline, and the obstructions at 18,164 sample points of each layer. The
-views of ``make eco-views`` passed all 975 pins in
-``make views-check FLOW_VARIANT=eco``, the two supply pins included (696 on
-the north edge and 158 on the south edge on Metal2, 119 on the west edge on
-Metal3).
+views of run ``views_38`` passed all 975 pins, the two supply pins included
+(696 on the north edge and 158 on the south edge on Metal2, 119 on the west
+edge on Metal3).
 
 The layout holds filler cells and the flow's metal fill on every layer from
-Metal1 to TopMetal2 (188,394 fill shapes in the final DEF of ``icache_eco``).
+Metal1 to TopMetal2 (193,276 fill shapes in the final DEF of ``icache_38``).
 
 
 Clocks
@@ -145,7 +174,7 @@ The clocks enter on the west edge at the pins below, on Metal3.
 Pin         Position (um)  Frequency    Relation
 ==========  =============  ===========  ==============================================
 ``clk``     y = 1005.48    125 MHz      Core clock, twice the SDRAM clock
-``pclk``    y = 1113.84    25 MHz       Asynchronous to ``clk``
+``pclk``    y = 1121.40    25 MHz       Asynchronous to ``clk``
 ==========  =============  ===========  ==============================================
 
 Both clocks run at 20 MHz in scan shift. No port runs on a divided clock, so
@@ -153,31 +182,46 @@ the cluster presents the AXI4 and snoop interfaces on ``clk`` itself. A bridge
 to a fabric on the SDRAM clock belongs to the cluster.
 
 Each clock has its own tree inside the block. The insertion delay from the
-pin and its spread are listed below by region, as ``make eco-clock-report``
-measures them on layout ``icache_eco`` with each corner's extraction. Each
+pin and its spread are listed below by region, as ``make clock-report``
+measures them on layout ``icache_38`` with each corner's extraction. Each
 entry gives the mean arrival and, in brackets, the spread from the earliest
 to the latest sink, in ns. Port registers are those that a fetch port
-reaches or is reached from. The macros are clocked ahead of the registers
-on purpose (Instruction cache specification, section 18), by 0.42 ns at
-slow on this layout.
+reaches or is reached from.
 
 =======================  ======  ===============  ===============  ===============
 Region                   Sinks   Slow             Typical          Fast
 =======================  ======  ===============  ===============  ===============
-``clk`` port 0           1581    3.389 (0.258)    2.092 (0.158)    1.363 (0.085)
-``clk`` port 1           1581    3.393 (0.268)    2.092 (0.164)    1.361 (0.096)
-``clk`` port 2           1581    3.355 (0.203)    2.073 (0.127)    1.354 (0.074)
-``clk`` port 3           1581    3.401 (0.224)    2.098 (0.133)    1.366 (0.075)
-``clk`` port registers   7330    3.350 (0.322)    2.067 (0.206)    1.351 (0.137)
-``clk`` middle band      13649   3.371 (0.360)    2.082 (0.226)    1.362 (0.144)
-``clk`` macros           11      2.933 (0.134)    1.819 (0.137)    1.201 (0.118)
-``pclk``                 261     1.196 (0.031)    0.752 (0.020)    0.512 (0.013)
+``clk`` port 0           1581    3.383 (0.305)    2.085 (0.184)    1.353 (0.117)
+``clk`` port 1           1581    3.371 (0.171)    2.080 (0.114)    1.355 (0.077)
+``clk`` port 2           1581    3.354 (0.156)    2.068 (0.102)    1.347 (0.069)
+``clk`` port 3           1581    3.403 (0.219)    2.099 (0.132)    1.362 (0.073)
+``clk`` port registers   7330    3.350 (0.360)    2.066 (0.234)    1.347 (0.155)
+``clk`` middle band      13945   3.383 (0.541)    2.088 (0.343)    1.361 (0.221)
+``clk`` macros           11      2.876 (0.110)    1.780 (0.104)    1.170 (0.082)
+``pclk``                 261     0.840 (0.023)    0.530 (0.017)    0.359 (0.012)
 =======================  ======  ===============  ===============  ===============
+
+The macros are clocked ahead of the registers on purpose (Instruction cache
+specification, section 18). The clock plan sets the macros 0.5 ns ahead of
+the port register mean at the slow corner. The table below gives the lead
+as measured.
+
+=====================  ===========  ===========  ===========
+Layout                 Slow         Typical      Fast
+=====================  ===========  ===========  ===========
+Plan                   0.5 ns
+``icache_eco`` (1.2)   0.42 ns
+``icache_38`` (2.0)    0.474 ns     0.286 ns     0.177 ns
+=====================  ===========  ===========  ===========
+
+At 0.474 ns (3.350 ns less 2.876 ns) the lead of ``icache_38`` falls
+0.026 ns short of the plan, so it does not meet it. It is 0.05 ns nearer to
+the plan than in release 1.2.
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
 the cluster's tree must reach the block's ``clk`` pin earlier than the cores'
-registers by the port register mean above (3.350 ns at slow, 1.351 ns at
+registers by the port register mean above (3.350 ns at slow, 1.347 ns at
 fast), within the skew that the cluster allows for a core-to-block path.
 ``pclk`` needs the same with its own figure, and no relation between ``clk``
 and ``pclk`` is assumed. The port arcs of the timing model already hold the
@@ -193,7 +237,8 @@ Power supply and IR drop
 The block's grid has a ring and straps on TopMetal1 (north-south) and
 TopMetal2 (east-west) over the whole core. The cluster's grid meets the block
 at the west and east ends of the TopMetal2 straps. The feed points are listed
-below. Each strap is 2.2 um wide and ends 3.66 um inside the west and east
+below, as ``make power-sources`` finds them on layout ``icache_38``. Each
+strap is 2.2 um wide and ends 3.66 um inside the west and east
 edges (x = 3.66 and 3868.98 um), and the points lie half a strap width in
 from its ends.
 
@@ -216,21 +261,22 @@ for the sum of the drop in the cluster's grid up to the feed points and the
 drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
-workload, sign-off run ``icache_eco`` on layout ``icache_eco``).
+workload). Sign-off's IR drop check has not been run on ``icache_38``: the
+figures below are the project's own estimate (``make ir-estimate``, run
+``views_38``, with the script's own activity), not sign-off's.
 
-=====  ============  ======================  ==========================
-Rail   Limit         Block, ``icache_eco``   Left to the cluster's grid
-=====  ============  ======================  ==========================
-VDD    3% (36.0 mV)  1.39% (16.7 mV)         1.61% (19.3 mV)
-VSS    3% (36.0 mV)  1.42% (17.0 mV)         1.58% (19.0 mV)
-=====  ============  ======================  ==========================
+=====  ============  ========================================  ========================================
+Rail   Limit         Block, ``icache_38``                      Left to the cluster's grid
+=====  ============  ========================================  ========================================
+VDD    3% (36.0 mV)  1.44% (17.3 mV), estimate                 1.56% (18.7 mV)
+VSS    3% (36.0 mV)  1.46% (17.6 mV), estimate                 1.54% (18.4 mV)
+=====  ============  ========================================  ========================================
 
 The block's figures are estimates, because the eleven SRAM macros are seen
 through their LEF abstracts and the drop inside their own grids is not
-included. The worst points lie near the middle of the core's length, in its
-northern part (16.7 mV at (2086.11, 1190.87) on VDD, 17.0 mV at (1971.33,
-1149.33) on VSS). With the same activity the block draws 173.1 mW at the
-typical corner (sign-off run ``icache_eco``).
+included. The estimate draws 154 mW; sign-off's power check, with the
+activity of the sustained workload, gives 172.6 mW at the typical corner
+(run ``rec3``).
 
 
 Resets
@@ -289,12 +335,12 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
-ns of the cycle (0.78 to 0.84 ns in the slow timing model of
-``make eco-views`` with its 5% derate, an ideal input edge and a 20 fF
-load). The core's side of that path must fit in the two budgets of 3.2 ns,
-from its own register to ``rsp_ready`` and from ``req_ready`` to its own
-register. The core must not make ``rsp_ready`` depend on ``req_ready``, which
-would close a loop.
+ns of the cycle (0.70 to 0.79 ns in the slow timing model of run ``views_38``,
+as OpenSTA times it with the 5% derate, an ideal input edge and a 20 fF load).
+The core's side of that path must fit in the two budgets of 3.2 ns, from its
+own register to ``rsp_ready`` and from ``req_ready`` to its own register. The
+core must not make ``rsp_ready`` depend on ``req_ready``, which would close a
+loop.
 
 ``rst_n`` and ``prst_n`` reach only the reset synchronizers. Their delay is
 bounded to one ``clk`` period (8 ns, 20 ns in shift), and their removal is not
@@ -345,7 +391,7 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (``make eco-views``).
+The clock arcs of the model, in ns, are listed below (run ``views_38``).
 The clock tree arcs give the earliest and latest arrival at a sink of the
 tree, the macros included, at an ideal clock edge, the earlier of rise and
 fall for the minimum and the later for the maximum.
@@ -353,18 +399,20 @@ fall for the minimum and the later for the maximum.
 ====================================  ========  ========  ========
 Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
-``clk`` min clock tree path           2.622     1.605     1.065
-``clk`` max clock tree path           3.385     2.111     1.408
-``clk`` minimum period                7.890     4.842     3.242
-``pclk`` min clock tree path          1.112     0.700     0.470
-``pclk`` max clock tree path          1.175     0.737     0.497
+``clk`` min clock tree path           2.616     1.602     1.062
+``clk`` max clock tree path           3.423     2.138     1.424
+``clk`` minimum period                7.780     4.788     3.225
+``pclk`` min clock tree path          0.759     0.477     0.319
+``pclk`` max clock tree path          0.819     0.521     0.351
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. The block's internal timing passes sign-off's slack check in
-run ``icache_eco`` (setup slack 0.123 ns at slow with 0.25 ns uncertainty,
-hold slack 0.131 ns at fast), though that run as a whole is not SIGNOFF
-PASS. The top does not need to time inside the block.
+uncertainty. In sign-off's slack check on ``icache_38`` (run ``rec3``, a
+partial run on the development build, whose layout the release clone
+rebuilt byte for byte) the block's internal timing gives a setup slack of
+0.223 ns at slow with 0.25 ns uncertainty and a hold slack of 0.123 ns at
+fast, and the check passes all 39 items. The top does not need to time inside the
+block.
 
 Check against flat timing
 -------------------------
@@ -376,40 +424,40 @@ ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
 the input's setup and hold arcs to its first register and the output's late
 and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
 20 ps optimistic, the error that would hide a miss at the top, and at most
-0.25 ns pessimistic. ``make views-check FLOW_VARIANT=eco`` gave the
+0.25 ns pessimistic. ``make views-check`` on run ``views_38`` gave the
 figures below, and every one passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
 ===============  ========================  ==========  ===============  ===============
-Fetch request    ``fetch0_req_addr[31]``   setup       -0.583/-0.586    -0.265/-0.267
-Fetch request    ``fetch0_req_addr[31]``   hold        1.455/1.456      0.614/0.615
-Fetch request    ``fetch0_req_ready``      late out    6.963/6.954      2.809/2.807
-Fetch request    ``fetch0_req_ready``      early out   5.128/5.128      2.075/2.075
-Fetch response   ``fetch3_rsp_ready``      setup       0.960/0.959      0.359/0.359
-Fetch response   ``fetch3_rsp_ready``      hold        1.837/1.837      0.757/0.757
-Fetch response   ``fetch3_rsp_data[127]``  late out    5.323/5.319      2.073/2.072
-Fetch response   ``fetch3_rsp_data[127]``  early out   4.587/4.587      1.779/1.779
-AXI4 address     ``axi_arready``           setup       0.187/0.186      0.058/0.058
-AXI4 address     ``axi_arready``           hold        2.270/2.270      0.942/0.942
-AXI4 address     ``axi_araddr[31]``        late out    5.137/5.137      2.048/2.048
-AXI4 address     ``axi_araddr[31]``        early out   4.302/4.306      1.711/1.712
-AXI4 data        ``axi_rdata[63]``         setup       -1.634/-1.635    -0.656/-0.656
-AXI4 data        ``axi_rdata[63]``         hold        2.266/2.267      0.920/0.919
-AXI4 data        ``axi_rready``            late out    5.187/5.182      2.056/2.055
-AXI4 data        ``axi_rready``            early out   4.306/4.307      1.707/1.708
-Snoop            ``snoop_addr[27]``        setup       -1.682/-1.683    -0.706/-0.706
-Snoop            ``snoop_addr[27]``        hold        2.252/2.253      0.944/0.944
-Snoop            ``snoop_ready``           late out    4.984/4.985      1.995/1.994
-Snoop            ``snoop_ready``           early out   4.144/4.145      1.656/1.658
-APB3             ``apb_pwdata[31]``        setup       -0.218/-0.218    -0.102/-0.102
-APB3             ``apb_pwdata[31]``        hold        0.541/0.540      0.232/0.232
-APB3             ``apb_prdata[31]``        late out    2.842/2.841      1.121/1.120
-APB3             ``apb_prdata[31]``        early out   2.338/2.338      0.917/0.917
+Fetch request    ``fetch0_req_addr[31]``   setup       -0.649/-0.649    -0.366/-0.366
+Fetch request    ``fetch0_req_addr[31]``   hold        1.517/1.517      0.703/0.704
+Fetch request    ``fetch0_req_ready``      late out    6.959/6.946      2.841/2.839
+Fetch request    ``fetch0_req_ready``      early out   4.946/4.947      1.976/1.976
+Fetch response   ``fetch3_rsp_ready``      setup       0.473/0.472      0.206/0.205
+Fetch response   ``fetch3_rsp_ready``      hold        2.190/2.190      0.875/0.875
+Fetch response   ``fetch3_rsp_data[127]``  late out    4.774/4.775      1.890/1.890
+Fetch response   ``fetch3_rsp_data[127]``  early out   4.159/4.162      1.639/1.641
+AXI4 address     ``axi_arready``           setup       -0.130/-0.132    -0.044/-0.045
+AXI4 address     ``axi_arready``           hold        2.518/2.519      1.031/1.031
+AXI4 address     ``axi_araddr[31]``        late out    4.888/4.887      1.964/1.963
+AXI4 address     ``axi_araddr[31]``        early out   4.096/4.099      1.638/1.639
+AXI4 data        ``axi_rdata[63]``         setup       -1.933/-1.933    -0.750/-0.750
+AXI4 data        ``axi_rdata[63]``         hold        2.499/2.500      0.988/0.988
+AXI4 data        ``axi_rready``            late out    4.773/4.774      1.925/1.925
+AXI4 data        ``axi_rready``            early out   4.054/4.056      1.623/1.624
+Snoop            ``snoop_addr[27]``        setup       -1.745/-1.746    -0.731/-0.731
+Snoop            ``snoop_addr[27]``        hold        2.342/2.343      0.986/0.986
+Snoop            ``snoop_ready``           late out    5.380/5.374      2.155/2.154
+Snoop            ``snoop_ready``           early out   4.432/4.433      1.780/1.781
+APB3             ``apb_pwdata[31]``        setup       0.091/0.091      0.011/0.011
+APB3             ``apb_pwdata[31]``        hold        0.174/0.174      0.093/0.093
+APB3             ``apb_prdata[31]``        late out    2.224/2.224      0.878/0.878
+APB3             ``apb_prdata[31]``        early out   1.813/1.813      0.709/0.710
 ===============  ========================  ==========  ===============  ===============
 
-Setup and hold arcs agree within 3 ps, and no figure is more than 1 ps
-optimistic or more than 9 ps pessimistic. The same check shows that the
+Setup and hold arcs agree within 2 ps, and no figure is more than 1 ps
+optimistic or more than 12 ps pessimistic. The same check shows that the
 model's delay arcs carry no derate (section 8.1). Only these 12 ports were
 compared.
 
@@ -433,19 +481,20 @@ The model has these limits.
 * It holds no crosstalk and no effect of IR drop, like the block's sign-off.
 
 No port arc passes through an SRAM macro in the functional mode, since every
-macro pin is registered inside the block. The only exception is the hold
-gate at each macro's enable, whose second input is ``scan_en``, which the
-functional mode holds at 0. A query of every input to every macro pin, and
-of every macro pin to every output, with the functional constraints of
-``make eco-views`` on layout ``icache_eco`` found no path, while the same
-queries found paths to and from registers. With the shift constraints the
-same query found one input, ``scan_en``, which reaches the eleven enables
-and is timed there by ``make eco-enable-timing``. The port arcs therefore
-rest on standard cell views alone. The clock tree and period
-arcs include the macros. At the fast corner they rest on the kit's fast SRAM
-views, which are characterized at -55 C rather than -40 C, so those figures
-are estimates. The kit has slow, typical and fast views of all three macro
-types, so no figure rests on a typical-only SRAM view.
+macro pin is registered inside the block. The only exception is the logic at
+each macro's enable, which also takes ``scan_en``, and the functional mode
+holds ``scan_en`` at 0. A query in OpenSTA of every input to every macro pin,
+and of every macro pin to every output, with the functional constraints of run
+``views_38`` on the netlist of ``icache_38`` found no path, while the same
+queries found paths from the inputs to 7,797 register inputs and from
+registers to all 639 timed outputs. With the shift constraints the same query
+found one input, ``scan_en``, which reaches the enables of all eleven macros
+and is timed there by the shift constraints. The port arcs therefore rest on
+standard cell views alone. The clock tree and period arcs include the macros.
+At the fast corner they rest on the kit's fast SRAM views, which are
+characterized at -55 C rather than -40 C, so those figures are estimates. The
+kit has slow, typical and fast views of all three macro types, so no figure
+rests on a typical-only SRAM view.
 
 
 Test mode and scan chains
@@ -466,25 +515,26 @@ Pin                Dir  Width  Use
 =================  ===  =====  ===================================================
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
-and the resets are driven directly. The chain lengths of layout
-``icache_eco`` are given below, as ``make eco-scan-shift`` counts and shifts
-them on its final netlist. The longest chain shifts in 66.60 us at 20 MHz.
+and the resets are driven directly. The chain lengths of layout ``icache_38``
+are given below, as the flow's stitching report of that layout counts them.
+The longest chain shifts in 67.60 us at 20 MHz.
 
 =========  =========  ===================
 Chains     Clock      Flops in each chain
 =========  =========  ===================
-0 to 14    ``clk``    1,331 or 1,332
+0 to 14    ``clk``    1,351 or 1,352
 15         ``pclk``   261
 =========  =========  ===================
 
-While ``scan_en`` is 1, the enable (``A_MEN``) of every one of the eleven
-SRAM macros is held low, so no macro reads or writes during shift, and the
-macros keep their contents through the shift. In the capture cycles of a
-scan test (``scan_en`` 0, ``scan_mode`` 1) the enables are the functional
-ones, and the macros run as in functional use, so a capture cycle can read
-or write a macro (Instruction cache specification, section 3.3). In the run
-of ``make eco-scan-shift`` on the final netlist of ``icache_eco`` every
-enable stayed low at all 6,372 shift edges.
+While ``scan_en`` is 1, the enable (``A_MEN``) of every one of the eleven SRAM
+macros is held low, so no macro reads or writes during shift, and the macros
+keep their contents through the shift. In the capture cycles of a scan test
+(``scan_en`` 0, ``scan_mode`` 1) the enables are the functional ones, and the
+macros run as in functional use, so a capture cycle can read or write a macro
+(Instruction cache specification, section 3.3). The shift simulation on
+the final netlist of ``icache_38`` (``make scan-enable-final``, development
+build) finds each of the 11 macro enables low at all 6,452 shift edges;
+its planted case, one enable tied high, is named by the check.
 
 
 Approved cell list
@@ -515,7 +565,9 @@ Buffer or inverter of drive 16             ``buf_16``, ``inv_16``
 
 Every name carries the prefix ``sg13g2_``. The final netlist holds no
 instance of a removed cell, counting clock, hold, tie and filler cells
-(``make check-removed-cells``).
+(``make check-removed-cells``, which on layout ``icache_38`` found none of
+the 23 among the 134,683 instances of the final netlist and the 287,959 of
+the final DEF).
 
 
 Estimates and open items
@@ -538,3 +590,5 @@ The following are not delivered yet.
   the cluster's grid must reach into the outline to join them (section 4).
   Straps that reach the edges need a new layout.
 * There is no timing model of the shift mode (section 8.4).
+* The macros lead the port registers by 0.474 ns at slow, 0.026 ns short of
+  the planned 0.5 ns (section 3).
