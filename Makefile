@@ -166,11 +166,12 @@ OWN_CHECKS := checks scan-enable-final upset-final xprop-final flow-check clock-
   xprop-rtl model slot-order-proof slot-order-proof-planted fill-register-proof fill-register-proof-planted
 OWN_BENCH_CHECKS := own-bench-builds fill-check fill-check-planted port-trace-compare port-trace-compare-planted
 
-# The five Verilator builds of those checks side by side; each check then
-# finds its build up to date
+# The five Verilator builds of those checks, two at a time: each takes
+# about 7 GB, and five side by side with the release run beside them ran
+# the machine out of memory; each check then finds its build up to date
 .PHONY: own-bench-builds
 own-bench-builds:
-	$(MAKE) --no-print-directory -j 5 fill-check-build fill-check-planted-build port-trace-old \
+	$(MAKE) --no-print-directory -j 2 fill-check-build fill-check-planted-build port-trace-old \
 	  port-trace-new port-trace-planted
 
 # Arguments: list of own checks. They run one after another, each logged.

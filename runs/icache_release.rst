@@ -1,3 +1,167 @@
+Release 2.0
+===========
+
+Release 2.0 is commit 66cc6b8. Its RTL registers a fill's group at the
+data banks (commit 9a2b104) and leaves the fill buffer number out of each
+tag pipe's stage 4 (commit 017a5a7, the RTL freeze of release 2.0), and it
+holds release 1.2's SRAM enable gates in the RTL. The layout ``icache_38``
+is made by ``make layout`` without placement regions
+(``icache_slices_2.rst``). Release 2.0 has no completed release run and is
+not signed off.
+
+Run
+---
+
+A clean clone of commit 66cc6b8 with an empty build folder ran ``make
+signoff`` from 04:42 to 06:09 UTC: the layout (final DEF MD5
+``f8ccbf5e7dc0b393b6d75c995195d0a3``, equal to that of the development
+build of ``icache_38``), the views and the own checks in two lanes. The
+release command beside them, ``signoff run signoff/icache.toml -j 8
+--release`` (run ``signoff_9``), was killed by the kernel for lack of memory
+at 05:03 UTC ('Out of memory: Killed process ... (python3)'), while the
+second lane's five Verilator builds ran side by side at about 7 GB each,
+with a DRC run of the development build beside them. Before that it had
+printed::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 8 s
+  PASS  size         2 of 2 items passed, 46 s
+  PASS  placement    3 of 3 items passed, 100 s
+  PASS  structure    7 of 7 items passed, 188 s
+  PASS  grid         7 of 7 items passed, 239 s
+  PASS  antenna      1 of 1 items passed, 260 s
+
+It wrote no report, and it was not run again before the landing. The
+five builds side by side are what the ``own-bench-builds`` step of ``make
+signoff`` asks for; with a release run beside them they need more memory
+than the machine has. Commit after the release (Makefile) runs them two at
+a time.
+
+The record was renewed from the development build of the
+same layout by runs ``rec3`` (size, placement, routing, power, slack,
+constrained and exceptions) and ``rec3b`` (bench and goals), both with
+``--record``.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` in the release clone gave (``build/signoff/own/results.txt``):
+
+* PASS: checks (planted cases of the removed-cell, copy, four-state,
+  floorplan, scan shift and equivalence checks, each caught; on the final
+  netlist of ``icache_38`` none of the 23 removed cells among 134,683
+  netlist and 287,959 DEF instances, 4,758 of 4,758 triplicated bits with
+  three flops and 4,842 of 4,842 voter bits, the scan shift through all 16
+  chains with the 11 SRAM enables low in shift, the routed netlist
+  EQUIVALENT to the RTL, and the views check), scan-enable-final (each
+  macro enable low at all 6,452 shift edges), upset-final (7,488 single
+  flips into 118 triplicated registers of the final netlist, ports
+  unchanged, seed 1), xprop-final, flow-check (two open items, listed),
+  clock-report, xprop-rtl, model, slot-order-proof and its planted case,
+  fill-register-proof and its planted case, port-trace-compare and its
+  planted case, fill-check-planted.
+* FAIL: check-floorplan, on its listed slice item only.
+* FAIL: own-bench-builds and fill-check. Their Verilator builds started
+  before the cell models existed in the empty build folder (a missing
+  prerequisite, fixed in commit 66911c5); the builds of the later checks
+  found the models, which the first lane had made by then. Run again in the release clone at commit 66cc6b8 once the models existed, ``make fill-check`` passed all twelve runs (20 to 3,186 checked deliveries a run).
+
+Checks of the change
+--------------------
+
+* Fill group register proof (``make fill-register-proof``, RTL of
+  017a5a7 against release 1.2's patched RTL): the slot check holds in both
+  caches ('No output asserted in 4 frames', 'Networks are equivalent'),
+  and the caches are equivalent with it as a constraint ('No output failed
+  in 23 frames', 'Networks are equivalent'), in functional mode, with the
+  fetch ports, registers, valid array, snoop unit, walker, error log,
+  crossbar and macros cut out. The planted late select
+  (``tests/cases/fill_register_late.patch``) is not equivalent in frame 19.
+  With ``scan_en`` free the caches differ in frame 18: shift opens the
+  fill buffers' clock gates, so a buffer can change at slot edge 4; the
+  proof therefore holds in functional mode only.
+* Fill group check (``tb/icache_fill_check.sv``), bound into the bench at
+  every fill delivery: every one of the twelve runs passes with its count
+  of checked deliveries (run ``bench2``, and ``make fill-check`` in the development build: 20 to
+  3,186 deliveries a run, 11,878 in all), and
+  the planted wrong buffer select (``tests/cases/fill_select_wrong.patch``)
+  fails it in 12 of 12 runs, 9 to 21 errors each (``make
+  fill-check-planted``, development build and release clone). The sign-off bench may not reach inside the
+  design, so the check runs in the project's own bench build only.
+* Port traces (``make port-trace-compare``, development build at commit
+  f144f58, whose RTL is that of 017a5a7): release 1.2's RTL (19077b1 with
+  its ECO patch) and the new RTL, each with the same testbench and the
+  trace module bound in, give identical traces line for line in all twelve
+  runs, both for the ``clk`` outputs (4,545 to 62,947 lines a run) and for
+  the ``pclk`` outputs (906 to 12,549 lines), and every run passes. The
+  planted fault (``tests/cases/port_trace_fill_bit.patch``, bit 0 of a
+  fill's data inverted) makes all 24 streams differ (first in ``workload``
+  at ``clk`` line 59). The same comparison and both planted faults gave the
+  same results in the four-state simulator. In the release clone, at commit 66cc6b8, ``make port-trace-compare`` and its planted case passed again.
+
+Before and after
+----------------
+
+The table compares release 1.2 (``signoff_8`` on ``icache_eco``, whose
+placement and global route are those of ``icache_37``) with release 2.0
+(``icache_38``: sign-off figures from ``rec3``, the IR drop from the
+project's estimate in ``views_38``, since sign-off's IR check was not run). Sign-off slacks are per corner in the
+``func`` mode (setup, hold); the clock figures are from the clock report
+by region at the slow corner.
+
+==========================================  =================  =================
+Figure                                      Release 1.2        Release 2.0
+==========================================  =================  =================
+Synthesized cells / logic cells             100,652 / 96,749   100,827 / 96,914
+Flops                                       20,234             20,530
+Placed cells (sign-off)                     134,979            134,714
+Clock buffers / clock gates (flow)          68 / 50            71 / 52
+Placed setup slack, slow (ns, flow)         -0.600             -0.811
+Overflow, first global route (tracks)       2                  0
+Setup slack func slow / typ / fast (ns)     0.123 / 0.815 /    0.223 / 0.827 /
+                                            0.989              1.004
+Hold slack func slow / typ / fast (ns)      0.389 / 0.225 /    0.398 / 0.218 /
+                                            0.131              0.123
+Setup slack shift slow (ns)                 1.339              0.997
+Wire length (m)                             9.80               9.69
+Port registers: mean / skew, slow (ns)      3.350 / 0.322      3.350 / 0.360
+Middle band: mean / skew, slow (ns)         3.371 / 0.360      3.383 / 0.541
+Macros: mean / skew, slow (ns)              2.933 / 0.134      2.876 / 0.110
+Macro lead over port registers, slow (ns)   0.417              0.474
+pclk registers: mean / skew, slow (ns)      1.196 / 0.031      0.840 / 0.023
+Port-register skew, sign-off (ns)           0.179              not run
+Static IR drop, worst rail                  1.46% (estimate)
+Power, workload at typical (mW)             173.1              172.6
+==========================================  =================  =================
+
+
+Figures that got worse, with their causes:
+
+* Placed setup slack, -0.600 to -0.811 ns: the valid array is written from
+  tag pipe 1's stage 5 across the core; placement, not the change, sets the
+  distance (the fill group register adds no logic level). It is positive
+  after the repair at global route.
+* Hold slack at fast, 0.131 to 0.123 ns, and at typical, 0.225 to
+  0.218 ns: a new placement and tree; both stay above the flow's repair
+  margin at sign-off.
+* Setup slack in shift at slow, 1.339 to 0.997 ns: the worst shift path
+  is the 8 ns bound between the clocks, from the APB bridge's held address
+  (``pclk``, at the west edge) to an error log entry register (``clk``),
+  which this placement puts near the middle of the core (error log centre
+  at x = 1,954 um); in release 1.2 it ended at the bridge's response
+  register.
+* Skew in the middle band at slow, 0.360 to 0.541 ns: two flops of tag
+  pipe 1's stage 2 (bit 18, copies 0 and 1) are clocked at 3.068 ns, 0.155
+  ns before every other register of the band; without them the band
+  spreads 0.387 ns. The port registers' skew rises from 0.322 to 0.360 ns
+  with the new tree.
+* Clock buffers, 68 to 71, and clock gates, 50 to 52: the fill group
+  registers have a clock gate in each bank, and release 1.2's ECO had
+  removed four unloaded buffers, which release 2.0's tree leaves in (the
+  views check counts 36 drivers without load, four of them clock buffers).
+* Flops, 20,234 to 20,530: the two fill group registers (154 each) less
+  the two stage 4 bits of each tag pipe (6 each).
+
 Release 1.2
 ===========
 

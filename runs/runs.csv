@@ -117,3 +117,5 @@ mutants3,release 2.0 RTL 017a5a7 mutants only (24 of 30 all; 17 of 20 control),s
 rec3,icache_38 size placement routing power slack constrained exceptions with --record,signoff,0.223,,0.123,,0,5.124,2345020,,icache_release.rst
 rec3b,release 2.0 bench and goals with --record,signoff,,,,,,,,,icache_release.rst
 views_38,icache_38 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
+signoff_9,release 2.0 commit 66cc6b8 make signoff in a clean clone; release command killed (out of memory) after 7 checks,signoff,,,,,,5.124,,,icache_release.rst
+drc_extra_38,icache_38 drc with the kit's extra rules; stopped unfinished at the landing,signoff,,,,,,5.124,,,icache_release.rst
