@@ -185,15 +185,17 @@ for step in $(1); do \
 done
 endef
 
-# The own checks run in two lanes, the Verilator benches in the second,
-# beside the release run, which reads none of their results.
+# The Verilator benches of the own checks run first, alone: with two of
+# their builds beside the release run the machine ran out of memory. The
+# other own checks then run beside the release run, which reads none of
+# their results.
 signoff: layout views
 	mkdir -p $(SIGNOFF_DIR)/own
 	rm -f $(SIGNOFF_DIR)/own/results.txt
+	@$(call own_lane,$(OWN_BENCH_CHECKS))
 	@( $(call own_lane,$(OWN_CHECKS)) ) & own=$$!; \
-	( $(call own_lane,$(OWN_BENCH_CHECKS)) ) & bench=$$!; \
 	signoff run $(CONFIG) -j 8 --release --out $(SIGNOFF_DIR)/icache; status=$$?; \
-	wait $$own $$bench; \
+	wait $$own; \
 	test -f $(SIGNOFF_DIR)/own/results.txt && ! grep '^FAIL' $(SIGNOFF_DIR)/own/results.txt && exit $$status
 
 # ------------------------------------------------------------------------------
