@@ -230,6 +230,12 @@ The macros together take 1.061 mm2. Bank pair B holds data macros 2B (bytes 0
 to 7 of the line) and 2B+1 (bytes 8 to 15), each with its own companion. Tag
 copy B serves pipe B, and tag copy 2 serves the snoop unit and tag repairs.
 
+A data macro and its companion share one enable, write and address, so at
+every clock edge both make the same access. Each macro access is a read or a
+write, never both: the read enable is the inverse of the write enable, and
+the kit's write-through (a write with the read enable high) is never used.
+The bench's macro models check both at every edge.
+
 Address fields
 --------------
 

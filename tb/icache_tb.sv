@@ -3855,6 +3855,7 @@ module icache_tb;
 
   task automatic finish_run();
     cycles(4);
+    macro_pair_report();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -345,4 +345,115 @@ package icache_tb_pkg;
     stuck_serial++;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // SRAM access checks
+  // ---------------------------------------------------------------------------
+  // A data macro and its companion hold the data and the parity and
+  // predecode bits of the same words, and the data bank gives them one
+  // enable, write and address (Instruction cache specification, section
+  // Memories, Macros): at every clock edge both make the same access.
+  // Each model reports its access, counted by its own clock edges; the
+  // second of a pair to report an edge compares the two. Words with an
+  // unknown bit are counted and not compared.
+  typedef struct {
+    longint unsigned clock_edge;
+    logic [11:0]     access;
+    string           path;
+  } macro_access_t;
+
+  macro_access_t   pair_data [string];
+  macro_access_t   pair_companion [string];
+  longint unsigned pair_compares = 0;
+  longint unsigned pair_unknown = 0;
+
+  // Pair key: the squeezed instance path without its last two levels
+  function automatic string pair_key(string path, bit companion);
+    string flat;
+    string suffix;
+    int    position;
+    flat = squeeze(path);
+    suffix = companion ? "ucompanionumacro" : "udataumacro";
+    position = -1;
+    for (int index = 0; index + suffix.len() <= flat.len(); index++) begin
+      if (flat.substr(index, index + suffix.len() - 1) == suffix) begin
+        position = index;
+      end
+    end
+    if (position < 0 || position + suffix.len() != flat.len()) begin
+      return "";
+    end
+    return flat.substr(0, position - 1);
+  endfunction
+
+  function automatic void macro_access(string path, bit companion, longint unsigned clock_edge,
+                                       logic enable, logic write, logic read,
+                                       logic [8:0] address);
+    string         key;
+    macro_access_t own;
+    macro_access_t other;
+    bit            found;
+    key = pair_key(path, companion);
+    if (key.len() == 0) begin
+      fail($sformatf("macro pair check: %s is not named as a data macro or companion of a data bank", path));
+      return;
+    end
+    own.clock_edge = clock_edge;
+    own.path = path;
+    own.access = {enable, enable & write, enable & read, enable ? address : 9'd0};
+    if (companion) begin
+      pair_companion[key] = own;
+      found = pair_data.exists(key);
+      if (found) other = pair_data[key];
+    end else begin
+      pair_data[key] = own;
+      found = pair_companion.exists(key);
+      if (found) other = pair_companion[key];
+    end
+    if (found && other.clock_edge == clock_edge) begin
+      if ($isunknown(own.access) || $isunknown(other.access)) begin
+        pair_unknown++;
+      end else begin
+        pair_compares++;
+        if (own.access !== other.access) begin
+          fail($sformatf({"macro pair check: at clock edge %0d %s has enable %b write %b read %b ",
+                          "address %0d, %s has enable %b write %b read %b address %0d"},
+                         clock_edge, own.path, own.access[11], own.access[10], own.access[9],
+                         own.access[8:0], other.path, other.access[11], other.access[10],
+                         other.access[9], other.access[8:0]));
+        end
+      end
+    end
+  endfunction
+
+  // At the end of a run: every data macro was paired and compared
+  function automatic void macro_pair_report();
+    int unsigned unpaired;
+    unpaired = 0;
+    foreach (pair_data[key]) begin
+      if (!pair_companion.exists(key)) unpaired++;
+    end
+    foreach (pair_companion[key]) begin
+      if (!pair_data.exists(key)) unpaired++;
+    end
+    $display("MACRO PAIRS %0d data macros, %0d companions, %0d edges compared, %0d with an unknown bit",
+             pair_data.num(), pair_companion.num(), pair_compares, pair_unknown);
+    if (unpaired != 0) begin
+      fail($sformatf("macro pair check: %0d macros without their pair", unpaired));
+    end
+    if (pair_data.num() != 0 && pair_compares == 0) begin
+      fail("macro pair check: no clock edge compared");
+    end
+  endfunction
+
+  // A write with the read enable also high is a write-through in the kit's
+  // macros; every macro access of the design reads or writes, never both
+  // (Instruction cache specification, section Memories, Macros)
+  function automatic void macro_write_through(string path, logic enable, logic write,
+                                              logic read, int unsigned address);
+    if (enable === 1'b1 && write === 1'b1 && read === 1'b1) begin
+      fail($sformatf("macro check: %s written at address %0d with its read enable high (write-through)",
+                     path, address));
+    end
+  endfunction
+
 endpackage

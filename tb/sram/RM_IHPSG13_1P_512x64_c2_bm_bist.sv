@@ -31,6 +31,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   int unsigned       seen_inject = 0;
   int unsigned       seen_stuck = 0;
   bit                stuck_here = 1'b0;
+  longint unsigned   edges = 0;
 
   // BIST multiplexer, as in the kit's model
   wire              clock  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
@@ -66,6 +67,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       seen_stuck = stuck_serial;
       stuck_here = path_matches(path, stuck_path) && stuck_mask != '0;
     end
+
+    // Access checks of the bench package
+    edges++;
+    macro_write_through(path, enable, write, read, addr);
+    macro_access(path, 1'b0, edges, enable, write, read, addr);
 
     // Write, with write-through when read is also enabled
     if (enable == 1'b1 && write == 1'b1) begin
