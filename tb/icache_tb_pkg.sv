@@ -415,8 +415,7 @@ package icache_tb_pkg;
       end else begin
         pair_compares++;
         if (own.access !== other.access) begin
-          fail($sformatf({"macro pair check: at clock edge %0d %s has enable %b write %b read %b ",
-                          "address %0d, %s has enable %b write %b read %b address %0d"},
+          fail($sformatf("macro pair check: at clock edge %0d %s has enable %b write %b read %b address %0d, %s has enable %b write %b read %b address %0d",
                          clock_edge, own.path, own.access[11], own.access[10], own.access[9],
                          own.access[8:0], other.path, other.access[11], other.access[10],
                          other.access[9], other.access[8:0]));
