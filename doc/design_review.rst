@@ -589,8 +589,9 @@ and are settled as described.
        ECO layout that release 1.2 ships.
      - The README's section on release 1.2 says so. The extra rules are run
        on release 2.0's layout (``make signoff-drc-extra``).
-     - ``drc_extra_38`` (release record)
-     - See the release record
+     - ``drc_extra_38d`` (release record); earlier attempts on
+       ``icache_38`` were stopped unfinished
+     - Open: see the release record
    * - R-15
      - minor
      - Release 1.2's record gives 37 rerouted nets from the frozen check and

@@ -1,70 +1,82 @@
 Release 2.0
 ===========
 
-Release 2.0 is commit 66cc6b8. Its RTL registers a fill's group at the
+Release 2.0 is commit 0359640. Its RTL registers a fill's group at the
 data banks (commit 9a2b104) and leaves the fill buffer number out of each
 tag pipe's stage 4 (commit 017a5a7, the RTL freeze of release 2.0), and it
 holds release 1.2's SRAM enable gates in the RTL. The layout ``icache_38``
 is made by ``make layout`` without placement regions
-(``icache_slices_2.rst``). Release 2.0 has no completed release run and is
-not signed off.
+(``icache_slices_2.rst``). Its release run ``signoff_10`` ended SIGNOFF
+PASS.
 
 Run
 ---
 
-A clean clone of commit 66cc6b8 with an empty build folder ran ``make
-signoff`` from 04:42 to 06:09 UTC: the layout (final DEF MD5
+A clean clone of commit 0359640 with an empty build folder ran ``make
+signoff`` from 07:58 to 10:27 UTC on 2026-12-23: the layout (final DEF MD5
 ``f8ccbf5e7dc0b393b6d75c995195d0a3``, equal to that of the development
-build of ``icache_38``), the views and the own checks in two lanes. The
-release command beside them, ``signoff run signoff/icache.toml -j 8
---release`` (run ``signoff_9``), was killed by the kernel for lack of memory
-at 05:03 UTC ('Out of memory: Killed process ... (python3)'), while the
-second lane's five Verilator builds ran side by side at about 7 GB each,
-with a DRC run of the development build beside them. Before that it had
-printed::
+build of ``icache_38`` and of the earlier release clone of 66cc6b8), the
+views, the own Verilator checks, then the other own checks beside the
+release command ``signoff run signoff/icache.toml -j 8 --release`` (run
+``signoff_10``, from 08:43, 1 h 44 min). Its last lines were (the whole
+excerpt is ``signoff_10.txt``)::
 
-  PASS  lock         2 of 2 items passed, 0 s
-  PASS  design       14 of 14 items passed, 8 s
-  PASS  size         2 of 2 items passed, 46 s
-  PASS  placement    3 of 3 items passed, 100 s
-  PASS  structure    7 of 7 items passed, 188 s
-  PASS  grid         7 of 7 items passed, 239 s
-  PASS  antenna      1 of 1 items passed, 260 s
+  PASS  rtl          6 of 6 items passed, 5605 s
+  PASS  exceptions   3 of 3 items passed, 6221 s
+  PASS  constrained  19 of 19 items passed, 6222 s
+  PASS  clocks       16 of 16 items passed, 6222 s
+  PASS  sdc          21 of 21 items passed, 6223 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       22 of 22 items passed, 0 s
+  SIGNOFF PASS icache: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-It wrote no report, and it was not run again before the landing. The
-five builds side by side are what the ``own-bench-builds`` step of ``make
-signoff`` asks for; with a release run beside them they need more memory
-than the machine has. Commit after the release (Makefile) runs them two at
-a time.
+Its figures: 96,914 logic cells and 20,530 registers of 100,827
+synthesized cells, 134,714 placed cells, setup slack 0.223 ns and hold
+slack 0.123 ns (worst of three corners and two modes), port-register skew
+0.295 ns, clock latency 3.223 ns, IR drop 1.40% (16.8 mV), power 172.6 mW
+at typical on the workload, 9.69 m of wire and 1,006,982 vias, no router
+or DRC violation, line coverage 98.9% and branch coverage 96.1%, mutants
+26 of 30 (86.7%) in the ``all`` draw and 17 of 20 (85%) in the control
+draw, 137,534 timed endpoints, 16 exceptions. The record comparison with
+``runs/signoff.csv`` (renewed from the same layout by ``rec3`` and
+``rec3b``) passed 22 of 22 items.
 
-The record was renewed from the development build of the
-same layout by runs ``rec3`` (size, placement, routing, power, slack,
-constrained and exceptions) and ``rec3b`` (bench and goals), both with
-``--record``.
+The mutants of the draw that survive are 9, 13, 22 and 24 (``all``) and 90,
+98 and 108 (control); 21 was set aside by the command's rule and redrawn.
+16 and 20, which release 1.2's bench missed, are caught by the macro
+models' new access checks (run ``mutants4`` in the development build at
+commit eea2113 first showed 26 of 30, with the mutants row then still in
+``signoff/pending``, which the command failed as matching nothing).
+
+Two earlier attempts did not give a release run: the clone of 66cc6b8
+(run ``signoff_9``, killed for lack of memory at 05:03 UTC on 2026-12-23
+after seven passing checks, beside five Verilator builds), and a clone of
+38f0eec, stopped by hand in its release command once the bench's macro
+checks were written, so that the release would carry them.
 
 Own checks
 ----------
 
-The own checks of ``make signoff`` in the release clone gave (``build/signoff/own/results.txt``):
+The own checks of ``make signoff`` in the release clone gave
+(``build/signoff/own/results.txt``): PASS for own-bench-builds,
+fill-check, fill-check-planted, port-trace-compare,
+port-trace-compare-planted, checks (planted cases of the removed-cell,
+copy, four-state, floorplan, scan shift and equivalence checks, each
+caught; on the final netlist the customer's two conditions, the scan shift
+through all 16 chains, the routed netlist equivalent to the RTL and the
+views check), scan-enable-final, upset-final, xprop-final, flow-check (two
+open items, listed), clock-report, xprop-rtl, model, slot-order-proof,
+fill-register-proof and their planted cases; FAIL for check-floorplan, on
+its listed slice item only (port 0 at x = 3,175 um, port 1 at 3,233,
+port 2 at 3,328, tag pipe 0 at y = 595 um). ``make signoff`` therefore
+exited with an error.
 
-* PASS: checks (planted cases of the removed-cell, copy, four-state,
-  floorplan, scan shift and equivalence checks, each caught; on the final
-  netlist of ``icache_38`` none of the 23 removed cells among 134,683
-  netlist and 287,959 DEF instances, 4,758 of 4,758 triplicated bits with
-  three flops and 4,842 of 4,842 voter bits, the scan shift through all 16
-  chains with the 11 SRAM enables low in shift, the routed netlist
-  EQUIVALENT to the RTL, and the views check), scan-enable-final (each
-  macro enable low at all 6,452 shift edges), upset-final (7,488 single
-  flips into 118 triplicated registers of the final netlist, ports
-  unchanged, seed 1), xprop-final, flow-check (two open items, listed),
-  clock-report, xprop-rtl, model, slot-order-proof and its planted case,
-  fill-register-proof and its planted case, port-trace-compare and its
-  planted case, fill-check-planted.
-* FAIL: check-floorplan, on its listed slice item only.
-* FAIL: own-bench-builds and fill-check. Their Verilator builds started
-  before the cell models existed in the empty build folder (a missing
-  prerequisite, fixed in commit 66911c5); the builds of the later checks
-  found the models, which the first lane had made by then. Run again in the release clone at commit 66cc6b8 once the models existed, ``make fill-check`` passed all twelve runs (20 to 3,186 checked deliveries a run).
+Extra DRC rules
+---------------
+
+See the end of this section.
 
 Checks of the change
 --------------------
@@ -104,8 +116,7 @@ Before and after
 
 The table compares release 1.2 (``signoff_8`` on ``icache_eco``, whose
 placement and global route are those of ``icache_37``) with release 2.0
-(``icache_38``: sign-off figures from ``rec3``, the IR drop from the
-project's estimate in ``views_38``, since sign-off's IR check was not run). Sign-off slacks are per corner in the
+(``icache_38``: sign-off figures from ``signoff_10``). Sign-off slacks are per corner in the
 ``func`` mode (setup, hold); the clock figures are from the clock report
 by region at the slow corner.
 
@@ -129,8 +140,8 @@ Middle band: mean / skew, slow (ns)         3.371 / 0.360      3.383 / 0.541
 Macros: mean / skew, slow (ns)              2.933 / 0.134      2.876 / 0.110
 Macro lead over port registers, slow (ns)   0.417              0.474
 pclk registers: mean / skew, slow (ns)      1.196 / 0.031      0.840 / 0.023
-Port-register skew, sign-off (ns)           0.179              not run
-Static IR drop, worst rail                  1.46% (estimate)
+Port-register skew, sign-off (ns)           0.179              0.295
+Static IR drop, worst rail (sign-off)       1.42%              1.40%
 Power, workload at typical (mW)             173.1              172.6
 ==========================================  =================  =================
 
@@ -159,6 +170,10 @@ Figures that got worse, with their causes:
   registers have a clock gate in each bank, and release 1.2's ECO had
   removed four unloaded buffers, which release 2.0's tree leaves in (the
   views check counts 36 drivers without load, four of them clock buffers).
+* Port-register skew at sign-off, 0.179 to 0.295 ns: the new tree; in
+  the clock report port 0's registers spread 0.305 ns at slow (3.264 to
+  3.569 ns) against 0.156 to 0.219 ns for the other ports. It stays within
+  the bar of 0.5 ns.
 * Flops, 20,234 to 20,530: the two fill group registers (154 each) less
   the two stage 4 bits of each tag pipe (6 each).
 

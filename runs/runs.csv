@@ -119,3 +119,5 @@ rec3b,release 2.0 bench and goals with --record,signoff,,,,,,,,,icache_release.r
 views_38,icache_38 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
 signoff_9,release 2.0 commit 66cc6b8 make signoff in a clean clone; release command killed (out of memory) after 7 checks,signoff,,,,,,5.124,,,icache_release.rst
 drc_extra_38,icache_38 drc with the kit's extra rules; stopped unfinished at the landing,signoff,,,,,,5.124,,,icache_release.rst
+mutants4,dev build commit eea2113 bench with macro access checks: lock design bench mutants (26 of 30 all; 17 of 20 control),signoff,,,,,,,,,icache_release.rst
+signoff_10,release 2.0 commit 0359640 make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_38,signoff,0.223,,0.123,0,0,5.124,2345023,69.6,icache_release.rst
