@@ -591,7 +591,7 @@ and are settled as described.
        on release 2.0's layout (``make signoff-drc-extra``).
      - ``drc_extra_38d`` (release record); earlier attempts on
        ``icache_38`` were stopped unfinished
-     - Open: see the release record
+     - Fixed: passed, no marker (``drc_extra_38d``)
    * - R-15
      - minor
      - Release 1.2's record gives 37 rerouted nets from the frozen check and

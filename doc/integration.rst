@@ -211,7 +211,7 @@ the lead as measured.
 =====================  ===========  ===========  ===========
 Layout                 Slow         Typical      Fast
 =====================  ===========  ===========  ===========
-Plan                   0.45 to 0.5 ns
+Plan                   0.45 to 0.5
 ``icache_eco`` (1.2)   0.42 ns
 ``icache_38`` (2.0)    0.474 ns     0.286 ns     0.177 ns
 =====================  ===========  ===========  ===========

@@ -76,7 +76,11 @@ exited with an error.
 Extra DRC rules
 ---------------
 
-See the end of this section.
+A drc-only run with the kit's extra rules (``make signoff-drc-extra``,
+``-j 4``, run ``drc_extra_38d``) read ``icache_38`` in the development
+build (final DEF MD5 ``f8ccbf5e...``, that of the release) and passed all
+three items in 12,812 s: ``PASS  drc  3 of 3 items passed, 12812 s``, no
+marker in any part of the main or extra rules. Density was not checked.
 
 Checks of the change
 --------------------

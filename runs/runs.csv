@@ -121,3 +121,4 @@ signoff_9,release 2.0 commit 66cc6b8 make signoff in a clean clone; release comm
 drc_extra_38,icache_38 drc with the kit's extra rules; stopped unfinished at the landing,signoff,,,,,,5.124,,,icache_release.rst
 mutants4,dev build commit eea2113 bench with macro access checks: lock design bench mutants (26 of 30 all; 17 of 20 control),signoff,,,,,,,,,icache_release.rst
 signoff_10,release 2.0 commit 0359640 make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_38,signoff,0.223,,0.123,0,0,5.124,2345023,69.6,icache_release.rst
+drc_extra_38d,icache_38 drc with the kit's extra rules: PASS 3 of 3 no marker,signoff,,,,,0,5.124,,,icache_release.rst
