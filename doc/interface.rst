@@ -293,8 +293,10 @@ While ``prst_n`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
 keep their values. A write that had crossed to the ``clk`` domain before
 ``prst_n`` fell is performed, and one that had not is lost. A testbench
 cannot tell which, and must accept both. After ``prst_n`` rises, the bridge
-leaves reset at the second or third ``pclk`` edge. An access started earlier
-is held with ``apb_pready`` low until then and is then performed normally.
+leaves reset at the second or third ``pclk`` edge. ``prst_n`` may fall only
+while the APB master is in reset or idle (Instruction cache integration
+notes, section Resets). An access that begins while the bridge is in reset is
+held with ``apb_pready`` low until then and is then performed once.
 
 While ``rst_n`` is low, every access completes with ``apb_pslverr`` = 1 and no
 effect. An access waiting for the ``clk`` domain when ``rst_n`` falls completes
@@ -316,7 +318,7 @@ The remaining pins are listed below.
 Signal              Dir  Width  Meaning
 ==================  ===  =====  =========================================================
 ``clk``             in   1      Core clock, 125 MHz
-``pclk``            in   1      APB clock, 25 MHz, asynchronous to ``clk``
+``pclk``            in   1      APB clock, at most 25 MHz, asynchronous to ``clk``
 ``rst_n``           in   1      Reset of the ``clk`` domain, active low
 ``prst_n``          in   1      Reset of the ``pclk`` domain, active low
 ``scan_mode``       in   1      1 in scan test. Bypasses the reset synchronizers
@@ -411,7 +413,8 @@ Effects of writes
 * ENABLE = 0 makes every later lookup a miss that is not cached. Lines stay
   valid, snoops still remove them, and the walker still installs. Misses
   taken before the write are installed as usual.
-* INVALIDATE clears every line, locked lines included. Reads in progress are
+* INVALIDATE clears every line, locked lines included, and keeps the
+  replacement state. Reads in progress are
   completed and delivered but not installed, and lookups in progress are
   repeated after the clear.
 * A write to ``WINDOW`` does the same as INVALIDATE and also sets the new base,
@@ -462,9 +465,10 @@ Counting rules
 * A snoop that finds bad parity in a valid way of its tag copy counts a type 0
   error and invalidates that way.
 * An AXI4 error is counted once for each read that completes its line, even
-  when no request waits for the line any more. A read that a snoop has made
-  stale is discarded and made again, and only the response of the new read
-  is counted.
+  when no request waits for the line any more. An error is counted at the
+  second beat of its read. A read that a snoop has made stale by then is
+  discarded and made again without a count. A read whose second beat came
+  earlier is counted, although its line is read again.
 * Counters stop at 0xFFFF. Two errors of one counter at one edge add 2.
 * When a write clears a counter or the log at the same ``clk`` edge at which an
   error is reported, the clear is applied first, so the error is counted and
@@ -602,6 +606,10 @@ edge of the snoop, flush or write named in the first column, which is edge 0.
      - The lookups are repeated after the clear, with the new base.
    * - INVALIDATE or a ``WINDOW`` write with reads in progress
      - The reads are delivered to their requests and not installed.
+   * - Descriptors of one walk that name one line twice, or two lines of one
+       set for one way
+     - Which line the set keeps, and in which way, is free. No line is valid
+       in two ways.
    * - An APB descriptor write during a walk
      - It applies to every line of the walk not yet issued. Whether it applies
        to a line issued at the same edge is free.

@@ -85,7 +85,7 @@ The block has two clocks, listed below with their targets.
 Clock     Period     Use
 ========  =========  ======================================================
 ``clk``   8.0 ns     Every unit except the APB3 bridge. Setup at the slow corner
-``pclk``  40.0 ns    APB3 bridge only. Asynchronous to ``clk``
+``pclk``  40.0 ns    APB3 bridge only. At most 25 MHz, asynchronous to ``clk``
 both      50.0 ns    Scan shift
 ========  =========  ======================================================
 
@@ -567,8 +567,10 @@ engine.
 The replacement state of a set is a three-bit tree with a parity bit. Bit 0
 set means the next victim is in ways 2 and 3, bit 1 set means way 1 rather
 than way 0, and bit 2 set means way 3 rather than way 2. At each node, when
-the side that the bit selects has no allowed way, the other side is taken. A
-hit and a victim choice in cycle 3 both point the tree away from their way.
+the side that the bit selects has no allowed way, the other side is taken.
+The hit or victim choice of a port lookup in cycle 3 points the tree away
+from its way. Walker lookups and fills, and lookups that cannot allocate
+(section Lines that are not cached), leave the tree unchanged.
 Each pipe updates only its own sets, so there is at most one update per pipe
 per cycle.
 
@@ -850,7 +852,8 @@ cache interface, section 7.2. Inside the cache they work as follows.
   edge, replay every lookup in both pipes, and mark every busy miss slot not
   to install. The reads of those slots are still completed and delivered to
   their waiting entries. The lookups replayed after a ``WINDOW`` write use the
-  new base, which is needed because tags hold only bits 26 to 12.
+  new base, which is needed because tags hold only bits 26 to 12. The
+  replacement state is kept.
 * A ``LOCK`` write changes the allowed ways of victim choices made after it.
 
 
@@ -860,10 +863,10 @@ Preload walker
 A write of 1 to ``CTRL`` WALK starts the walker when it is idle, and is
 ignored while ``STATUS`` WALKER_BUSY is 1. The walker takes the descriptors in
 order from 0 to 7 and skips those whose ENABLE is 0. Line k of descriptor n is
-``DESCn_ADDR`` + k, for k from 0 to min(LINES, 256) - 1. The walker reads the
-descriptor registers live when it issues each line, so a descriptor write
-during a walk applies to the lines not yet issued. Lines outside the window are
-skipped.
+``DESCn_ADDR`` + k, modulo 2^28, for k from 0 to min(LINES, 256) - 1. The
+walker reads the descriptor registers live when it issues each line, so a
+descriptor write during a walk applies to the lines not yet issued. Lines
+outside the window are skipped.
 
 Each line is first looked up through its pipe, where the walker is granted
 ahead of the ports (section 6.2). The outcome decides what follows.
@@ -877,7 +880,10 @@ ahead of the ports (section 6.2). The outcome decides what follows.
   that fill has installed. It then hits, and a hit in another way is handled
   as above, so a line preloaded this way can be read twice.
 
-The walker issues one line at a time. Walker fills take miss slots and fill
+The walker issues one line at a time. When the enabled descriptors of one
+walk name one line more than once, or two lines of one set for the same way,
+which of them the walk leaves in that set is free. No line is left valid in
+two ways. Walker fills take miss slots and fill
 buffers like misses and deliver to any port entries that joined them. They
 are not changed by ``CTRL`` ENABLE or ``LOCK``. ``STATUS`` WALKER_BUSY is 1
 from the start of the walk until every line of the walk has been installed or
