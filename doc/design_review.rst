@@ -118,16 +118,29 @@ The findings of the review of the architecture are listed below.
        sees request and acknowledge unequal and performs the last write again.
        After ``prst_n`` alone it performs an access that was never made. An
        access during a ``clk`` reset cannot be refused without the ``clk``
-       reset state on the ``pclk`` side.
-     - Each reset is synchronized into the other domain and resets that
-       side's handshake flops. The bridge refuses every access with
+       reset state on the ``pclk`` side. Where one domain's reset clears that
+       side's handshake flops asynchronously, the skew of its tree lets a
+       ``clk`` edge see the request synchronizer cleared and the acknowledge
+       not yet, so a lone ``prst_n`` performs the last write again, with a
+       whole or partly cleared command.
+     - Each reset is synchronized into the other domain, where it clears that
+       side's handshake flops at that side's clock edges and holds every use
+       of the toggles from its assertion until they are cleared. Only a
+       domain's own reset clears its handshake flops asynchronously, and the
+       held command has no reset. The bridge refuses every access with
        ``apb_pslverr`` while the ``clk`` domain is in reset (section 3.2).
      - ``reset``, with ``rst_n`` in the middle of an APB3 write and of a read
        at four points each, ``prst_n`` in the middle of a write with the
        master reset and with the transfer held, an access in the first cycle
        after each reset ends, and accesses during ``rst_n``. ``apb``. In
        every run, a check that no port offers or takes a transfer in reset
-       or at the first two edges after ``rst_n`` rises.
+       or at the first two edges after ``rst_n`` rises. The reset skew bench
+       (``make reset-skew``): the registers alone, each handshake register's
+       reset delayed by up to 0.3 ns against the others, and after one write
+       of each of four kinds ``prst_n`` alone at 61 offsets across a ``clk``
+       edge and ``rst_n`` alone at 61 offsets across a ``pclk`` edge, with the
+       held command 0.3 and 0.05 ns late. Release 2.0's handshake fails it
+       (``make reset-skew-planted``).
      - Passes
    * - DR-07
      - serious

@@ -104,11 +104,19 @@ Resets
 
 ``rst_n`` and ``prst_n`` assert asynchronously and are released through
 ``rst_sync`` in their own domain, two edges after they rise. Each is also
-synchronized into the other domain, where it resets that side's handshake
-flops, so that a reset of either domain alone returns both toggles to zero and
-no held command is performed again. The bridge's copy of ``rst_n`` also makes
-it refuse accesses while the ``clk`` domain is in reset. The effect of each
-reset alone is given below.
+synchronized into the other domain through a ``rst_sync`` of that domain's
+clock. While that copy is low, it clears that side's handshake flops (its
+toggle, its synchronizer chains and, on the ``clk`` side, the response
+registers) at every edge of that side's clock, and it holds every use of the
+toggles on that side from its assertion, before the first clearing edge, to
+its release, after which the flops are zero. Only a domain's own reset clears
+its handshake flops asynchronously. A reset of either domain alone therefore
+returns both toggles to zero, and no register is loaded from a handshake flop
+while that reset clears it, whatever the skew of either reset tree, so no
+held command is performed again. The held command has no reset, so no reset
+changes it while the ``clk`` side may read it. The bridge's copy of ``rst_n``
+also makes it refuse accesses while the ``clk`` domain is in reset. The effect
+of each reset alone is given below.
 
 =========================  ============================================  =========================================
 Item                       ``rst_n`` alone                               ``prst_n`` alone
@@ -122,7 +130,8 @@ SRAM contents              Kept but unused until written                 Kept
 Fetch, AXI4, snoop ports   Idle, ready again from the third or fourth    Kept running
                            edge after ``rst_n`` rises
 APB3 bridge                Refuses every access with ``apb_pslverr``     Reset, no access taken
-Handshake flops            Both sides reset                              Both sides reset
+Handshake flops            ``clk`` side reset, ``pclk`` side cleared at  ``pclk`` side reset, ``clk`` side cleared
+                           ``pclk`` edges                                at ``clk`` edges
 =========================  ============================================  =========================================
 
 No port takes a transfer while the logic behind it is in reset. While

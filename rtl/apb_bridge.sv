@@ -32,10 +32,11 @@ module apb_bridge (
 
   logic        prst_sync_n;
   logic        clk_side_rst_n;
-  logic        handshake_rst_n;
+  logic        handshake_clear;
 
   logic        request_toggle;
   logic        request_next;
+  logic        request_d;
   logic        acknowledge_toggle;
   logic        acknowledged;
 
@@ -91,9 +92,12 @@ module apb_bridge (
     .rst_n       (clk_side_rst_n)
   );
 
-  // The handshake flops follow both resets, so that a reset of either domain
-  // alone returns the request toggle to zero together with the acknowledge.
-  assign handshake_rst_n = prst_sync_n & clk_side_rst_n;
+  // The handshake flops are reset by prst_sync_n. While rst_n is low they are
+  // cleared at each pclk edge, so that a reset of the clk domain alone returns
+  // the request toggle to zero together with the acknowledge, at one edge.
+  // clk_side_rst_n also holds every use of the toggles below, from its
+  // assertion, before the first clearing edge, until its release.
+  assign handshake_clear = !clk_side_rst_n;
 
   // ---------------------------------------------------------------------------
   // Transfer control
@@ -113,6 +117,7 @@ module apb_bridge (
   assign answer = pending & clk_side_rst_n & acknowledged;
 
   assign request_next = send ? !request_toggle : request_toggle;
+  assign request_d    = handshake_clear ? 1'b0 : request_next;
   assign write_next   = send ? apb_pwrite : write_held;
   assign address_next = send ? apb_paddr : address_held;
   assign wdata_next   = send ? apb_pwdata : wdata_held;
@@ -140,8 +145,8 @@ module apb_bridge (
     .RESET_VALUE (1'b0)
   ) u_request (
     .clk     (pclk),
-    .rst_n   (handshake_rst_n),
-    .d       (request_next),
+    .rst_n   (prst_sync_n),
+    .d       (request_d),
     .q       (request_toggle),
     .copy0_q (request_copies[0]),
     .copy1_q (request_copies[1]),
@@ -153,7 +158,8 @@ module apb_bridge (
     .RESET_VALUE (1'b0)
   ) u_acknowledge_sync (
     .clk         (pclk),
-    .rst_n       (handshake_rst_n),
+    .rst_n       (prst_sync_n),
+    .clear       (handshake_clear),
     .async_copy0 (acknowledge_copies[0]),
     .async_copy1 (acknowledge_copies[1]),
     .async_copy2 (acknowledge_copies[2]),
@@ -163,12 +169,14 @@ module apb_bridge (
   // Held command
   // The clk side reads these copies only while the request toggle differs
   // from its acknowledge, and they are loaded only when the two are equal.
+  // They have no reset, so that no reset clears them while the clk side may
+  // read them.
   tmr_reg #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_write (
     .clk     (pclk),
-    .rst_n   (prst_sync_n),
+    .rst_n   (1'b1),
     .d       (write_next),
     .q       (write_held),
     .copy0_q (write_copies[0]),
@@ -181,7 +189,7 @@ module apb_bridge (
     .RESET_VALUE (12'h000)
   ) u_address (
     .clk     (pclk),
-    .rst_n   (prst_sync_n),
+    .rst_n   (1'b1),
     .d       (address_next),
     .q       (address_held),
     .copy0_q (address_copies[0]),
@@ -194,7 +202,7 @@ module apb_bridge (
     .RESET_VALUE (32'h0000_0000)
   ) u_wdata (
     .clk     (pclk),
-    .rst_n   (prst_sync_n),
+    .rst_n   (1'b1),
     .d       (wdata_next),
     .q       (wdata_held),
     .copy0_q (wdata_copies[0]),

@@ -74,7 +74,7 @@ module csr
 
   // Handshake
   logic                                     prst_sync_n;
-  logic                                     handshake_rst_n;
+  logic                                     handshake_clear;
   logic [2:0]                               request_copies;
   logic [2:0]                               write_copies;
   logic [2:0][11:0]                         address_copies;
@@ -84,6 +84,7 @@ module csr
   logic [2:0][31:0]                         rdata_copies;
   logic                                     request_toggle;
   logic                                     acknowledge_toggle;
+  logic                                     acknowledge_next;
   logic                                     access_valid;
 
   // Command
@@ -176,16 +177,21 @@ module csr
     .rst_n       (prst_sync_n)
   );
 
-  // The handshake flops follow both resets, so that a reset of either domain
-  // alone returns the acknowledge to zero together with the request.
-  assign handshake_rst_n = clk_rst_n & prst_sync_n;
+  // The handshake flops are reset by clk_rst_n. While prst_n is low they are
+  // cleared at each clk edge, so that a reset of the pclk domain alone
+  // returns the request and acknowledge to zero together, at one edge. The
+  // same copy of prst_n blocks the access from its assertion, before the
+  // first clearing edge, until its release, after which the handshake flops
+  // are zero.
+  assign handshake_clear = !prst_sync_n;
 
   sync_tmr #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk         (clk),
-    .rst_n       (handshake_rst_n),
+    .rst_n       (clk_rst_n),
+    .clear       (handshake_clear),
     .async_copy0 (request_copies[0]),
     .async_copy1 (request_copies[1]),
     .async_copy2 (request_copies[2]),
@@ -195,15 +201,17 @@ module csr
   // One access per toggle
   // The acknowledge follows the request one edge later, so access_valid is
   // high for exactly one cycle.
-  assign access_valid = request_toggle != acknowledge_toggle;
+  assign access_valid = (request_toggle != acknowledge_toggle) & prst_sync_n;
+
+  assign acknowledge_next = handshake_clear ? 1'b0 : request_toggle;
 
   tmr_reg #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_acknowledge (
     .clk     (clk),
-    .rst_n   (handshake_rst_n),
-    .d       (request_toggle),
+    .rst_n   (clk_rst_n),
+    .d       (acknowledge_next),
     .q       (acknowledge_toggle),
     .copy0_q (acknowledge_copies[0]),
     .copy1_q (acknowledge_copies[1]),
@@ -240,16 +248,26 @@ module csr
     .y (command_wdata)
   );
 
-  // Response hold
-  assign response_slverr_next = access_valid ? !mapped : response_slverr;
-  assign response_rdata_next  = access_valid ? read_data : response_rdata;
+  // Response hold, cleared with the handshake flops
+  always_comb begin
+    response_slverr_next = response_slverr;
+    response_rdata_next  = response_rdata;
+
+    if (handshake_clear) begin
+      response_slverr_next = 1'b0;
+      response_rdata_next  = '0;
+    end else if (access_valid) begin
+      response_slverr_next = !mapped;
+      response_rdata_next  = read_data;
+    end
+  end
 
   tmr_reg #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_response_slverr (
     .clk     (clk),
-    .rst_n   (handshake_rst_n),
+    .rst_n   (clk_rst_n),
     .d       (response_slverr_next),
     .q       (response_slverr),
     .copy0_q (slverr_copies[0]),
@@ -262,7 +280,7 @@ module csr
     .RESET_VALUE (32'h0000_0000)
   ) u_response_rdata (
     .clk     (clk),
-    .rst_n   (handshake_rst_n),
+    .rst_n   (clk_rst_n),
     .d       (response_rdata_next),
     .q       (response_rdata),
     .copy0_q (rdata_copies[0]),

@@ -150,6 +150,8 @@ export SIGNOFF_CORES=$LAYOUT_CORES
 
 run_step model make model-test
 run_step xprop_rtl make xprop-rtl
+run_step reset_skew make reset-skew
+run_step planted_reset_skew make reset-skew-planted
 
 # Own checks on planted faults
 run_step planted_checks make check-planted
@@ -195,9 +197,9 @@ cat "$LOG_DIR"/results_*.txt | tee "$LOG_DIR/results.txt"
 passed=$(grep -c '^PASS' "$LOG_DIR/results.txt")
 failed=$(grep -c '^FAIL' "$LOG_DIR/results.txt")
 listed=$(grep -c '^MISS' "$LOG_DIR/results.txt")
-# One step before the lanes, five in the function lane and twenty-one in
+# One step before the lanes, five in the function lane and twenty-three in
 # the layout lane: a lane that ended early leaves the count short
-expected=27
+expected=29
 total=$((passed + failed + listed))
 echo "$passed passed, $failed failed, $((SECONDS - ci_start)) s"
 if [ "$listed" -gt 0 ]; then
