@@ -73,8 +73,14 @@ sdc  = ["constraints/icache_shift.sdc"]
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "prst_n"]
+to     = [
+  "u_rst_sync.stage*",
+  "u_csr.u_prst_sync.stage*",
+  "u_csr.u_bridge.u_prst_sync.stage*",
+  "u_csr.u_bridge.u_clk_side_sync.stage*",
+]
 modes  = ["func"]
-reason = "each reset asserts asynchronously and is released through three two-stage rst_sync chains in each clock domain that it resets"
+reason = "each reset pin reaches only these rst_sync chains, three two-stage chains in each clock domain, which release it two edges after it rises. Its assertion passes them asynchronously: in its own domain it resets the flops, and in the other domain its copy resets none, but clears the handshake flops at that domain's clock edges and holds every use of the toggles from its assertion, bounded to 8 ns from the pin, until they are cleared, before the other side's toggle, cleared by its own reset, can pass its two-stage synchronizer; the held command has no reset"
 
 [[crossing]]
 scheme = "synchroniser"
