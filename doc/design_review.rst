@@ -139,8 +139,9 @@ The findings of the review of the architecture are listed below.
        reset delayed by up to 0.3 ns against the others, and after one write
        of each of four kinds ``prst_n`` alone at 61 offsets across a ``clk``
        edge and ``rst_n`` alone at 61 offsets across a ``pclk`` edge, with the
-       held command 0.3 and 0.05 ns late. Release 2.0's handshake fails it
-       (``make reset-skew-planted``).
+       held command 0.3 and 0.05 ns late, and a 1 ns ``prst_n`` pulse before
+       a ``clk`` edge with the request register's reset 6 ns late. Release
+       2.0's handshake fails it (``make reset-skew-planted``).
      - Passes
    * - DR-07
      - serious

@@ -22,6 +22,11 @@
 // give no answer while the bus is idle, the clk registers take their reset
 // values, and the next write is performed once.
 //
+// Part C: a prst_n pulse of 1 ns that ends before the next clk edge, so that
+// the clk side's copy of prst_n is released two edges later, while the
+// request register, whose reset +request_skew delays, may still hold 1 at
+// the first edge. No register may change, as in part A.
+//
 // Every failure prints a line that starts with 'RESET SKEW FAIL' and ends
 // the run with $error; the last line is 'RESET SKEW PASS' or
 // 'RESET SKEW FAIL' with the counts.
@@ -39,6 +44,16 @@ package icache_reset_skew_pkg;
       return value;
     end
     return 0.30;
+  endfunction
+
+  // +request_skew=NS delays the reset of the pclk side's request register,
+  // within the 8 ns that the constraints allow a reset's assertion
+  function automatic realtime request_skew();
+    real value;
+    if ($value$plusargs("request_skew=%f", value)) begin
+      return value;
+    end
+    return 0.0;
   endfunction
 
   function automatic bit ends_with(string text, string tail);
@@ -63,6 +78,9 @@ package icache_reset_skew_pkg;
     if (ends_with(path, "u_bridge.u_acknowledge_sync")) begin
       return pclk_side_skew;
     end
+    if (ends_with(path, "u_bridge.u_request")) begin
+      return request_skew();
+    end
     return 0.0;
   endfunction
 
@@ -81,6 +99,12 @@ module icache_reset_skew_tb;
   localparam realtime OFFSET_FIRST = -0.10;
   localparam realtime OFFSET_STEP  = 0.01;
   localparam realtime RESET_LOW    = 100.0;
+
+  // Part C: offsets before the edge and the pulse width, in ns
+  localparam int      SHORT_STEPS  = 4;
+  localparam realtime SHORT_FIRST  = 2.5;
+  localparam realtime SHORT_STEP   = 1.0;
+  localparam realtime SHORT_LOW    = 1.0;
 
   // Register offsets (Instruction cache interface, register map)
   localparam logic [11:0] OFFSET_CTRL       = 12'h000;
@@ -286,8 +310,8 @@ module icache_reset_skew_tb;
   // Parts A and B
   // ---------------------------------------------------------------------------
 
-  task automatic part_a(input int step, input int kind);
-    realtime          offset = OFFSET_FIRST + step * OFFSET_STEP;
+  task automatic part_a(input realtime offset, input realtime low, input string part,
+                        input int kind);
     realtime          edge_at;
     logic [511:0]     saved;
     int unsigned      invalidate_before;
@@ -307,7 +331,7 @@ module icache_reset_skew_tb;
     edge_at = next_edge(CLK_HALF, 0.0, 20.0);
     #(edge_at - offset - $realtime);
     prst_n = 1'b0;
-    #(RESET_LOW);
+    #(low);
     prst_n = 1'b1;
     repeat (6) @(posedge pclk);
 
@@ -321,7 +345,8 @@ module icache_reset_skew_tb;
     // answer and effect. A read here would make the number of transfers
     // before the next reset even.
 
-    $display("RESET SKEW part A write %0d, offset %0.2f ns before a clk edge: %s", kind, offset,
+    $display("RESET SKEW part %s write %0d, offset %0.2f ns before a clk edge, %0.1f ns low: %s",
+             part, kind, offset, low,
              failures == failures_before ? "pass" : "FAIL");
   endtask
 
@@ -361,9 +386,9 @@ module icache_reset_skew_tb;
   initial begin : run
     logic [31:0] rdata;
     logic        slverr;
-    $display("RESET SKEW delays: clk side %0.2f ns, held command %0.2f ns, pclk side %0.2f ns",
+    $display("RESET SKEW delays: clk side %0.2f ns, held command %0.2f ns, pclk side %0.2f ns, request %0.2f ns",
              icache_reset_skew_pkg::clk_side_skew, icache_reset_skew_pkg::command_skew(),
-             icache_reset_skew_pkg::pclk_side_skew);
+             icache_reset_skew_pkg::pclk_side_skew, icache_reset_skew_pkg::request_skew());
     #(50.0);
     rst_n  = 1'b1;
     prst_n = 1'b1;
@@ -371,7 +396,12 @@ module icache_reset_skew_tb;
 
     for (int step = 0; step < OFFSET_STEPS; step++) begin
       for (int kind = 0; kind < 4; kind++) begin
-        part_a(step, kind);
+        part_a(OFFSET_FIRST + step * OFFSET_STEP, RESET_LOW, "A", kind);
+      end
+    end
+    for (int step = 0; step < SHORT_STEPS; step++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        part_a(SHORT_FIRST + step * SHORT_STEP, SHORT_LOW, "C", kind);
       end
     end
     apb_access(1'b0, OFFSET_LOCK, 32'h0, rdata, slverr);
@@ -383,10 +413,11 @@ module icache_reset_skew_tb;
     end
 
     if (failures == 0) begin
-      $display("RESET SKEW PASS: %0d offsets of prst_n and %0d of rst_n, four writes each", OFFSET_STEPS, OFFSET_STEPS);
+      $display("RESET SKEW PASS: %0d offsets of prst_n, %0d of rst_n and %0d of a short prst_n, four writes each",
+               OFFSET_STEPS, OFFSET_STEPS, SHORT_STEPS);
     end else begin
-      $display("RESET SKEW FAIL: %0d failures in %0d offsets of prst_n and %0d of rst_n, four writes each",
-               failures, OFFSET_STEPS, OFFSET_STEPS);
+      $display("RESET SKEW FAIL: %0d failures in %0d offsets of prst_n, %0d of rst_n and %0d of a short prst_n, four writes each",
+               failures, OFFSET_STEPS, OFFSET_STEPS, SHORT_STEPS);
       $error("reset skew bench failed");
     end
     $finish;
