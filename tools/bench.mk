@@ -208,15 +208,18 @@ bench-upset-mutant: $(BENCH_CELLS)
 
 # tb/icache_reset_skew_tb.sv drives csr alone, in Poppy (timed delays), with
 # bench models of tmr_reg and sync_tmr (scripts/reset_skew_models.py) whose
-# reset pins see their reset late. Two runs: the held command's reset 0.3 ns
-# and 0.05 ns after the request synchronizer's. reset-skew passes when both
-# runs end with RESET SKEW PASS; reset-skew-planted runs release 2.0's
+# reset pins see their reset late. Three runs, named held command delay and
+# request register delay in ns: the held command's reset 0.3 ns or 0.05 ns
+# after the request synchronizer's, and the pclk side's request register's
+# reset 6 ns late with the held command's 0.3 ns. reset-skew passes when
+# every run ends with RESET SKEW PASS; reset-skew-planted runs release 2.0's
 # handshake (tests/cases/reset_handshake_release20.patch, applied to a copy
 # of the RTL) and passes only when both runs end with the bench's own failure
-# summary, so a build error or crash is never taken as a caught fault.
+# summary, so a build error or crash is never taken as a caught fault, in
+# every run.
 RESET_SKEW_DIR   := build/reset_skew
 RESET_SKEW_PLANT := tests/cases/reset_handshake_release20.patch
-RESET_SKEW_RUNS  := 0.30 0.05
+RESET_SKEW_RUNS  := 0.30_0.0 0.05_0.0 0.30_6.0
 
 # Arguments: run folder, RTL folder
 define reset_skew_runs
@@ -225,23 +228,23 @@ python3 scripts/reset_skew_models.py $(2) $(1)/models || exit 1; \
 printf '%s\n' $(2)/icache_pkg.sv tb/icache_reset_skew_tb.sv $(1)/models/tmr_reg.sv \
   $(1)/models/sync_tmr.sv $(2)/tmr_voter.sv $(2)/rst_sync.sv $(2)/apb_bridge.sv $(2)/csr.sv \
   $(firstword $(BENCH_CELLS)) > $(1)/files.f; \
-for skew in $(RESET_SKEW_RUNS); do \
-  poppy sim -f $(1)/files.f --top icache_reset_skew_tb +command_skew=$$skew \
-    > $(1)/runs/command_$$skew.log 2>&1; \
-  echo $$? > $(1)/runs/command_$$skew.rc; \
-  echo "held command $$skew ns late: exit $$(cat $(1)/runs/command_$$skew.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/command_$$skew.log | tail -1)"; \
+for run in $(RESET_SKEW_RUNS); do \
+  poppy sim -f $(1)/files.f --top icache_reset_skew_tb +command_skew=$${run%_*} +request_skew=$${run#*_} \
+    > $(1)/runs/$$run.log 2>&1; \
+  echo $$? > $(1)/runs/$$run.rc; \
+  echo "held command $${run%_*} ns and request register $${run#*_} ns late: exit $$(cat $(1)/runs/$$run.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/$$run.log | tail -1)"; \
 done
 endef
 
 .PHONY: reset-skew reset-skew-planted
 reset-skew: $(firstword $(BENCH_CELLS))
 	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/design,rtl)
-	@for skew in $(RESET_SKEW_RUNS); do \
-	  log=$(RESET_SKEW_DIR)/design/runs/command_$$skew.log; \
-	  if [ "$$(cat $(RESET_SKEW_DIR)/design/runs/command_$$skew.rc)" != 0 ] || \
+	@for run in $(RESET_SKEW_RUNS); do \
+	  log=$(RESET_SKEW_DIR)/design/runs/$$run.log; \
+	  if [ "$$(cat $(RESET_SKEW_DIR)/design/runs/$$run.rc)" != 0 ] || \
 	     ! tail -3 $$log | grep -q '^RESET SKEW PASS:'; then \
 	    grep -m5 'RESET SKEW FAIL\|rror' $$log; \
-	    echo "reset skew FAIL: run with the held command $$skew ns late, log $$log"; exit 1; \
+	    echo "reset skew FAIL: run $$run, log $$log"; exit 1; \
 	  fi; \
 	done; \
 	echo "reset skew PASS: every run"
@@ -251,11 +254,11 @@ reset-skew-planted: $(firstword $(BENCH_CELLS))
 	cp -r rtl $(RESET_SKEW_DIR)/planted/rtl; \
 	patch -s -p1 -d $(RESET_SKEW_DIR)/planted < $(RESET_SKEW_PLANT) || exit 1
 	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/planted,$(RESET_SKEW_DIR)/planted/rtl)
-	@for skew in $(RESET_SKEW_RUNS); do \
-	  log=$(RESET_SKEW_DIR)/planted/runs/command_$$skew.log; \
-	  if [ "$$(cat $(RESET_SKEW_DIR)/planted/runs/command_$$skew.rc)" = 0 ] || \
+	@for run in $(RESET_SKEW_RUNS); do \
+	  log=$(RESET_SKEW_DIR)/planted/runs/$$run.log; \
+	  if [ "$$(cat $(RESET_SKEW_DIR)/planted/runs/$$run.rc)" = 0 ] || \
 	     ! grep -q '^RESET SKEW FAIL: [0-9]* failures' $$log; then \
-	    echo "planted case $(notdir $(RESET_SKEW_PLANT)): not caught in the run with the held command $$skew ns late, log $$log"; \
+	    echo "planted case $(notdir $(RESET_SKEW_PLANT)): not caught in run $$run, log $$log"; \
 	    exit 1; \
 	  fi; \
 	  grep -m2 '^RESET SKEW FAIL at' $$log; \
