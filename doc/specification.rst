@@ -1698,6 +1698,17 @@ macros. Release 1.2's netlist gives 63.3% by the same count. The plan is
 62%, and the figure lies 0.7 points above the band of 61% to 63%. The
 placement regions tried for release 2.0 are given in section 17.3.
 
+RTL of release 2.1
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1 changes only the register handshake of release 2.0 (section
+Resets): each reset clears the other domain's handshake flops at that
+domain's clock edges and holds the uses of the toggles until they are
+cleared, and the held command has no reset. Its RTL is that of commit
+ee763c6 (RTL ``d96a687eeda3``). The netlist starts placement at 63.6% of
+the core by the count above (106,629 cells in 2,053,776 um2 with the same
+macros, layout ``icache_39``), again above the band of 61% to 63%.
+
 Pins
 ----
 
@@ -1892,7 +1903,8 @@ corner. The macro output paths need this time (section 15.2), and the input
 paths can give it. The routed lead is planned between 0.45 and 0.5 ns: the
 trims are set on the tree's timing before routing, routing moves the
 arrivals by a few hundredths of a nanosecond (0.45 ns on ``icache_27``,
-0.42 ns on release 1.2's ECO layout, 0.474 ns on ``icache_38``), and at
+0.42 ns on release 1.2's ECO layout, 0.474 ns on ``icache_38``, 0.427 ns on
+``icache_39``), and at
 0.45 ns the cycle 4 budget still leaves 1.11 ns, while hold into the macros
 gains what the lead loses. Sign-off's slack check times the routed lead
 itself, so a lead inside the band needs no further trim. The constraints are then read again, so that the port
@@ -1901,8 +1913,7 @@ delays count from that mean, and setup and then hold are repaired.
 ``pclk`` feeds only the APB3 bridge, near the west edge. It runs as a trunk to
 one tap, under which the tree builder balances its 261 registers.
 
-The routed layout of release 2.0 (run ``icache_38``, rebuilt byte for byte
-by the release run's ``make signoff``) gives the figures below, from the
+The routed layout of release 2.1 (run ``icache_39``) gives the figures below, from the
 corner-scaled extraction, as ``make clock-report`` measures them one corner
 at a time. Port registers are those that a fetch port reaches or is reached
 from; skew is the spread from the earliest to the latest sink of a region.
@@ -1910,16 +1921,18 @@ from; skew is the spread from the earliest to the latest sink of a region.
 ==================================  ==========  ==========  ==========
 Figure                              Slow        Typical     Fast
 ==================================  ==========  ==========  ==========
-Port register arrival, mean         3.350 ns    2.066 ns    1.347 ns
-Port register skew                  0.360 ns    0.234 ns    0.155 ns
-Macros ahead of the register mean   0.474 ns    0.286 ns    0.177 ns
-Skew of the middle band             0.541 ns    0.343 ns    0.221 ns
-``pclk`` register arrival, mean     0.840 ns    0.530 ns    0.359 ns
+Port register arrival, mean         3.368 ns    2.075 ns    1.354 ns
+Port register skew                  0.362 ns    0.224 ns    0.145 ns
+Macros ahead of the register mean   0.427 ns    0.241 ns    0.133 ns
+Skew of the middle band             0.542 ns    0.346 ns    0.213 ns
+``pclk`` register arrival, mean     0.803 ns    0.513 ns    0.351 ns
 ==================================  ==========  ==========  ==========
 
-The macros lead by 0.474 ns at the slow corner, inside the planned band of
-0.45 to 0.5 ns. The earlier layout ``icache_27`` led by 0.45 ns, and
-release 1.2's ECO layout by 0.42 ns, below the band.
+The macros lead by 0.427 ns at the slow corner, 0.023 ns below the planned
+band of 0.45 to 0.5 ns, as release 1.2's ECO layout did (0.42 ns); no
+further trim was made. Sign-off's slack check, which times the routed lead,
+passes every item on ``icache_39`` (run ``slack_39``). Release 2.0's layout
+``icache_38`` led by 0.474 ns.
 
 
 Power grid
