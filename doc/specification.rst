@@ -1440,7 +1440,12 @@ In the ``func`` mode each reset pin reaches only the reset synchronizers of
 the domains that it resets. Its delay from the pin is bounded to 8.0 ns, and
 removal is not checked, because a first stage that sees the release late only
 delays the release by one cycle. The synchronized resets are timed as ordinary
-recovery and removal paths of their clock. In the ``shift`` mode
+recovery and removal paths of their clock. Where a synchronized copy of the
+other domain's reset clears and holds the handshake (section Resets), it is
+timed as an ordinary data path of its clock. Its assertion takes the same
+paths after the synchronizer's reset-to-output arc, which the 8.0 ns bound
+from the pin does not cover; the other side's toggle, cleared by its own
+reset, needs two edges to pass its synchronizer. In the ``shift`` mode
 ``scan_mode`` bypasses the synchronizers and each reset pin drives the reset
 of every flop of its domain. The tester holds both resets inactive while it
 shifts, and their delay is bounded to 20 ns without a removal check.

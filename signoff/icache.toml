@@ -80,7 +80,7 @@ to     = [
   "u_csr.u_bridge.u_clk_side_sync.stage*",
 ]
 modes  = ["func"]
-reason = "each reset pin reaches only these rst_sync chains, three two-stage chains in each clock domain, which release it two edges after it rises. Its assertion passes them asynchronously: in its own domain it resets the flops, and in the other domain its copy resets none, but clears the handshake flops at that domain's clock edges and holds every use of the toggles from its assertion, bounded to 8 ns from the pin, until they are cleared, before the other side's toggle, cleared by its own reset, can pass its two-stage synchronizer; the held command has no reset"
+reason = "each reset pin reaches only these rst_sync chains, three two-stage chains in each clock domain, which release it two edges after it rises. Its assertion passes them asynchronously: in its own domain it resets the flops, and in the other domain its copy resets none, but clears the handshake flops at that domain's clock edges and holds every use of the toggles from its assertion until they are cleared. That assertion reaches the uses through the chains' reset-to-output arcs and the paths that are timed for its release within one clock period, while the other side's toggle, cleared by its own reset, needs two edges of this clock to pass its synchronizer; the held command has no reset"
 
 [[crossing]]
 scheme = "synchroniser"
