@@ -10,18 +10,21 @@ cluster fabric on its south side. These notes give what the cluster top needs
 to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
-Release 2.0 goes out from layout ``icache_38`` (flow variant ``base``), a new
-layout of the release 2.0 RTL. In it each data bank's response bus takes a
-fill's group from a register in the bank, and the SRAM enable hold of
-release 1.2 is part of the RTL, so the release has no ECO stage. The layout
-was placed without placement regions. Its outline, layers and power grid are
-those of release 1.2. Its pins keep their names, edges and layers, but most
-of them lie at other positions along their edges (section 2), so the pin map
-is generated again from the abstract of ``icache_38``.
+Release 2.1 goes out from layout ``icache_39`` (flow variant ``base``), a new
+layout of the release 2.1 RTL. It differs from release 2.0 only in the
+register handshake between ``clk`` and ``pclk``, where a reset of one domain
+alone now clears the other side's handshake flops at that side's clock
+edges. Each data bank's response bus takes a fill's group from a register
+in the bank, and the SRAM enable hold of release 1.2 is part of the RTL, so
+the release has no ECO stage. The layout was placed without placement
+regions. Its outline, layers and power grid are those of release 2.0. Its
+pins keep their names, edges and layers, but some of them lie at other
+positions along their edges (section 2), so the pin map is generated again
+from the abstract of ``icache_39``.
 
-Every figure of these notes is taken from layout ``icache_38`` or from its
-hand-off views, which ``make views`` builds (views run ``views_38``). Each
-figure names its run, either a make target run on ``icache_38`` or the
+Every figure of these notes is taken from layout ``icache_39`` or from its
+hand-off views, which ``make views`` builds (views run ``views_39``). Each
+figure names its run, either a make target run on ``icache_39`` or the
 release sign-off run on it. Each kind of figure stands in one table, so that
 the tables can be refreshed from the final layout.
 
@@ -38,8 +41,8 @@ File                        Contents
 ==========================  =================================================================
 ``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
 ``icache.v``                Final netlist with scan and voter cells, without physical-only
-                            cells (153,234 filler cells and 42 antenna diodes left out,
-                            134,683 instances kept)
+                            cells (151,063 filler cells and 46 antenna diodes left out,
+                            136,015 instances kept)
 ``icache.lef``              Abstract: outline, signal and supply pins, obstructions
 ``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
 ``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
@@ -56,22 +59,21 @@ The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
 the platform's rules, which is how sign-off extracts it. Each corner's file
 scales that capacitance through its ``C_UNIT`` line (1.12 at slow, 1.0 at
 typical, 0.88 at fast), with resistance unchanged, as sign-off does. Each
-file of run ``views_38`` holds 135,457 nets. They were not compared with a
-sign-off run's SPEF, since the release sign-off run of ``icache_38`` did
-not complete (see the README). The
-layout tool's own extraction differs from sign-off's and is not used.
+file of run ``views_39`` holds 136,790 nets. They were not compared with a
+sign-off run's SPEF. The layout tool's own extraction differs from
+sign-off's and is not used.
 
-The SPEF holds the 42 antenna diodes (``ANTENNA_1`` to ``ANTENNA_42``) that
+The SPEF holds the 46 antenna diodes (``ANTENNA_1`` to ``ANTENNA_46``) that
 the netlist leaves out, so a timer that reads both warns about them and drops
-their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics,
+their pin load (about 1.1 fF each). Of the drivers, 35 have no parasitics,
 because their nets have no load. They are the 19 unused inputs
 (``fetchP_req_addr[3:0]``, ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``),
 read data bits 13 to 15 of each of the four companion macros, which are
-written as zero and never read, and five standard cells. Four of them are
-clock buffers (``clk_tree_4_5``, ``clk_tree_4_21``, ``clk_tree_4_25`` and
-``clk_tree_4_28``, each ``sg13g2_buf_8``) and one is an inverter that
-repair inserted (``rebuffer39418``, ``sg13g2_inv_1``). Release 1.2 had
-removed four such clock buffers in its ECO, and release 2.0 has no ECO stage.
+written as zero and never read, and four clock buffers (``clk_tree_4_5``,
+``clk_tree_4_9``, ``clk_tree_4_25`` and ``clk_tree_4_28``, each
+``sg13g2_buf_8``), found by a query of the final database for signal nets
+with a driver alone. Release 1.2 had removed four such clock buffers in its
+ECO, and releases 2.0 and 2.1 have no ECO stage.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -82,11 +84,11 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. On the views of run ``views_38``,
+and every other instance kept. On the views of run ``views_39``,
 ``make views-check`` passed all 62 items. ``make views-check-planted`` shows
-each kind of its checks failing on a planted fault, and each of its five
-planted cases failed as it should, naming the planted item. The two targets
-took 4 min 43 s together (``make -j 2``, one thread each).
+each kind of its checks failing on a planted fault; in the own checks of the
+release clone (README) each of its five planted cases failed as it should,
+naming the planted item.
 
 Views scripts
 -------------
@@ -127,29 +129,28 @@ Instruction cache pin map, which ``make pin-table`` generates from the
 abstract.
 
 The flow places the pins within each interface's span once the macros are
-placed, so a new netlist moves them along the edge. Compared with release 1.2
-(final DEF of ``icache_eco``), every pin of ``icache_38`` has the same name,
-direction, layer, shape and edge. The fetch ports and APB3 keep their spans,
-while the spans of AXI4, snoop and the test pins change a little. Of the 973
-signal pins, 941 lie at another position. Only ``clk``, ``rst_n``,
-``apb_penable``, ``fetch0_flush``, ``fetch3_flush``, ``fetch0_req_addr[3:0]``,
-``fetch3_req_addr[31:10]`` and ``fetch3_req_addr[0]`` are where they were. The
-cluster's wiring to the block must therefore follow the pin map of release
-2.0. The moves are listed below by interface.
+placed, so a new netlist moves them along the edge. Compared with release 2.0
+(final DEF of ``icache_38``, rebuilt from commit 0359640 with ``make
+layout`` to the same MD5), every pin of ``icache_39`` has the same name,
+direction, layer, shape and edge, by a comparison of the two DEFs' pins (a
+short script, not committed). Of the 973 signal pins, 590 lie at another
+position; ``fetch0``, ``fetch1``, ``clk``, ``pclk`` and ``rst_n`` are where
+they were. The cluster's wiring to the block must therefore follow the pin
+map of release 2.1. The moves are listed below by interface.
 
 ===========  =====  ==========================================  =================
-Interface    Moved  Span in release 2.0 (um)                    Largest move (um)
+Interface    Moved  Span in release 2.1 (um)                    Largest move (um)
 ===========  =====  ==========================================  =================
-``fetch0``   169    x = 30.72 to 967.68, unchanged              788.16
-``fetch1``   174    x = 988.80 to 1925.76, unchanged            936.00
-``fetch2``   174    x = 1946.88 to 2883.84, unchanged           934.08
-``fetch3``   150    x = 2904.96 to 3841.92, unchanged           878.40
-``axi_*``    128    x = 1773.12 to 2103.36                      247.68
-``snoop_*``  30     x = 1769.28 to 2041.92                      270.72
-``apb_*``    80     y = 1055.88 to 1241.52, unchanged           73.08
-``scan_*``   34     y = 812.28 to 1149.96                       25.20
-``pclk``     1      y = 1121.40                                 7.56
-``prst_n``   1      y = 1172.64                                 14.28
+``fetch0``   0      x = 30.72 to 967.68, unchanged              0
+``fetch1``   0      x = 988.80 to 1925.76, unchanged            0
+``fetch2``   157    x = 1946.88 to 2883.84, unchanged           179.52
+``fetch3``   173    x = 2904.96 to 3841.92, unchanged           199.68
+``axi_*``    122    x = 1773.12 to 2103.36, unchanged           194.88
+``snoop_*``  30     x = 1769.28 to 2040.96                      255.36
+``apb_*``    74     y = 1055.88 to 1241.52, unchanged           85.68
+``scan_*``   33     y = 810.60 to 1120.56                       30.24
+``pclk``     0      y = 1121.40                                 0
+``prst_n``   1      y = 1118.88                                 53.76
 ===========  =====  ==========================================  =================
 
 The abstract blocks every layer over the whole die, except the gaps at the
@@ -157,12 +158,12 @@ supply strap ends (section 4), so the cluster's wires reach the block only at
 its pins. ``make views-check`` compares every pin of the abstract with the
 final DEF (name, direction, layer, shapes within 0.005 um and edge), the
 outline, and the obstructions at 18,164 sample points of each layer. The
-views of run ``views_38`` passed all 975 pins, the two supply pins included
+views of run ``views_39`` passed all 975 pins, the two supply pins included
 (696 on the north edge and 158 on the south edge on Metal2, 119 on the west
 edge on Metal3).
 
 The layout holds filler cells and the flow's metal fill on every layer from
-Metal1 to TopMetal2 (193,276 fill shapes in the final DEF of ``icache_38``).
+Metal1 to TopMetal2 (193,431 fill shapes in the final DEF of ``icache_39``).
 
 
 Clocks
@@ -183,7 +184,7 @@ to a fabric on the SDRAM clock belongs to the cluster.
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin and its spread are listed below by region, as ``make clock-report``
-measures them on layout ``icache_38`` with each corner's extraction. Each
+measures them on layout ``icache_39`` with each corner's extraction. Each
 entry gives the mean arrival and, in brackets, the spread from the earliest
 to the latest sink, in ns. Port registers are those that a fetch port
 reaches or is reached from.
@@ -191,14 +192,14 @@ reaches or is reached from.
 =======================  ======  ===============  ===============  ===============
 Region                   Sinks   Slow             Typical          Fast
 =======================  ======  ===============  ===============  ===============
-``clk`` port 0           1581    3.383 (0.305)    2.085 (0.184)    1.353 (0.117)
-``clk`` port 1           1581    3.371 (0.171)    2.080 (0.114)    1.355 (0.077)
-``clk`` port 2           1581    3.354 (0.156)    2.068 (0.102)    1.347 (0.069)
-``clk`` port 3           1581    3.403 (0.219)    2.099 (0.132)    1.362 (0.073)
-``clk`` port registers   7330    3.350 (0.360)    2.066 (0.234)    1.347 (0.155)
-``clk`` middle band      13945   3.383 (0.541)    2.088 (0.343)    1.361 (0.221)
-``clk`` macros           11      2.876 (0.110)    1.780 (0.104)    1.170 (0.082)
-``pclk``                 261     0.840 (0.023)    0.530 (0.017)    0.359 (0.012)
+``clk`` port 0           1581    3.464 (0.369)    2.130 (0.226)    1.376 (0.128)
+``clk`` port 1           1581    3.372 (0.254)    2.079 (0.166)    1.352 (0.105)
+``clk`` port 2           1581    3.407 (0.214)    2.100 (0.144)    1.364 (0.093)
+``clk`` port 3           1581    3.388 (0.346)    2.086 (0.209)    1.350 (0.115)
+``clk`` port registers   7330    3.368 (0.362)    2.075 (0.224)    1.354 (0.145)
+``clk`` middle band      13945   3.399 (0.542)    2.097 (0.346)    1.369 (0.213)
+``clk`` macros           11      2.941 (0.197)    1.834 (0.188)    1.221 (0.156)
+``pclk``                 261     0.803 (0.013)    0.513 (0.009)    0.351 (0.008)
 =======================  ======  ===============  ===============  ===============
 
 The macros are clocked ahead of the registers on purpose (Instruction cache
@@ -214,15 +215,18 @@ Layout                 Slow         Typical      Fast
 Plan                   0.45 to 0.5
 ``icache_eco`` (1.2)   0.42 ns
 ``icache_38`` (2.0)    0.474 ns     0.286 ns     0.177 ns
+``icache_39`` (2.1)    0.427 ns     0.241 ns     0.133 ns
 =====================  ===========  ===========  ===========
 
-At 0.474 ns (3.350 ns less 2.876 ns) the lead of ``icache_38`` lies inside
-the planned band. Release 1.2's ECO layout, at 0.42 ns, lay below it.
+At 0.427 ns (3.368 ns less 2.941 ns) the lead of ``icache_39`` lies 0.023 ns
+below the planned band, as release 1.2's ECO layout did at 0.42 ns; no
+further trim was made. Sign-off's slack check times the routed lead and
+passes every item on ``icache_39`` (section 8.2).
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
 the cluster's tree must reach the block's ``clk`` pin earlier than the cores'
-registers by the port register mean above (3.350 ns at slow, 1.347 ns at
+registers by the port register mean above (3.368 ns at slow, 1.354 ns at
 fast), within the skew that the cluster allows for a core-to-block path.
 ``pclk`` needs the same with its own figure, and no relation between ``clk``
 and ``pclk`` is assumed. The port arcs of the timing model already hold the
@@ -238,7 +242,7 @@ Power supply and IR drop
 The block's grid has a ring and straps on TopMetal1 (north-south) and
 TopMetal2 (east-west) over the whole core. The cluster's grid meets the block
 at the west and east ends of the TopMetal2 straps. The feed points are listed
-below, as ``make power-sources`` finds them on layout ``icache_38``. Each
+below, as ``make power-sources`` finds them on layout ``icache_39``. Each
 strap is 2.2 um wide and ends 3.66 um inside the west and east
 edges (x = 3.66 and 3868.98 um), and the points lie half a strap width in
 from its ends.
@@ -263,21 +267,21 @@ drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
 workload). The block's figures are those of sign-off's IR drop check in
-the release run ``signoff_10`` (static, ideal supplies at the 34 feed
+the release run ``signoff_11`` (static, ideal supplies at the 34 feed
 points of each rail); the project's own estimate (``make ir-estimate``,
-run ``views_38``, with the script's own activity) is given beside them.
+run ``views_39``, with the script's own activity) is given beside them.
 
 ======  ==============  =======================  ========================  ============================
-Rail    Limit           Block, ``signoff_10``    Estimate, ``views_38``    Left to the cluster's grid
+Rail    Limit           Block, ``signoff_11``    Estimate, ``views_39``    Left to the cluster's grid
 ======  ==============  =======================  ========================  ============================
-VDD     3% (36.0 mV)    1.39% (16.6 mV)          1.44% (17.3 mV)           1.61% (19.4 mV)
-VSS     3% (36.0 mV)    1.40% (16.8 mV)          1.46% (17.6 mV)           1.60% (19.2 mV)
+VDD     3% (36.0 mV)    1.36% (16.4 mV)          1.61% (19.3 mV)           1.64% (19.6 mV)
+VSS     3% (36.0 mV)    1.39% (16.7 mV)          1.64% (19.6 mV)           1.61% (19.3 mV)
 ======  ==============  =======================  ========================  ============================
 
 Neither figure includes the drop inside the eleven SRAM macros' own grids,
 which both analyses see through their LEF abstracts. The estimate draws
-154 mW; sign-off's power check, with the activity of the sustained
-workload, gives 172.6 mW at the typical corner (run ``signoff_10``).
+170 mW; sign-off's power check, with the activity of the sustained
+workload, gives 172.6 mW at the typical corner (run ``signoff_11``).
 
 Resets
 ======
@@ -335,7 +339,7 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
-ns of the cycle (0.70 to 0.79 ns in the slow timing model of run ``views_38``,
+ns of the cycle (0.71 to 0.82 ns in the slow timing model of run ``views_39``,
 as OpenSTA times it with the 5% derate, an ideal input edge and a 20 fF load).
 The core's side of that path must fit in the two budgets of 3.2 ns, from its
 own register to ``rsp_ready`` and from ``req_ready`` to its own register. The
@@ -391,24 +395,26 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (run ``views_38``).
+The clock arcs of the model, in ns, are listed below (run ``views_39``).
 The clock tree arcs give the earliest and latest arrival at a sink of the
-tree, the macros included, at an ideal clock edge, the earlier of rise and
-fall for the minimum and the later for the maximum.
+tree, the macros included, at the smallest input transition of each table
+(the first value), the earlier of rise and fall for the minimum and the
+later for the maximum.
 
 ====================================  ========  ========  ========
 Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
-``clk`` min clock tree path           2.616     1.602     1.062
-``clk`` max clock tree path           3.423     2.138     1.424
-``clk`` minimum period                7.780     4.788     3.225
-``pclk`` min clock tree path          0.759     0.477     0.319
-``pclk`` max clock tree path          0.819     0.521     0.351
+``clk`` min clock tree path           2.605     1.600     1.063
+``clk`` max clock tree path           3.451     2.145     1.407
+``clk`` minimum period                7.843     4.935     3.298
+``pclk`` min clock tree path          0.730     0.461     0.314
+``pclk`` max clock tree path          0.782     0.494     0.339
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. In sign-off's slack check on ``icache_38`` (release run ``signoff_10``) the block's internal timing gives a setup slack of
-0.223 ns at slow with 0.25 ns uncertainty and a hold slack of 0.123 ns at
+uncertainty. In sign-off's slack check on ``icache_39`` (release run
+``signoff_11``) the block's internal timing gives a setup slack of
+0.148 ns at slow with 0.25 ns uncertainty and a hold slack of 0.132 ns at
 fast, and the check passes all 39 items. The top does not need to time inside the
 block.
 
@@ -422,40 +428,40 @@ ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
 the input's setup and hold arcs to its first register and the output's late
 and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
 20 ps optimistic, the error that would hide a miss at the top, and at most
-0.25 ns pessimistic. ``make views-check`` on run ``views_38`` gave the
+0.25 ns pessimistic. ``make views-check`` on run ``views_39`` gave the
 figures below, and every one passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
 ===============  ========================  ==========  ===============  ===============
-Fetch request    ``fetch0_req_addr[31]``   setup       -0.649/-0.649    -0.366/-0.366
-Fetch request    ``fetch0_req_addr[31]``   hold        1.517/1.517      0.703/0.704
-Fetch request    ``fetch0_req_ready``      late out    6.959/6.946      2.841/2.839
-Fetch request    ``fetch0_req_ready``      early out   4.946/4.947      1.976/1.976
-Fetch response   ``fetch3_rsp_ready``      setup       0.473/0.472      0.206/0.205
-Fetch response   ``fetch3_rsp_ready``      hold        2.190/2.190      0.875/0.875
-Fetch response   ``fetch3_rsp_data[127]``  late out    4.774/4.775      1.890/1.890
-Fetch response   ``fetch3_rsp_data[127]``  early out   4.159/4.162      1.639/1.641
-AXI4 address     ``axi_arready``           setup       -0.130/-0.132    -0.044/-0.045
-AXI4 address     ``axi_arready``           hold        2.518/2.519      1.031/1.031
-AXI4 address     ``axi_araddr[31]``        late out    4.888/4.887      1.964/1.963
-AXI4 address     ``axi_araddr[31]``        early out   4.096/4.099      1.638/1.639
-AXI4 data        ``axi_rdata[63]``         setup       -1.933/-1.933    -0.750/-0.750
-AXI4 data        ``axi_rdata[63]``         hold        2.499/2.500      0.988/0.988
-AXI4 data        ``axi_rready``            late out    4.773/4.774      1.925/1.925
-AXI4 data        ``axi_rready``            early out   4.054/4.056      1.623/1.624
-Snoop            ``snoop_addr[27]``        setup       -1.745/-1.746    -0.731/-0.731
-Snoop            ``snoop_addr[27]``        hold        2.342/2.343      0.986/0.986
-Snoop            ``snoop_ready``           late out    5.380/5.374      2.155/2.154
-Snoop            ``snoop_ready``           early out   4.432/4.433      1.780/1.781
-APB3             ``apb_pwdata[31]``        setup       0.091/0.091      0.011/0.011
-APB3             ``apb_pwdata[31]``        hold        0.174/0.174      0.093/0.093
-APB3             ``apb_prdata[31]``        late out    2.224/2.224      0.878/0.878
-APB3             ``apb_prdata[31]``        early out   1.813/1.813      0.709/0.710
+Fetch request    ``fetch0_req_addr[31]``   setup       -0.685/-0.685    -0.360/-0.361
+Fetch request    ``fetch0_req_addr[31]``   hold        1.559/1.560      0.697/0.698
+Fetch request    ``fetch0_req_ready``      late out    7.203/7.195      2.902/2.900
+Fetch request    ``fetch0_req_ready``      early out   5.076/5.077      2.032/2.032
+Fetch response   ``fetch3_rsp_ready``      setup       0.428/0.427      0.153/0.153
+Fetch response   ``fetch3_rsp_ready``      hold        2.036/2.037      0.821/0.822
+Fetch response   ``fetch3_rsp_data[127]``  late out    4.623/4.624      1.828/1.827
+Fetch response   ``fetch3_rsp_data[127]``  early out   4.027/4.028      1.583/1.583
+AXI4 address     ``axi_arready``           setup       0.060/0.060      0.015/0.015
+AXI4 address     ``axi_arready``           hold        2.405/2.405      0.975/0.975
+AXI4 address     ``axi_araddr[31]``        late out    5.151/5.146      2.062/2.062
+AXI4 address     ``axi_araddr[31]``        early out   4.155/4.159      1.673/1.674
+AXI4 data        ``axi_rdata[63]``         setup       -1.855/-1.858    -0.709/-0.710
+AXI4 data        ``axi_rdata[63]``         hold        2.421/2.422      0.946/0.947
+AXI4 data        ``axi_rready``            late out    4.973/4.973      1.974/1.973
+AXI4 data        ``axi_rready``            early out   4.154/4.156      1.646/1.647
+Snoop            ``snoop_addr[27]``        setup       -1.685/-1.686    -0.705/-0.705
+Snoop            ``snoop_addr[27]``        hold        2.252/2.252      0.943/0.943
+Snoop            ``snoop_ready``           late out    4.873/4.873      1.979/1.979
+Snoop            ``snoop_ready``           early out   4.135/4.139      1.667/1.668
+APB3             ``apb_pwdata[31]``        setup       0.086/0.086      0.013/0.013
+APB3             ``apb_pwdata[31]``        hold        0.211/0.211      0.107/0.107
+APB3             ``apb_prdata[31]``        late out    2.437/2.437      0.947/0.947
+APB3             ``apb_prdata[31]``        early out   1.668/1.667      0.663/0.663
 ===============  ========================  ==========  ===============  ===============
 
-Setup and hold arcs agree within 2 ps, and no figure is more than 1 ps
-optimistic or more than 12 ps pessimistic. The same check shows that the
+Setup and hold arcs agree within 3 ps, and no figure is more than 1 ps
+optimistic or more than 9 ps pessimistic. The same check shows that the
 model's delay arcs carry no derate (section 8.1). Only these 12 ports were
 compared.
 
@@ -483,7 +489,7 @@ macro pin is registered inside the block. The only exception is the logic at
 each macro's enable, which also takes ``scan_en``, and the functional mode
 holds ``scan_en`` at 0. A query in OpenSTA of every input to every macro pin,
 and of every macro pin to every output, with the functional constraints of run
-``views_38`` on the netlist of ``icache_38`` found no path, while the same
+``views_39`` on the netlist of ``icache_39`` found no path, while the same
 queries found paths from the inputs to 7,797 register inputs and from
 registers to all 639 timed outputs. With the shift constraints the same query
 found one input, ``scan_en``, which reaches the enables of all eleven macros
@@ -513,7 +519,7 @@ Pin                Dir  Width  Use
 =================  ===  =====  ===================================================
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
-and the resets are driven directly. The chain lengths of layout ``icache_38``
+and the resets are driven directly. The chain lengths of layout ``icache_39``
 are given below, as the flow's stitching report of that layout counts them.
 The longest chain shifts in 67.60 us at 20 MHz.
 
@@ -530,8 +536,8 @@ keep their contents through the shift. In the capture cycles of a scan test
 (``scan_en`` 0, ``scan_mode`` 1) the enables are the functional ones, and the
 macros run as in functional use, so a capture cycle can read or write a macro
 (Instruction cache specification, section 3.3). The shift simulation on
-the final netlist of ``icache_38`` (``make scan-enable-final``, development
-build) finds each of the 11 macro enables low at all 6,452 shift edges;
+the final netlist of ``icache_39`` (``make scan-enable-final``, own checks
+of the release clone) finds each of the 11 macro enables low at all 6,452 shift edges;
 its planted case, one enable tied high, is named by the check.
 
 
@@ -563,9 +569,9 @@ Buffer or inverter of drive 16             ``buf_16``, ``inv_16``
 
 Every name carries the prefix ``sg13g2_``. The final netlist holds no
 instance of a removed cell, counting clock, hold, tie and filler cells
-(``make check-removed-cells``, which on layout ``icache_38`` found none of
-the 23 among the 134,683 instances of the final netlist and the 287,959 of
-the final DEF).
+(``make check-removed-cells``, which on layout ``icache_39`` found none of
+the 23 among the 136,015 instances of the final netlist and the 287,124 of
+the final DEF, own checks of the release clone).
 
 
 Estimates and open items

@@ -1,3 +1,103 @@
+Release 2.1
+===========
+
+Release 2.1 is commit d3e9e4a. Its RTL (commit ee763c6) changes only the
+register handshake of release 2.0: a reset of one domain alone clears the
+other side's handshake flops at that side's clock edges, and its
+synchronized copy there holds every use of the toggles from its assertion
+until they are cleared; the held command has no reset. The layout
+``icache_39`` is made by ``make layout`` as for release 2.0. Its release
+run ``signoff_11`` ended SIGNOFF PASS.
+
+Fault and mend
+--------------
+
+In release 2.0 each reset cleared the handshake flops of both sides at
+once, from reset nets whose skew no constraint bounds. A ``clk`` edge
+between the clear of the request synchronizer and that of the acknowledge
+register saw the two unequal and performed the held command again. The reset
+skew bench (``tb/icache_reset_skew_tb.sv``, in the four-state simulator,
+with each handshake register's reset delayed in bench models made from the
+RTL by ``scripts/reset_skew_models.py``) shows it on release 2.0's
+handshake (``make reset-skew-planted``, development build and release
+clone): with the acknowledge and response registers 0.15 ns and the held
+command 0.3 ns late, ``prst_n`` falling 0.01 to 0.15 ns before a ``clk``
+edge after one write of ``CTRL`` = 0x3 gave a second INVALIDATE pulse, and
+after a ``WINDOW`` write a second window write (30 failures in the run);
+with the held command 0.05 ns late, 10 failures; with the request
+register's reset 6 ns late as well, 30 failures. The mended RTL passes all
+three runs (``make reset-skew``), each with 61 offsets of ``prst_n`` across a
+``clk`` edge, 61 of ``rst_n`` across a ``pclk`` edge and four of a 1 ns
+``prst_n`` pulse, after one write of each of four kinds.
+
+Sign-off's mutants check drew a mutant in the new code, 13 of the ``all``
+draw (the request synchronizer's clear stuck off), which survives: at zero
+delay the request register is cleared before the synchronizer can take its
+old value. The reset skew bench's third run, with that register's reset 6 ns
+late and a 1 ns ``prst_n`` pulse, catches it: the mutant applied by hand to a
+copy of the RTL (not committed) failed that run with 8 failures and passed
+the run with the held command 0.3 ns late and no request delay; the run with
+the held command 0.05 ns late was not made on it. The draw still reaches 26 of 30.
+
+Runs
+----
+
+* Development build at commit ee763c6 and later: ``icache_39`` by ``make
+  layout`` (about 5 minutes), the flow check (setup +0.056 ns and fast hold
+  -0.019 ns in the flow's final report, placed setup -1.095 ns, both listed),
+  ``slack_39`` (slack and electrical: 39 of 39 and 19 of 19 items, setup
+  0.148 ns, hold 0.132 ns), ``cross_39`` (crossings with the narrowed reset
+  entry, 8 of 8), ``func_39`` (bench 16 of 16, coverage 3 of 3, mutants 26
+  of 30 and 17 of 20), ``views_39`` (views and views check, 62 of 62),
+  ``rec4`` (the record renewed from ``icache_39``), the early run on the
+  synthesized netlist (its listed ``tool:`` item fails as before with
+  signoff 1.6d), the twelve testbench runs (all pass), and the port trace
+  comparison with release 1.2's RTL (all twelve runs identical on the
+  ``clk`` and ``pclk`` outputs) with the fill group check and their planted
+  cases.
+* A first release clone of commit 30671d6 was stopped by hand in its
+  release command, once the reset crossing entry's reason was found to
+  claim a bound that the timer does not apply (the reset inputs' 8 ns
+  bound ends at the synchronizers' reset pins); commit d3e9e4a corrects the
+  reason and the specification's Reset paths.
+* Release clone of d3e9e4a: ``make signoff`` from 02:05 to 03:55 UTC on
+  2026-12-24, release command from 02:32 to 03:54 (``signoff_11.txt``)::
+
+    PASS  rtl          6 of 6 items passed, 4920 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS icache: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The layout was rebuilt with the development build's final DEF MD5
+  (``62d088f9afb835466bf733a3ae0dcfa2``). Its figures: 97,357 logic cells
+  and 20,530 registers of 100,582 synthesized cells, 136,050 placed cells,
+  setup slack 0.148 ns and hold slack 0.132 ns, ``clk`` port-register skew
+  0.193 ns at slow (0.325 ns in shift), clock latency 3.238 ns, IR drop
+  1.39% (16.7 mV), power 172.6 mW, 9.78 m of wire and 1,007,337 vias, no
+  router or DRC violation, line coverage 98.9% and branch coverage 96.2%,
+  mutants 26 of 30 and 17 of 20, 137,264 timed endpoints, 16 exceptions.
+  Own checks: all passed but the floorplan check's listed slice item, so
+  ``make signoff`` exited 2.
+
+Not run: the kit's extra DRC rules on ``icache_39``; CI as one command.
+
+Before and after
+----------------
+
+================================  =================  =================
+Figure                            Release 2.0        Release 2.1
+================================  =================  =================
+Synthesized cells / logic cells   100,827 / 96,914   100,582 / 97,357
+Placed cells (sign-off)           134,714            136,050
+Placed setup slack, slow (flow)   -0.811             -1.095
+Setup / hold slack (sign-off)     0.223 / 0.123      0.148 / 0.132
+Macro lead, slow (ns)             0.474              0.427
+Wire length (m)                   9.69               9.78
+Static IR drop, worst rail        1.40%              1.39%
+Power, workload at typical (mW)   172.6              172.6
+Excepted endpoints                39,321             41,919
+================================  =================  =================
+
+
 Release 2.0
 ===========
 

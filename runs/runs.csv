@@ -122,3 +122,10 @@ drc_extra_38,icache_38 drc with the kit's extra rules; stopped unfinished at the
 mutants4,dev build commit eea2113 bench with macro access checks: lock design bench mutants (26 of 30 all; 17 of 20 control),signoff,,,,,,,,,icache_release.rst
 signoff_10,release 2.0 commit 0359640 make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_38,signoff,0.223,,0.123,0,0,5.124,2345023,69.6,icache_release.rst
 drc_extra_38d,icache_38 drc with the kit's extra rules: PASS 3 of 3 no marker,signoff,,,,,0,5.124,,,icache_release.rst
+icache_39,release 2.1 RTL ee763c6 (100593 cells) make layout,6_final,0.056,0.0,-0.019,0,0,5.124,2359570,69.9,icache_release.rst
+slack_39,icache_39 slack and electrical (development build),signoff,0.148,,0.132,,,5.124,,,icache_release.rst
+cross_39,icache_39 crossings with the narrowed reset entry (development build): 8 of 8,signoff,,,,,,5.124,,,icache_release.rst
+func_39,commit ee763c6 bench coverage mutants (development build): 16 of 16; 3 of 3; mutants pass (survivors 9 13 14 23 all; 90 98 108 control),signoff,,,,,,,,,icache_release.rst
+rec4,icache_39 size placement routing power slack constrained exceptions with --record,signoff,0.148,,0.132,,0,5.124,2359570,,icache_release.rst
+views_39,icache_39 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
+signoff_11,release 2.1 commit d3e9e4a make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_39,signoff,0.148,,0.132,0,0,5.124,2359571,69.9,icache_release.rst
