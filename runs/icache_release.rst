@@ -78,7 +78,10 @@ Runs
   Own checks: all passed but the floorplan check's listed slice item, so
   ``make signoff`` exited 2.
 
-Not run: the kit's extra DRC rules on ``icache_39``; CI as one command.
+CI: ``.ci/run`` in a clean clone of commit 01ca5ab with an empty ``HOME``
+passed (27 passed, 0 failed, two listed misses, ``early_synth`` and
+``floorplan_check``, 1,904 s). Not run: the kit's extra DRC rules on
+``icache_39``.
 
 Before and after
 ----------------
