@@ -4,6 +4,7 @@
     "rtl/icache_pkg.sv",
     "rtl/tmr_voter.sv",
     "rtl/rst_sync.sv",
+    "rtl/rst_sample.sv",
     "rtl/sync_tmr.sv",
     "rtl/tmr_reg.sv",
     "rtl/apb_bridge.sv",

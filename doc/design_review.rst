@@ -122,26 +122,40 @@ The findings of the review of the architecture are listed below.
        side's handshake flops asynchronously, the skew of its tree lets a
        ``clk`` edge see the request synchronizer cleared and the acknowledge
        not yet, so a lone ``prst_n`` performs the last write again, with a
-       whole or partly cleared command.
-     - Each reset is synchronized into the other domain, where it clears that
-       side's handshake flops at that side's clock edges and holds every use
-       of the toggles from its assertion until they are cleared. Only a
-       domain's own reset clears its handshake flops asynchronously, and the
-       held command has no reset. The bridge refuses every access with
-       ``apb_pslverr`` while the ``clk`` domain is in reset (section 3.2).
+       whole or partly cleared command. Where the other domain's copy of a
+       reset decides at one edge what that domain's flops load, a short
+       ``rst_n`` lets the ``clk`` side take the bridge's toggle before the
+       bridge clears it, and an assertion near an edge leaves a register
+       partly written or an answer partly reset.
+     - No flop that the other domain reads has a reset, except the bridge's
+       link flag, which crosses through its own synchronizer. While the
+       ``clk`` side sees the flag low it acknowledges requests without
+       performing them, and the bridge changes its request toggle only at
+       least one ``pclk`` period away from a change of the flag. The bridge
+       refuses new accesses on a copy of ``rst_n`` sampled at ``pclk``
+       edges. A sent access is answered by the ``clk`` side, which makes the
+       response an error when its own reset, sampled at ``clk`` edges, was
+       low at the access edge or the next (section 3.2).
      - ``reset``, with ``rst_n`` in the middle of an APB3 write and of a read
        at four points each, ``prst_n`` in the middle of a write with the
        master reset and with the transfer held, an access in the first cycle
        after each reset ends, and accesses during ``rst_n``. ``apb``. In
        every run, a check that no port offers or takes a transfer in reset
        or at the first two edges after ``rst_n`` rises. The reset skew bench
-       (``make reset-skew``): the registers alone, each handshake register's
-       reset delayed by up to 0.3 ns against the others, and after one write
-       of each of four kinds ``prst_n`` alone at 61 offsets across a ``clk``
-       edge and ``rst_n`` alone at 61 offsets across a ``pclk`` edge, with the
-       held command 0.3 and 0.05 ns late, and a 1 ns ``prst_n`` pulse before
-       a ``clk`` edge with the request register's reset 6 ns late. Release
-       2.0's handshake fails it (``make reset-skew-planted``).
+       (``make reset-skew``): the registers alone, with delays on named reset
+       pins and register inputs. After one write of each of four kinds,
+       ``prst_n`` alone at 61 offsets across a ``clk`` edge and ``rst_n``
+       alone at 61 offsets across a ``pclk`` edge, with the held command's
+       reset 0.3 and 0.05 ns late, and a 1 ns ``prst_n`` pulse with the
+       request register's reset 6 ns late. After three writes, ``rst_n``
+       pulses of 1 to 16 ns at twelve phases of ``pclk`` at 25 MHz and of 100
+       and 400 ns at 5 and 2 MHz, at zero delay. ``rst_n`` across the edge
+       that registers a read's answer, with the bridge's copy of ``rst_n``
+       0.3 ns late; ``prst_n`` across the edge that performs a held write of
+       ``LOCK`` with its bits 0 to 0.3 ns apart; ``rst_n`` across the edge
+       that takes a write with the bridge's error flag 0.2 ns late. The
+       handshakes of releases 2.0 and 2.1 fail it (``make
+       reset-skew-planted``, ``make reset-skew-planted-release21``).
      - Passes
    * - DR-07
      - serious

@@ -299,10 +299,12 @@ Reset       Effect alone                                 The cluster holds durin
 ``rst_n``   Every line invalid, every request, miss and  The AXI4 interconnect and the snoop
             fill discarded with no response, registers   source in reset as well, so that no read
             at reset values. ``req_ready``,              or snoop issued before is answered after.
-            ``rsp_valid``, ``snoop_ready``,              ``pclk`` running, so that the bridge can
-            ``axi_arvalid`` and ``axi_rready`` are 0.    refuse APB accesses. No response is to
-            APB accesses complete at once with           be expected for any fetch request made
-            ``apb_pslverr`` = 1 and no effect            before or during the reset
+            ``rsp_valid``, ``snoop_ready``,              ``pclk`` and ``clk`` running, so that
+            ``axi_arvalid`` and ``axi_rready`` are 0.    APB accesses are refused or answered.
+            New APB accesses complete at once with       No response is to be expected for any
+            ``apb_pslverr`` = 1 and no effect. One       fetch request made before or during the
+            already sent gets an error if the ``clk``    reset
+            domain takes it in reset
 ``prst_n``  The APB3 bridge alone is reset and takes no  The APB master in reset or idle, since an
             access. Fetch, AXI4 and snoop go on, and     access is held with ``apb_pready`` low
             the registers keep their values              until the bridge is released
@@ -311,8 +313,9 @@ Reset       Effect alone                                 The cluster holds durin
 After ``rst_n`` rises, ``req_ready``, ``snoop_ready`` and ``axi_rready`` rise
 at the third ``clk`` edge, or at the fourth when the rise falls close to an
 edge. The APB3 bridge refuses accesses until its copy of ``rst_n`` is released
-at the second or third ``pclk`` edge after the rise. After ``prst_n`` rises,
-the bridge takes accesses from the second or third ``pclk`` edge. The
+at the third or fourth ``pclk`` edge after the rise. After ``prst_n`` rises,
+the bridge takes accesses from the second or third ``pclk`` edge and sends
+the first to the ``clk`` domain at the sixth or seventh. The
 Instruction cache specification, section 3.2, and the Instruction cache
 interface, sections 5.2 and 6, give these rules in full. In functional
 operation ``scan_mode`` and ``scan_en`` are tied to 0, since ``scan_mode`` = 1

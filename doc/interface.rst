@@ -279,8 +279,8 @@ four when a synchronizer resolves late, and a testbench must accept any number.
 An access to an offset that is not in the register map completes with
 ``apb_pslverr`` = 1, reads 0 and has no effect. A write to a read-only register
 is ignored and completes without error. While the ``clk`` domain is in reset,
-the bridge refuses every access by itself, with no wait state and
-``apb_pslverr`` = 1. ``apb_prdata`` is 0 on writes and errors.
+the bridge refuses every new access by itself, with no wait state and
+``apb_pslverr`` = 1 (section 5.2). ``apb_prdata`` is 0 on writes and errors.
 
 A write is performed once, at one ``clk`` edge, before ``apb_pready`` rises.
 A read returns the register's value at one ``clk`` edge during the access.
@@ -293,20 +293,27 @@ While ``prst_n`` is low, ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are
 keep their values. A write that had crossed to the ``clk`` domain before
 ``prst_n`` fell is performed, and one that had not is lost. A testbench
 cannot tell which, and must accept both. After ``prst_n`` rises, the bridge
-leaves reset at the second or third ``pclk`` edge. ``prst_n`` may fall only
-while the APB master is in reset or idle (Instruction cache integration
-notes, section Resets). An access that begins while the bridge is in reset is
-held with ``apb_pready`` low until then and is then performed once.
+leaves reset at the second or third ``pclk`` edge and sends its first access
+to the ``clk`` domain at the sixth or seventh. ``prst_n`` may fall only while
+the APB master is in reset or idle (Instruction cache integration notes,
+section Resets). An access that begins while the bridge is in reset is held
+with ``apb_pready`` low until it is sent and is then performed once.
 
 While ``rst_n`` is low, every access completes with ``apb_pslverr`` = 1 and no
-effect. An access waiting for the ``clk`` domain when ``rst_n`` falls completes
-within three ``pclk`` cycles with ``apb_pslverr`` = 1, unless its answer had
-already been registered. The bridge's view of ``rst_n`` is released at the
-second or third ``pclk`` edge after ``rst_n`` rises. An access whose access
-phase begins at that edge or earlier is refused, so one that begins at the
-first or second ``pclk`` edge after the rise always is. From the next edge on
-accesses are performed normally, and every register reads its reset value
-until written.
+effect. The bridge's view of ``rst_n`` is asserted at the first or second
+``pclk`` edge after ``rst_n`` falls, and the bridge refuses by itself every
+access whose access phase begins after that edge. An access that the bridge
+had already sent is answered by the ``clk`` domain with the usual wait
+states. It completes with
+``apb_pslverr`` = 1 and no effect if the ``clk`` domain's reset was asserted
+at the ``clk`` edge that took it or at the next edge, and otherwise with its
+answer, since it was performed before the reset. A testbench cannot tell
+which near the fall of ``rst_n``, and must accept both. The bridge's view of
+``rst_n`` is released at the third or fourth ``pclk`` edge after ``rst_n``
+rises. An access whose access phase begins at that edge or earlier is
+refused, so one that begins at one of the first three ``pclk`` edges after
+the rise always is. From the next edge on accesses are performed normally,
+and every register reads its reset value until written.
 
 
 Test, clock and reset ports

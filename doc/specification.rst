@@ -104,19 +104,41 @@ Resets
 ------
 
 ``rst_n`` and ``prst_n`` assert asynchronously and are released through
-``rst_sync`` in their own domain, two edges after they rise. Each is also
-synchronized into the other domain through a ``rst_sync`` of that domain's
-clock. While that copy is low, it clears that side's handshake flops (its
-toggle, its synchronizer chains and, on the ``clk`` side, the response
-registers) at every edge of that side's clock, and it holds every use of the
-toggles on that side from its assertion, before the first clearing edge, to
-its release, after which the flops are zero. Only a domain's own reset clears
-its handshake flops asynchronously. A reset of either domain alone therefore
-returns both toggles to zero, and no register is loaded from a handshake flop
-while that reset clears it, whatever the skew of either reset tree, so no
-held command is performed again. The held command has no reset, so no reset
-changes it while the ``clk`` side may read it. The bridge's copy of ``rst_n``
-also makes it refuse accesses while the ``clk`` domain is in reset. The effect
+``rst_sync`` in their own domain, two edges after they rise. No flop that the
+other domain reads has a reset, except the bridge's link flag: the request
+toggle, the held command and the acknowledge synchronizer on the ``pclk``
+side, and the request and link synchronizers, the acknowledge toggle and the
+response registers on the ``clk`` side. No reset therefore changes a toggle,
+and no register is loaded from a handshake flop that a reset changes, whatever
+the skew of either reset tree, so no held command is performed again.
+
+The link flag tells the ``clk`` side that the bridge is out of reset. It is
+cleared by ``prst_n`` and crosses through its own synchronizer. While the
+``clk`` side sees it low, it acknowledges a request without performing it.
+So that the toggles start from a known state, the bridge clears its request
+toggle at every ``pclk`` edge at which a sampled copy of the flag was low at
+the edge before, and it raises the flag only at the edge after such an edge
+has passed outside its reset. The toggle thus never changes within one
+``pclk`` period of a change of the flag, which the ``clk`` side's
+synchronizers resolve at the stated clock frequencies, so the ``clk`` side
+sees the flag fall before it sees the toggle cleared, and the toggle cleared
+before it sees the flag rise. The bridge sends a request only while the
+sampled flag is high and the last request is acknowledged.
+
+``rst_n`` is also synchronized into ``pclk`` through a ``rst_sync`` that
+resets no flop. Its output is sampled at ``pclk`` edges by one more stage, and
+while that copy is low the bridge refuses every access that begins by itself.
+A request already sent is answered by the ``clk`` side, which acknowledges it
+whether or not its own reset is asserted. The ``clk`` side samples its own
+reset at each edge, and turns the response into an error at either of the two
+edges after the access if the reset was low at the access edge or at the
+next one. A reset that reaches any register before the access edge is seen
+by then, because the sample's path from the reset synchronizer is timed
+within one ``clk`` period and the synchronizer stays asserted for at least
+one more edge. A register read while its reset arrives therefore never
+reaches the bus, and a write answered without an error was performed with the
+registers out of reset. The bridge reads the response no earlier than two
+``pclk`` edges after the acknowledge, so it never sees it change. The effect
 of each reset alone is given below.
 
 =========================  ============================================  =========================================
@@ -130,9 +152,10 @@ Registers                  Reset values                                  Kept
 SRAM contents              Kept but unused until written                 Kept
 Fetch, AXI4, snoop ports   Idle, ready again from the third or fourth    Kept running
                            edge after ``rst_n`` rises
-APB3 bridge                Refuses every access with ``apb_pslverr``     Reset, no access taken
-Handshake flops            ``clk`` side reset, ``pclk`` side cleared at  ``pclk`` side reset, ``clk`` side cleared
-                           ``pclk`` edges                                at ``clk`` edges
+APB3 bridge                Refuses new accesses with ``apb_pslverr``.    Reset, no access taken
+                           Sent accesses are answered with an error
+Handshake flops            Kept. Requests are acknowledged, and those    Kept, but the request toggle is cleared.
+                           taken in reset are answered with an error     Requests are acknowledged, not performed
 =========================  ============================================  =========================================
 
 No port takes a transfer while the logic behind it is in reset. While
@@ -142,11 +165,12 @@ leave reset one edge after the synchronizer releases the domain, so
 ``req_ready``, ``snoop_ready`` and ``axi_rready`` rise at the third ``clk``
 edge after ``rst_n`` rises, or at the fourth when the rise falls close to an
 edge. The APB3 bridge runs on ``pclk``, but the registers behind it are in the
-``clk`` domain. While ``rst_n`` is low, and until the bridge's own copy of it
-is released two or three ``pclk`` edges after the rise, the bridge therefore
-answers every access by itself with ``apb_pslverr`` and performs nothing.
-While ``prst_n`` is low the bridge takes no access, and the ports on ``clk``
-go on working. The
+``clk`` domain. From the first or second ``pclk`` edge after ``rst_n`` falls
+until the bridge's own copy of it is released three or four ``pclk`` edges
+after the rise, the bridge therefore answers every new access by itself with
+``apb_pslverr`` and performs nothing, and the ``clk`` side answers an access
+that it takes in reset with an error. While ``prst_n`` is low the bridge
+takes no access, and the ports on ``clk`` go on working. The
 port outputs during and after each reset are given in the Instruction cache
 interface, sections 5.2 and 6.
 
@@ -1418,10 +1442,10 @@ Clock domain crossings
 ----------------------
 
 Every path between ``clk`` and ``pclk`` lies in the APB3 bridge. It ends
-either at the first stage of a two-stage synchronizer (the request toggle into
-``clk``, the acknowledge toggle into ``pclk``, one chain for each of the three
-copies) or at a register that loads the held command or response only after
-the toggle of that transfer has passed its synchronizer. Each of these paths
+either at the first stage of a two-stage synchronizer (the request toggle and
+the link flag into ``clk``, the acknowledge toggle into ``pclk``, one chain
+for each of the three copies) or at a register that loads the held command or
+response only after the toggle of that transfer has passed its synchronizer. Each of these paths
 is bounded to 8.0 ns from the launching register's clock pin, with clock
 latency ignored, and has no hold check.
 
@@ -1431,7 +1455,9 @@ two ``clk`` edges after the edge at which the toggle can first be captured,
 16 ns later. A bound of one ``clk`` period therefore leaves a full period of
 margin for skew between the command bits and the toggle, and keeps the first
 stage's input short. In the other direction the ``pclk`` side waits at least
-80 ns, and the same bound is used. The longest such path of the bridge,
+80 ns, and the same bound is used. The response may change at the two
+``clk`` edges after the acknowledge (section Resets), 16 ns, well inside that
+wait. The longest such path of the bridge,
 synthesized alone before layout, is an estimated 4.9 ns at the slow corner.
 
 Reset paths
@@ -1441,12 +1467,13 @@ In the ``func`` mode each reset pin reaches only the reset synchronizers of
 the domains that it resets. Its delay from the pin is bounded to 8.0 ns, and
 removal is not checked, because a first stage that sees the release late only
 delays the release by one cycle. The synchronized resets are timed as ordinary
-recovery and removal paths of their clock. Where a synchronized copy of the
-other domain's reset clears and holds the handshake (section Resets), it is
-timed as an ordinary data path of its clock. Its assertion takes the same
-paths after the synchronizer's reset-to-output arc, which the 8.0 ns bound
-from the pin does not cover; the other side's toggle, cleared by its own
-reset, needs two edges to pass its synchronizer. In the ``shift`` mode
+recovery and removal paths of their clock. Where a synchronized reset feeds
+a sampling stage (the bridge's view of ``rst_n``, the ``clk`` side's sample of
+its own reset) or the link flag's sampled copy, the path is an ordinary data
+path of its clock. Its assertion takes the same path after a reset-to-output
+arc, and the stage that samples it has a whole period to settle before any
+flop reads it, so no decision of the handshake takes an assertion that
+changes between edges. In the ``shift`` mode
 ``scan_mode`` bypasses the synchronizers and each reset pin drives the reset
 of every flop of its domain. The tester holds both resets inactive while it
 shifts, and their delay is bounded to 20 ns without a removal check.
@@ -1707,13 +1734,22 @@ placement regions tried for release 2.0 are given in section 17.3.
 RTL of release 2.1
 ~~~~~~~~~~~~~~~~~~
 
-Release 2.1 changes only the register handshake of release 2.0 (section
-Resets): each reset clears the other domain's handshake flops at that
-domain's clock edges and holds the uses of the toggles until they are
-cleared, and the held command has no reset. Its RTL is that of commit
+Release 2.1 changed only the register handshake of release 2.0. Its RTL is
+that of commit
 ee763c6 (RTL ``d96a687eeda3``). The netlist starts placement at 63.6% of
 the core by the count above (106,629 cells in 2,053,776 um2 with the same
 macros, layout ``icache_39``), again above the band of 61% to 63%.
+
+RTL of release 2.2
+~~~~~~~~~~~~~~~~~~
+
+Release 2.2 changes only the register handshake of release 2.1 (section
+Resets): no flop that the other domain reads has a reset but the bridge's
+link flag, the bridge refuses new accesses on a sampled copy of ``rst_n``,
+and the ``clk`` side turns a response into an error when its own sampled
+reset was low at the access edge or the next. The netlist starts placement at
+63.6% of the core (2,053,956 um2 of cells with the same macros, layout
+``icache_40``), again above the band of 61% to 63%.
 
 Pins
 ----

@@ -19,6 +19,7 @@ module apb_bridge (
   output logic             apb_pslverr,
 
   // Request to the clk side, copy by copy
+  output logic [2:0]       link_copies,
   output logic [2:0]       request_copies,
   output logic [2:0]       write_copies,
   output logic [2:0][11:0] address_copies,
@@ -31,12 +32,15 @@ module apb_bridge (
 );
 
   logic        prst_sync_n;
+  logic        clk_side_async_rst_n;
   logic        clk_side_rst_n;
-  logic        handshake_clear;
+
+  logic        link_cleared;
+  logic        link;
+  logic        link_seen;
 
   logic        request_toggle;
   logic        request_next;
-  logic        request_d;
   logic        acknowledge_toggle;
   logic        acknowledged;
 
@@ -66,6 +70,7 @@ module apb_bridge (
   logic [31:0] response_rdata;
 
   // Copies needed only by the voters
+  logic [2:0]       link_cleared_copies_unused;
   logic [2:0][2:0]  state_copies_unused;
   logic [2:0][31:0] rdata_copies_unused;
 
@@ -89,39 +94,85 @@ module apb_bridge (
     .clk         (pclk),
     .async_rst_n (async_rst_n),
     .scan_mode   (scan_mode),
-    .rst_n       (clk_side_rst_n)
+    .rst_n       (clk_side_async_rst_n)
   );
 
-  // The handshake flops are reset by prst_sync_n. While rst_n is low they are
-  // cleared at each pclk edge, so that a reset of the clk domain alone returns
-  // the request toggle to zero together with the acknowledge, at one edge.
-  // clk_side_rst_n also holds every use of the toggles below, from its
-  // assertion, before the first clearing edge, until its release.
-  assign handshake_clear = !clk_side_rst_n;
+  rst_sample u_clk_side_sample (
+    .clk           (pclk),
+    .rst_n         (clk_side_async_rst_n),
+    .sampled_rst_n (clk_side_rst_n)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Link to the clk side
+  // ---------------------------------------------------------------------------
+
+  // The toggles and the held command have no reset, so no reset changes what
+  // the clk side reads. link tells the clk side that this side is out of
+  // reset. It falls with prst_n, and while the clk side sees it low, the clk
+  // side acknowledges a request without performing it.
+  //
+  // For a defined start, the request toggle is cleared at each edge at which
+  // link_seen shows link low one edge earlier, and link rises only at the
+  // edge after such an edge has passed outside this side's reset. The toggle
+  // thus never changes within one pclk period of a change of link, whatever
+  // the delays of the reset tree, and the clk side sees each change of link
+  // before the toggle's.
+  tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_link_cleared (
+    .clk     (pclk),
+    .rst_n   (prst_sync_n),
+    .d       (link_cleared | !link_seen),
+    .q       (link_cleared),
+    .copy0_q (link_cleared_copies_unused[0]),
+    .copy1_q (link_cleared_copies_unused[1]),
+    .copy2_q (link_cleared_copies_unused[2])
+  );
+
+  tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_link (
+    .clk     (pclk),
+    .rst_n   (prst_sync_n),
+    .d       (link_cleared),
+    .q       (link),
+    .copy0_q (link_copies[0]),
+    .copy1_q (link_copies[1]),
+    .copy2_q (link_copies[2])
+  );
+
+  rst_sample u_link_sample (
+    .clk           (pclk),
+    .rst_n         (link),
+    .sampled_rst_n (link_seen)
+  );
 
   // ---------------------------------------------------------------------------
   // Transfer control
   // ---------------------------------------------------------------------------
 
   // A transfer is taken in its setup phase. One first seen in its access
-  // phase, after the reset of this side ends, is taken the same way.
+  // phase, after the reset of this side ends, is taken the same way. It is
+  // sent once link_seen is high and the last request has been acknowledged.
   assign idle         = !pending & !ready;
   assign start        = idle & apb_psel;
-  assign send         = start & clk_side_rst_n;
   assign acknowledged = request_toggle == acknowledge_toggle;
+  assign send         = start & clk_side_rst_n & link_seen & acknowledged;
 
-  // While the clk side is in reset, a transfer is answered with an error.
-  // One in flight leaves pending and is taken again, so it gets the same
-  // answer one edge later. The toggles are held at zero on both sides then.
+  // While the clk side is in reset, a new transfer is refused here. One
+  // already sent waits for the clk side's answer, which is an error if the
+  // clk side was in reset when it took it.
   assign refuse = start & !clk_side_rst_n;
-  assign answer = pending & clk_side_rst_n & acknowledged;
+  assign answer = pending & acknowledged;
 
-  assign request_next = send ? !request_toggle : request_toggle;
-  assign request_d    = handshake_clear ? 1'b0 : request_next;
+  assign request_next = !link_seen ? 1'b0 : (send ? !request_toggle : request_toggle);
   assign write_next   = send ? apb_pwrite : write_held;
   assign address_next = send ? apb_paddr : address_held;
   assign wdata_next   = send ? apb_pwdata : wdata_held;
-  assign pending_next = send | (pending & clk_side_rst_n & !acknowledged);
+  assign pending_next = send | (pending & !acknowledged);
   assign ready_next   = refuse | answer;
 
   always_comb begin
@@ -145,8 +196,8 @@ module apb_bridge (
     .RESET_VALUE (1'b0)
   ) u_request (
     .clk     (pclk),
-    .rst_n   (prst_sync_n),
-    .d       (request_d),
+    .rst_n   (1'b1),
+    .d       (request_next),
     .q       (request_toggle),
     .copy0_q (request_copies[0]),
     .copy1_q (request_copies[1]),
@@ -158,8 +209,7 @@ module apb_bridge (
     .RESET_VALUE (1'b0)
   ) u_acknowledge_sync (
     .clk         (pclk),
-    .rst_n       (prst_sync_n),
-    .clear       (handshake_clear),
+    .rst_n       (1'b1),
     .async_copy0 (acknowledge_copies[0]),
     .async_copy1 (acknowledge_copies[1]),
     .async_copy2 (acknowledge_copies[2]),
@@ -169,8 +219,6 @@ module apb_bridge (
   // Held command
   // The clk side reads these copies only while the request toggle differs
   // from its acknowledge, and they are loaded only when the two are equal.
-  // They have no reset, so that no reset clears them while the clk side may
-  // read them.
   tmr_reg #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -211,7 +259,8 @@ module apb_bridge (
   );
 
   // Response vote
-  // Stable while the acknowledge crosses, so no synchronizer is needed.
+  // The response settles two clk edges after the acknowledge, long before
+  // the acknowledge has passed its synchronizer, so it needs none.
   tmr_voter #(
     .WIDTH (1)
   ) u_slverr_voter (
@@ -234,8 +283,7 @@ module apb_bridge (
   // State and APB outputs
   // ---------------------------------------------------------------------------
 
-  // Every APB output comes from a flop of this side's own reset, so the
-  // asynchronous reset of the handshake never changes them between edges.
+  // Every APB output comes from a flop of this side's own reset
   tmr_reg #(
     .WIDTH       (3),
     .RESET_VALUE (3'b000)

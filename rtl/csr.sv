@@ -73,8 +73,9 @@ module csr
   localparam int LOG_ENTRY_W = 3 + SET_W + 2 + LINE_W;
 
   // Handshake
-  logic                                     prst_sync_n;
-  logic                                     handshake_clear;
+  logic                                     clk_sampled_rst_n;
+  logic [2:0]                               link_copies;
+  logic                                     link;
   logic [2:0]                               request_copies;
   logic [2:0]                               write_copies;
   logic [2:0][11:0]                         address_copies;
@@ -84,7 +85,7 @@ module csr
   logic [2:0][31:0]                         rdata_copies;
   logic                                     request_toggle;
   logic                                     acknowledge_toggle;
-  logic                                     acknowledge_next;
+  logic                                     access;
   logic                                     access_valid;
 
   // Command
@@ -115,6 +116,8 @@ module csr
   logic                                     response_slverr_next;
   logic [31:0]                              response_rdata;
   logic [31:0]                              response_rdata_next;
+  logic [1:0]                               response_age;
+  logic                                     response_refused;
 
   // Error counting and log
   logic [1:0][NUM_COUNTERS-1:0]             event_counter;
@@ -130,6 +133,7 @@ module csr
   error_event_t                             log_candidate;
 
   // Copies needed only by the voters
+  logic [2:0][1:0]                          response_age_copies_unused;
   logic [2:0]                               enable_copies_unused;
   logic [2:0]                               invalidate_copies_unused;
   logic [2:0]                               walker_start_copies_unused;
@@ -156,6 +160,7 @@ module csr
     .apb_prdata         (apb_prdata),
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
+    .link_copies        (link_copies),
     .request_copies     (request_copies),
     .write_copies       (write_copies),
     .address_copies     (address_copies),
@@ -169,29 +174,28 @@ module csr
   // Handshake, clk side
   // ---------------------------------------------------------------------------
 
-  // pclk reset seen in clk
-  rst_sync u_prst_sync (
+  // The synchronizers, the acknowledge and the response have no reset, so
+  // that no reset changes what the other side reads. Each request is
+  // acknowledged at the edge after it passes its synchronizer, and performed
+  // at that edge only while the pclk side's link is high.
+  sync_tmr #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_link_sync (
     .clk         (clk),
-    .async_rst_n (async_prst_n),
-    .scan_mode   (scan_mode),
-    .rst_n       (prst_sync_n)
+    .rst_n       (1'b1),
+    .async_copy0 (link_copies[0]),
+    .async_copy1 (link_copies[1]),
+    .async_copy2 (link_copies[2]),
+    .q           (link)
   );
-
-  // The handshake flops are reset by clk_rst_n. While prst_n is low they are
-  // cleared at each clk edge, so that a reset of the pclk domain alone
-  // returns the request and acknowledge to zero together, at one edge. The
-  // same copy of prst_n blocks the access from its assertion, before the
-  // first clearing edge, until its release, after which the handshake flops
-  // are zero.
-  assign handshake_clear = !prst_sync_n;
 
   sync_tmr #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk         (clk),
-    .rst_n       (clk_rst_n),
-    .clear       (handshake_clear),
+    .rst_n       (1'b1),
     .async_copy0 (request_copies[0]),
     .async_copy1 (request_copies[1]),
     .async_copy2 (request_copies[2]),
@@ -199,19 +203,18 @@ module csr
   );
 
   // One access per toggle
-  // The acknowledge follows the request one edge later, so access_valid is
-  // high for exactly one cycle.
-  assign access_valid = (request_toggle != acknowledge_toggle) & prst_sync_n;
-
-  assign acknowledge_next = handshake_clear ? 1'b0 : request_toggle;
+  // The acknowledge follows the request one edge later, so access is high
+  // for exactly one cycle.
+  assign access       = request_toggle != acknowledge_toggle;
+  assign access_valid = access & link;
 
   tmr_reg #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_acknowledge (
     .clk     (clk),
-    .rst_n   (clk_rst_n),
-    .d       (acknowledge_next),
+    .rst_n   (1'b1),
+    .d       (request_toggle),
     .q       (acknowledge_toggle),
     .copy0_q (acknowledge_copies[0]),
     .copy1_q (acknowledge_copies[1]),
@@ -248,17 +251,44 @@ module csr
     .y (command_wdata)
   );
 
-  // Response hold, cleared with the handshake flops
+  // Response
+  // The response is loaded at the access edge and turned into an error at
+  // either of the next two edges if clk_rst_n was low at the access edge or
+  // at the next one: the registers read at the access may then have been
+  // cleared while they were read, and a write has no effect. The pclk side
+  // reads the response two pclk edges after the acknowledge at the earliest,
+  // so it never sees it change.
+  rst_sample u_clk_sample (
+    .clk           (clk),
+    .rst_n         (clk_rst_n),
+    .sampled_rst_n (clk_sampled_rst_n)
+  );
+
+  tmr_reg #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_response_age (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .d       ({response_age[0], access}),
+    .q       (response_age),
+    .copy0_q (response_age_copies_unused[0]),
+    .copy1_q (response_age_copies_unused[1]),
+    .copy2_q (response_age_copies_unused[2])
+  );
+
+  assign response_refused = (|response_age) & !clk_sampled_rst_n;
+
   always_comb begin
     response_slverr_next = response_slverr;
     response_rdata_next  = response_rdata;
 
-    if (handshake_clear) begin
-      response_slverr_next = 1'b0;
-      response_rdata_next  = '0;
-    end else if (access_valid) begin
+    if (access_valid) begin
       response_slverr_next = !mapped;
       response_rdata_next  = read_data;
+    end else if (access || response_refused) begin
+      response_slverr_next = 1'b1;
+      response_rdata_next  = '0;
     end
   end
 
@@ -267,7 +297,7 @@ module csr
     .RESET_VALUE (1'b0)
   ) u_response_slverr (
     .clk     (clk),
-    .rst_n   (clk_rst_n),
+    .rst_n   (1'b1),
     .d       (response_slverr_next),
     .q       (response_slverr),
     .copy0_q (slverr_copies[0]),
@@ -280,7 +310,7 @@ module csr
     .RESET_VALUE (32'h0000_0000)
   ) u_response_rdata (
     .clk     (clk),
-    .rst_n   (clk_rst_n),
+    .rst_n   (1'b1),
     .d       (response_rdata_next),
     .q       (response_rdata),
     .copy0_q (rdata_copies[0]),

@@ -7,7 +7,6 @@ module sync_tmr #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             clear,
   input  logic [WIDTH-1:0] async_copy0,
   input  logic [WIDTH-1:0] async_copy1,
   input  logic [WIDTH-1:0] async_copy2,
@@ -23,14 +22,9 @@ module sync_tmr #(
   assign async_copy[2] = async_copy2;
 
   // One chain per copy
-  // rst_n clears the chain at once; clear loads the reset value into both
-  // stages at a clk edge.
   for (genvar copy = 0; copy < 3; copy++) begin : g_copy
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        stage1_q[copy] <= RESET_VALUE;
-        stage2_q[copy] <= RESET_VALUE;
-      end else if (clear) begin
         stage1_q[copy] <= RESET_VALUE;
         stage2_q[copy] <= RESET_VALUE;
       end else begin

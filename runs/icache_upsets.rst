@@ -16,7 +16,7 @@ What is flipped
 ---------------
 
 The bench flips one copy of every triplicated register, voted synchronizer
-and reset synchronizer of the design, 117 in all, which are listed in
+and reset synchronizer of the design, 124 in all, which are listed in
 ``tb/icache_upset_targets.svh``. The kinds are given in the following table.
 
 ================================  ======  ===================================================
@@ -28,22 +28,36 @@ Tag pipe, 2                       14      Snoop, stages 1 to 5, stage 3 way
 Data bank, 2                      2       Read register
 Tag sequencer, 2                  8       Check, state, pending, record
 Lookup arbiter                    1       Pointer
-Refill engine                     10      Snoop, message, slot order, fill order, AR,
-                                          outstanding, beat, fill state, offer, slots
+Refill engine                     11      Snoop, message, slot order, fill order, AR,
+                                          outstanding, beat, fill state, offer, slots,
+                                          allocation
 Snoop                             2       Intake, stages
 Valid array                       1       Valid bits
 Preload walker                    2       Request, state
 Error collection                  2       Held events, reports
-Registers                         31      Acknowledge, response error and data, enable,
-                                          invalidate, walk start, window, window write,
-                                          lock, log status, log entry, descriptor line
-                                          and control (8 each), counters (4)
-APB bridge                        6       Request, write, address, write data, state,
-                                          read data
-Voted synchronizers               2       Register request (``clk``), acknowledge (``pclk``)
-Reset synchronizers               4       ``rst_n`` and ``prst_n`` into ``clk``, ``prst_n``
-                                          and ``rst_n`` into ``pclk``
+Registers                         33      Acknowledge, response error, data and age,
+                                          sampled ``rst_n``, enable, invalidate, walk
+                                          start, window, window write, lock, log status,
+                                          log entry, descriptor line and control
+                                          (8 each), counters (4)
+APB bridge                        10      Request, write, address, write data, state,
+                                          read data, link, link cleared, sampled link,
+                                          sampled view of ``rst_n``
+Voted synchronizers               3       Register request and link (``clk``),
+                                          acknowledge (``pclk``)
+Reset synchronizers               3       ``rst_n`` into ``clk``, ``prst_n`` and ``rst_n``
+                                          into ``pclk``
 ================================  ======  ===================================================
+
+The list held 118 targets before the register handshake was rewritten
+without resets on its flops. That change removed the synchronizer of
+``prst_n`` into ``clk`` and added the link from the APB side, so the list
+gained the link, link cleared and the two sampling registers of the APB
+bridge, the sampled ``rst_n`` and the response age of the registers, and
+the link synchronizer into ``clk``. The refill engine's row now also counts
+the allocation register, which the list gained earlier. The bench checks
+at time 0 that the three synchronizers and the three reset synchronizers
+stand at the end of the list in the order of this table.
 
 A flip inverts every bit of one copy of a register, or one stage of one
 copy of a synchronizer, for one clock of that copy's own domain. The copy is
@@ -63,20 +77,20 @@ run throughout.
 ==============  ============================================================  ==========
 Sequence        Flips and checks                                              Flips
 ==============  ============================================================  ==========
-Traffic         Each copy of each target once (both stages of the             369
+Traffic         Each copy of each target once (both stages of the             390
                 synchronizers), 4 to 12 cycles apart, beside descriptor
                 writes and reads over APB. Counters 0, log empty,
                 descriptors as written
-``rst_n`` held  Three resets in traffic and three with every port idle.       5,166
+``rst_n`` held  Three resets in traffic and three with every port idle.       5,460
                 Copy c of every target is flipped before the first edge
                 in reset and after each of six edges in reset. Every
                 output 0 in reset, lines miss and then hit afterwards
-``prst_n``      Three resets of the APB domain alone, falling just after a    1,845
+``prst_n``      Three resets of the APB domain alone, falling just after a    1,950
 held            ``clk`` edge, with copy c of every target flipped as above.
                 ``LOCK`` keeps its value
-Release         After the first edge that follows the release, stage 1 of     24
+Release         After the first edge that follows the release, stage 1 of     18
                 one copy back to 0 or stage 2 of one copy set to 1, for
-                every copy of each reset synchronizer (24 resets)
+                every copy of each reset synchronizer (18 resets)
 Request         An INVALIDATE write is the held command, a line is            12
                 installed, one copy and stage of the request synchronizer
                 is flipped with each value of the request toggle, and the
@@ -87,7 +101,7 @@ Queue           A data bit of a delivery register waiting with ``rsp_ready``  12
 Replacement     One bit of the pseudo-LRU state of sets 0x35 and 0x48         2
 ==============  ============================================================  ==========
 
-The bench's total of 7,428 flips leaves out the two replacement flips.
+The bench's total of 7,842 flips leaves out the two replacement flips.
 
 The two-error case checks the rule now given in the Instruction cache
 interface, section 8.3. Of two errors reported at one edge with the log

@@ -152,6 +152,7 @@ run_step model make model-test
 run_step xprop_rtl make xprop-rtl
 run_step reset_skew make reset-skew
 run_step planted_reset_skew make reset-skew-planted
+run_step planted_reset_skew_release21 make reset-skew-planted-release21
 
 # Own checks on planted faults
 run_step planted_checks make check-planted

@@ -1,61 +1,110 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# reset_skew_models.py : bench models of the handshake register modules in
-# which each instance sees its reset after its own delay
+# reset_skew_models.py : bench models of the handshake register modules with
+# per-instance reset and data delays
 # -----------------------------------------------------------------------------
 # Usage: reset_skew_models.py SOURCE_DIR OUT_DIR
 #
-# Reads tmr_reg.sv and sync_tmr.sv from SOURCE_DIR and writes copies to
-# OUT_DIR in which every use of rst_n reads rst_n_skewed instead, a copy of
-# rst_n delayed by icache_reset_skew_pkg::skew_of(instance name). Nothing else
-# changes, so the models follow whichever RTL they are made from. A file with
-# no asynchronous reset to rewrite, or without the end of its port list,
-# stops the script with an error.
+# Reads tmr_reg.sv, sync_tmr.sv and rst_sync.sv from SOURCE_DIR and writes
+# copies to OUT_DIR in which every use of the asynchronous reset pin in a
+# flop process reads a copy of the pin delayed by
+# icache_reset_skew_pkg::skew_of(instance name). In tmr_reg the three copies
+# also load d_late instead of d, in which bit i follows d[i] after
+# icache_reset_skew_pkg::data_skew_of(instance name, i). The delays are looked
+# up at each change, so the bench can set them part by part. Nothing else
+# changes, so the models follow whichever RTL they are made from. A pattern
+# that is missing, or found a different number of times than expected, stops
+# the script with an error.
 
 import pathlib
 import re
 import sys
 
-SKEW_BLOCK = """
+# File, reset pin, whether d is delayed
+MODELS = (
+    ("tmr_reg.sv", "rst_n", True),
+    ("sync_tmr.sv", "rst_n", False),
+    ("rst_sync.sv", "async_rst_n", False),
+)
+
+RESET_BLOCK = """
   // Bench model (scripts/reset_skew_models.py): this instance's reset pin
-  // sees rst_n after the delay that the reset skew bench gives its name.
-  realtime rst_skew;
-  logic    rst_n_skewed;
+  // sees PIN after the delay that the reset skew bench gives its name.
+  string skew_path = $sformatf("%m");
+  logic  PIN_skewed;
 
   initial begin
-    rst_skew = icache_reset_skew_pkg::skew_of($sformatf("%m"));
-    rst_n_skewed = rst_n;
+    PIN_skewed = PIN;
   end
 
-  always @(rst_n) begin
-    rst_n_skewed <= #(rst_skew) rst_n;
+  always @(PIN) begin
+    PIN_skewed <= #(icache_reset_skew_pkg::skew_of(skew_path)) PIN;
+  end
+"""
+
+DATA_BLOCK = """
+  // Bit i of d reaches the copies after the delay that the bench gives this
+  // instance and bit, as a transport delay.
+  logic [WIDTH-1:0] d_late;
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_d_late
+    initial begin
+      d_late[bit_index] = d[bit_index];
+    end
+
+    always @(d[bit_index]) begin
+      d_late[bit_index] <= #(icache_reset_skew_pkg::data_skew_of(skew_path, bit_index)) d[bit_index];
+    end
   end
 """
 
 
-def convert(text, name):
+def stop(message):
+    sys.exit(f"reset_skew_models: {message}")
+
+
+def convert(text, name, pin, delay_data):
     header_end = text.find("\n);\n")
     if header_end < 0:
-        sys.exit(f"reset_skew_models: no end of the port list in {name}")
+        stop(f"no end of the port list in {name}")
     head = text[: header_end + 4]
     body = text[header_end + 4 :]
-    body, edges = re.subn(r"negedge rst_n\)", "negedge rst_n_skewed)", body)
-    body, tests = re.subn(r"if \(!rst_n\)", "if (!rst_n_skewed)", body)
+
+    # Reset pin of every flop process
+    body, edges = re.subn(rf"negedge {pin}\)", f"negedge {pin}_skewed)", body)
+    body, tests = re.subn(rf"if \(!{pin}\)", f"if (!{pin}_skewed)", body)
     if edges == 0 or edges != tests:
-        sys.exit(f"reset_skew_models: {name} has {edges} reset edges and {tests} reset tests")
-    return head + SKEW_BLOCK + body, edges
+        stop(f"{name} has {edges} edges and {tests} tests of {pin}")
+    block = RESET_BLOCK.replace("PIN", pin)
+
+    # Data input of every copy
+    if delay_data:
+        if not re.search(r"input\s+logic\s+\[WIDTH-1:0\]\s+d,", head):
+            stop(f"{name} has no input d of WIDTH bits")
+        body, loads = re.subn(r"<= d;", "<= d_late;", body)
+        if loads != edges:
+            stop(f"{name} has {edges} reset processes and {loads} loads of d")
+        if re.search(r"\bd\b", body):
+            stop(f"{name} uses d other than in the loads of its copies")
+        block += DATA_BLOCK
+
+    return head + block + body, edges
 
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__ or "usage: reset_skew_models.py SOURCE_DIR OUT_DIR")
+        stop("usage: reset_skew_models.py SOURCE_DIR OUT_DIR")
     source = pathlib.Path(sys.argv[1])
     out = pathlib.Path(sys.argv[2])
     out.mkdir(parents=True, exist_ok=True)
-    for name in ("tmr_reg.sv", "sync_tmr.sv"):
-        text, edges = convert((source / name).read_text(), name)
+    for name, pin, delay_data in MODELS:
+        path = source / name
+        if not path.is_file():
+            stop(f"no {path}")
+        text, edges = convert(path.read_text(), name, pin, delay_data)
         (out / name).write_text(text)
-        print(f"reset_skew_models: {name}, {edges} reset processes rewritten")
+        data = ", d delayed bit by bit" if delay_data else ""
+        print(f"reset_skew_models: {name}, {edges} reset processes rewritten{data}")
 
 
 if __name__ == "__main__":

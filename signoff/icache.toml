@@ -75,17 +75,16 @@ scheme = "reset"
 from   = ["rst_n", "prst_n"]
 to     = [
   "u_rst_sync.stage*",
-  "u_csr.u_prst_sync.stage*",
   "u_csr.u_bridge.u_prst_sync.stage*",
   "u_csr.u_bridge.u_clk_side_sync.stage*",
 ]
 modes  = ["func"]
-reason = "each reset pin reaches only these rst_sync chains, three two-stage chains in each clock domain, which release it two edges after it rises. Its assertion passes them asynchronously: in its own domain it resets the flops, and in the other domain its copy resets none, but clears the handshake flops at that domain's clock edges and holds every use of the toggles from its assertion until they are cleared. That assertion reaches the uses through the chains' reset-to-output arcs and the paths that are timed for its release within one clock period, while the other side's toggle, cleared by its own reset, needs two edges of this clock to pass its synchronizer; the held command has no reset"
+reason = "each reset pin reaches only these rst_sync chains, three two-stage chains in each, which assert it asynchronously and release it two edges after it rises: rst_n into clk and into pclk, prst_n into pclk. In its own domain the reset clears the flops. No flop that the other domain reads has a reset but the bridge's link flag, a single signal that crosses through its own synchronizer, and rst_n's chain in pclk resets no flop: its output is sampled by one more stage at pclk edges and decides only whether the bridge refuses a new access by itself. No decision of the handshake takes a reset that changes between edges"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["*u_bridge.u_request.copy*", "*u_acknowledge.copy*"]
-reason = "request and acknowledge toggles of the APB bridge, each copy through its own two-stage chain of sync_tmr and voted after it"
+from   = ["*u_bridge.u_request.copy*", "*u_bridge.u_link.copy*", "*u_acknowledge.copy*"]
+reason = "request toggle and link flag of the APB bridge into clk, and the acknowledge toggle into pclk, each copy through its own two-stage chain of sync_tmr and voted after it"
 
 [[crossing]]
 scheme = "qualified"
@@ -96,7 +95,7 @@ from   = [
   "*u_response_slverr.copy*",
   "*u_response_rdata.copy*",
 ]
-reason = "held command and response of the APB bridge, stable from before their toggle is sent until it is answered, and loaded only once the toggle has passed its synchronizer"
+reason = "held command and response of the APB bridge, loaded by the reading side only once the toggle of that transfer has passed its synchronizer: the command is stable from before its toggle is sent until it is answered, and the response from two clk edges after the acknowledge, at least two pclk periods before the bridge loads it, until the next request"
 
 [[crossing]]
 scheme = "other"

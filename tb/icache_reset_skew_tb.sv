@@ -1,16 +1,18 @@
 // -----------------------------------------------------------------------------
-// icache_reset_skew_tb.sv : one domain's reset alone, with reset tree skew, at
-// offsets swept across a clock edge, on the registers and their APB3 bridge
+// icache_reset_skew_tb.sv : one domain's reset alone against skewed register delays
 // -----------------------------------------------------------------------------
 // The bench drives csr alone. Its handshake registers are compiled from bench
-// models of tmr_reg and sync_tmr, made from the RTL by
+// models of tmr_reg, sync_tmr and rst_sync, made from the RTL by
 // scripts/reset_skew_models.py, in which each instance sees its reset pin
-// after the delay that skew_of gives for its name (Instruction cache
-// specification, section Resets: nothing bounds the skew of a reset tree's
-// assertion). The delays follow the failure it looks for: the clk side's
-// acknowledge and response registers 0.15 ns after its request synchronizer,
-// the held command 0.3 ns after, and on the pclk side the acknowledge
-// synchronizer 0.15 ns after the request register.
+// after the delay that skew_of gives for its name, and each bit of a
+// tmr_reg's d input after the delay that data_skew_of gives for its name and
+// bit (Instruction cache specification, section Resets: nothing bounds the
+// skew of a reset tree's assertion). The models look the delays up at each
+// change, so each part sets its own. Parts A to C use the run's delays: the
+// clk side's acknowledge and response registers 0.15 ns after its request
+// synchronizer, the held command 0.3 ns after, and on the pclk side the
+// acknowledge synchronizer 0.15 ns after the request register. Parts D to G
+// start from zero delay everywhere. +parts=LETTERS chooses the parts.
 //
 // Part A: after one APB3 write (an odd number of transfers, so both toggles
 // rest at 1), prst_n falls alone at an offset before a clk edge, swept in
@@ -27,34 +29,47 @@
 // request register, whose reset +request_skew delays, may still hold 1 at
 // the first edge. No register may change, as in part A.
 //
-// Every failure prints a line that starts with 'RESET SKEW FAIL' and ends
-// the run with $error; the last line is 'RESET SKEW PASS' or
-// 'RESET SKEW FAIL' with the counts.
+// Part D: three writes (LOCK, CTRL, LOCK = 0x5) and an idle bus, then a pulse
+// of rst_n alone, 1 to 16 ns long at twelve phases across the pclk period,
+// and 100 ns and 400 ns long at the same phases with pclk at 5 MHz and
+// 2 MHz. Every register must hold its reset value, no command may pulse,
+// the bridge must not answer, and LOCK must then read 0.
+//
+// Part E: the bridge's copy of rst_n asserts 0.3 ns after the clk side's.
+// rst_n falls at offsets around the pclk edge that registers the answer to a
+// read, measured first by the same read undisturbed. A read of CTRL must
+// return ENABLE without error or 0 with an error, and a read of an unmapped
+// offset must return an error.
+//
+// Part F: the bits of LOCK's next state arrive 0, 0.1, 0.2 and 0.3 ns late.
+// prst_n falls at offsets around the clk edge that performs a write of
+// LOCK = 0xF, measured first by the same write undisturbed, and the master,
+// reset with the bridge, abandons the access. LOCK must end at 0x0 or 0xF,
+// no other register may change and the bridge must not answer.
+//
+// Part G: the bridge's error flag takes its next state 0.2 ns after its other
+// state bits. rst_n falls at offsets around the pclk edge that takes a write
+// of LOCK. The write must complete with an error and no effect, and the next
+// write must be performed once.
+//
+// Every failure prints a line that starts with 'RESET SKEW FAIL at'. Each
+// part ends with 'RESET SKEW PART x PASS' or 'RESET SKEW PART x FAIL', and
+// the run with 'RESET SKEW PASS' or 'RESET SKEW FAIL' and the counts; a
+// failed run ends with $error.
 `timescale 1ns / 1ps
 
 package icache_reset_skew_pkg;
 
-  // Delays in ns; +command_skew=NS changes the held command's
-  realtime clk_side_skew  = 0.15;
-  realtime pclk_side_skew = 0.15;
+  // Reset delays in ns, set by the bench for each part
+  realtime clk_side_skew      = 0.15;
+  realtime pclk_side_skew     = 0.15;
+  realtime command_skew       = 0.30;
+  realtime request_skew       = 0.0;
+  realtime clk_side_sync_skew = 0.0;
 
-  function automatic realtime command_skew();
-    real value;
-    if ($value$plusargs("command_skew=%f", value)) begin
-      return value;
-    end
-    return 0.30;
-  endfunction
-
-  // +request_skew=NS delays the reset of the pclk side's request register,
-  // within the 8 ns that the constraints allow a reset's assertion
-  function automatic realtime request_skew();
-    real value;
-    if ($value$plusargs("request_skew=%f", value)) begin
-      return value;
-    end
-    return 0.0;
-  endfunction
+  // Delays of d in ns, for LOCK's four bits and the bridge's error flag
+  realtime lock_data_skew [4] = '{0.0, 0.0, 0.0, 0.0};
+  realtime slverr_data_skew   = 0.0;
 
   function automatic bit ends_with(string text, string tail);
     if (tail.len() > text.len()) begin
@@ -63,7 +78,7 @@ package icache_reset_skew_pkg;
     return text.substr(text.len() - tail.len(), text.len() - 1) == tail;
   endfunction
 
-  // Reset delay of one handshake register, by its instance name
+  // Reset delay of one instance, by its name
   function automatic realtime skew_of(string path);
     if (ends_with(path, "u_dut.u_acknowledge") ||
         ends_with(path, "u_dut.u_response_slverr") ||
@@ -73,15 +88,39 @@ package icache_reset_skew_pkg;
     if (ends_with(path, "u_bridge.u_write") ||
         ends_with(path, "u_bridge.u_address") ||
         ends_with(path, "u_bridge.u_wdata")) begin
-      return command_skew();
+      return command_skew;
     end
     if (ends_with(path, "u_bridge.u_acknowledge_sync")) begin
       return pclk_side_skew;
     end
     if (ends_with(path, "u_bridge.u_request")) begin
-      return request_skew();
+      return request_skew;
+    end
+    if (ends_with(path, "u_bridge.u_clk_side_sync")) begin
+      return clk_side_sync_skew;
     end
     return 0.0;
+  endfunction
+
+  // Delay of one bit of a tmr_reg's d, by instance name and bit
+  function automatic realtime data_skew_of(string path, int bit_index);
+    if (ends_with(path, "u_dut.u_lock") && bit_index < 4) begin
+      return lock_data_skew[bit_index];
+    end
+    if (ends_with(path, "u_bridge.u_state") && bit_index == 0) begin
+      return slverr_data_skew;
+    end
+    return 0.0;
+  endfunction
+
+  function automatic void clear_skews();
+    clk_side_skew      = 0.0;
+    pclk_side_skew     = 0.0;
+    command_skew       = 0.0;
+    request_skew       = 0.0;
+    clk_side_sync_skew = 0.0;
+    lock_data_skew     = '{0.0, 0.0, 0.0, 0.0};
+    slverr_data_skew   = 0.0;
   endfunction
 
 endpackage
@@ -90,9 +129,8 @@ module icache_reset_skew_tb;
 
   import icache_pkg::*;
 
-  localparam realtime CLK_HALF  = 4.0;
-  localparam realtime PCLK_HALF = 20.0;
-  localparam realtime PCLK_LAG  = 1.3;
+  localparam realtime CLK_HALF = 4.0;
+  localparam realtime PCLK_LAG = 1.3;
 
   // Offsets of the reset's fall before the chosen edge, in ns
   localparam int      OFFSET_STEPS = 61;
@@ -106,12 +144,23 @@ module icache_reset_skew_tb;
   localparam realtime SHORT_STEP   = 1.0;
   localparam realtime SHORT_LOW    = 1.0;
 
+  // Part D: phases after a pclk edge and pulse widths, in ns
+  localparam int      PHASES       = 12;
+  localparam realtime PHASE_FIRST  = 1.0;
+  localparam int      WIDTHS       = 16;
+
+  // Parts F and G: offsets before the edge, in ns
+  localparam int      LOCK_STEPS   = 46;
+  localparam int      TAKE_STEPS   = 36;
+  localparam realtime TAKE_FIRST   = -0.05;
+
   // Register offsets (Instruction cache interface, register map)
   localparam logic [11:0] OFFSET_CTRL       = 12'h000;
   localparam logic [11:0] OFFSET_WINDOW     = 12'h008;
   localparam logic [11:0] OFFSET_LOCK       = 12'h00C;
   localparam logic [11:0] OFFSET_DESC3_ADDR = 12'h038;
   localparam logic [11:0] OFFSET_DESC3_CTRL = 12'h03C;
+  localparam logic [11:0] OFFSET_UNMAPPED   = 12'h010;
 
   // ---------------------------------------------------------------------------
   // Clocks, resets and the design
@@ -124,11 +173,14 @@ module icache_reset_skew_tb;
   logic scan_mode = 1'b0;
   logic clk_rst_n;
 
+  // Part D changes the pclk period
+  realtime pclk_half = 20.0;
+
   always #(CLK_HALF) clk = !clk;
 
   initial begin
     #(PCLK_LAG);
-    forever #(PCLK_HALF) pclk = !pclk;
+    forever #(pclk_half) pclk = !pclk;
   end
 
   logic        apb_psel    = 1'b0;
@@ -202,6 +254,9 @@ module icache_reset_skew_tb;
   int unsigned window_pulses = 0;
   int unsigned walk_pulses = 0;
   int unsigned answers = 0;
+  int unsigned transfers = 0;
+  int unsigned lock_changes = 0;
+  logic [NUM_WAYS-1:0] lock_seen;
 
   always @(posedge clk) begin
     if (cmd_invalidate_all === 1'b1) invalidate_pulses++;
@@ -213,6 +268,17 @@ module icache_reset_skew_tb;
     if (apb_pready === 1'b1) answers++;
   end
 
+  // The master counts its answered transfers since a reset last rose
+  always @(posedge rst_n or posedge prst_n) begin
+    transfers = 0;
+  end
+
+  // LOCK sampled between clk edges
+  always @(negedge clk) begin
+    if (cfg_lock !== lock_seen) lock_changes++;
+    lock_seen = cfg_lock;
+  end
+
   task automatic fail(string what);
     failures++;
     $display("RESET SKEW FAIL at %0.3f ns: %s", $realtime, what);
@@ -222,6 +288,49 @@ module icache_reset_skew_tb;
   function automatic logic [511:0] register_outputs();
     return {cfg_enable, cfg_window, cfg_lock, desc_line, desc_count, desc_way, desc_enable};
   endfunction
+
+  function automatic logic [511:0] outputs_except_lock();
+    return {cfg_enable, cfg_window, desc_line, desc_count, desc_way, desc_enable};
+  endfunction
+
+  function automatic bit reset_values();
+    return cfg_enable === 1'b1 && cfg_window === '0 && cfg_lock === '0 && desc_line === '0 &&
+           desc_count === '0 && desc_way === '0 && desc_enable === '0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Verdicts
+  // ---------------------------------------------------------------------------
+
+  string       part_name;
+  int unsigned part_cases;
+  int unsigned part_failed_cases;
+  int unsigned part_failures_before;
+  int unsigned total_cases = 0;
+
+  task automatic part_begin(string name);
+    part_name            = name;
+    part_cases           = 0;
+    part_failed_cases    = 0;
+    part_failures_before = failures;
+  endtask
+
+  task automatic case_end(string what, int unsigned failures_before);
+    part_cases++;
+    if (failures != failures_before) part_failed_cases++;
+    $display("RESET SKEW part %s %s: %s", part_name, what,
+             failures == failures_before ? "pass" : "FAIL");
+  endtask
+
+  task automatic part_end();
+    total_cases += part_cases;
+    if (failures == part_failures_before) begin
+      $display("RESET SKEW PART %s PASS: %0d cases", part_name, part_cases);
+    end else begin
+      $display("RESET SKEW PART %s FAIL: %0d of %0d cases failed, %0d failures", part_name,
+               part_failed_cases, part_cases, failures - part_failures_before);
+    end
+  endtask
 
   // ---------------------------------------------------------------------------
   // APB3 master
@@ -247,9 +356,64 @@ module icache_reset_skew_tb;
     end
     rdata  = apb_prdata;
     slverr = apb_pslverr;
+    transfers++;
     apb_psel    <= 1'b0;
     apb_penable <= 1'b0;
     apb_pwrite  <= 1'b0;
+  endtask
+
+  // The same access, for parts D to G. answer_edge counts the pclk edges
+  // after the one that starts the setup phase, up to the edge at which
+  // apb_pready rose. The master is reset with the bridge, so a fall of
+  // prst_n abandons the access at once.
+  task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic slverr,
+                              output int answer_edge, output bit abandoned);
+    int cycles = 1;
+    rdata       = '0;
+    slverr      = 1'b0;
+    answer_edge = 0;
+    abandoned   = 1'b0;
+    @(posedge pclk);
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= write;
+    apb_paddr   <= addr;
+    apb_pwdata  <= wdata;
+    @(posedge pclk or negedge prst_n);
+    if (prst_n === 1'b1) begin
+      apb_penable <= 1'b1;
+      do begin
+        @(posedge pclk or negedge prst_n);
+        cycles++;
+      end while (prst_n === 1'b1 && apb_pready !== 1'b1 && cycles < 50);
+    end
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= 1'b0;
+    if (prst_n !== 1'b1) begin
+      abandoned = 1'b1;
+      return;
+    end
+    if (apb_pready !== 1'b1) begin
+      fail($sformatf("no answer to the access of offset 0x%03h", addr));
+      return;
+    end
+    rdata       = apb_prdata;
+    slverr      = apb_pslverr;
+    answer_edge = cycles - 1;
+    transfers++;
+  endtask
+
+  task automatic normal_write(input logic [11:0] addr, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        slverr;
+    int          answer_edge;
+    bit          abandoned;
+    apb_transfer(1'b1, addr, wdata, rdata, slverr, answer_edge, abandoned);
+    if (abandoned || slverr !== 1'b0) begin
+      fail($sformatf("write of 0x%08h to offset 0x%03h not completed without error", wdata, addr));
+    end
   endtask
 
   // One write, with the pulse and register effect that it must have
@@ -307,11 +471,10 @@ module icache_reset_skew_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Parts A and B
+  // Parts A to C
   // ---------------------------------------------------------------------------
 
-  task automatic part_a(input realtime offset, input realtime low, input string part,
-                        input int kind);
+  task automatic part_a(input realtime offset, input realtime low, input int kind);
     realtime          edge_at;
     logic [511:0]     saved;
     int unsigned      invalidate_before;
@@ -345,14 +508,12 @@ module icache_reset_skew_tb;
     // answer and effect. A read here would make the number of transfers
     // before the next reset even.
 
-    $display("RESET SKEW part %s write %0d, offset %0.2f ns before a clk edge, %0.1f ns low: %s",
-             part, kind, offset, low,
-             failures == failures_before ? "pass" : "FAIL");
+    case_end($sformatf("write %0d, offset %0.2f ns before a clk edge, %0.1f ns low", kind, offset, low),
+             failures_before);
   endtask
 
   task automatic part_b(input int step, input int kind);
     realtime          offset = OFFSET_FIRST + step * OFFSET_STEP;
-    realtime          edge_at;
     int unsigned      invalidate_before;
     int unsigned      window_before;
     int unsigned      answers_before;
@@ -362,8 +523,9 @@ module icache_reset_skew_tb;
     repeat (8) @(posedge pclk);
     answers_before = answers;
 
-    edge_at = next_edge(PCLK_HALF, PCLK_LAG, 50.0);
-    #(edge_at - offset - $realtime);
+    // Fall before the second edge from here
+    @(posedge pclk);
+    #(2.0 * pclk_half - offset);
     rst_n = 1'b0;
     #(RESET_LOW);
     if (answers != answers_before) fail("the bridge answered with no access during rst_n");
@@ -379,45 +541,391 @@ module icache_reset_skew_tb;
       fail("a write was performed again through rst_n");
     end
 
-    $display("RESET SKEW part B write %0d, offset %0.2f ns before a pclk edge: %s", kind, offset,
-             failures == failures_before ? "pass" : "FAIL");
+    case_end($sformatf("write %0d, offset %0.2f ns before a pclk edge", kind, offset), failures_before);
+  endtask
+
+  task automatic lock_read_check();
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_access(1'b0, OFFSET_LOCK, 32'h0, rdata, slverr);
+    if (slverr !== 1'b0 || rdata[3:0] !== cfg_lock) fail("LOCK read after the prst_n steps does not match");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Part D: rst_n pulse with the bus idle
+  // ---------------------------------------------------------------------------
+
+  task automatic part_d(input realtime phase, input realtime width);
+    logic [31:0]      rdata;
+    logic             slverr;
+    int               answer_edge;
+    bit               abandoned;
+    int unsigned      invalidate_before;
+    int unsigned      window_before;
+    int unsigned      walk_before;
+    int unsigned      answers_before;
+    int unsigned      failures_before = failures;
+
+    // A reset returns both toggles to zero. An even number of transfers
+    // since then and three writes leave both at 1, with LOCK = 0x5 held.
+    if (transfers % 2 != 0) begin
+      apb_transfer(1'b0, OFFSET_LOCK, 32'h0, rdata, slverr, answer_edge, abandoned);
+    end
+    normal_write(OFFSET_LOCK, 32'h0000_000A);
+    normal_write(OFFSET_CTRL, 32'h0000_0003);
+    normal_write(OFFSET_LOCK, 32'h0000_0005);
+    repeat (4) @(posedge pclk);
+    if (cfg_lock !== 4'h5) fail("LOCK = 0x5 was not performed before the pulse");
+    answers_before = answers;
+
+    // Pulse
+    @(posedge pclk);
+    #(phase);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+    invalidate_before = invalidate_pulses;
+    window_before     = window_pulses;
+    walk_before       = walk_pulses;
+    repeat (8) @(posedge pclk);
+
+    if (!reset_values()) begin
+      fail($sformatf("registers not at reset values after rst_n: ENABLE %b, BASE 0x%02h, LOCK 0x%h, descriptor enables 0x%02h",
+                     cfg_enable, cfg_window, cfg_lock, desc_enable));
+    end
+    if (invalidate_pulses != invalidate_before) fail("INVALIDATE pulsed after rst_n rose");
+    if (window_pulses != window_before) fail("a WINDOW write was performed after rst_n rose");
+    if (walk_pulses != walk_before) fail("the walker was started after rst_n rose");
+    if (answers != answers_before) fail("the bridge answered with the bus idle");
+
+    apb_transfer(1'b0, OFFSET_LOCK, 32'h0, rdata, slverr, answer_edge, abandoned);
+    if (answer_edge > 0 && (slverr !== 1'b0 || rdata !== 32'h0)) begin
+      fail($sformatf("LOCK read 0x%08h with pslverr %b after rst_n, not 0 without error", rdata, slverr));
+    end
+
+    case_end($sformatf("pclk %0.0f MHz, rst_n low %0.1f ns from %0.2f ns after a pclk edge",
+                       500.0 / pclk_half, width, phase), failures_before);
+  endtask
+
+  task automatic set_pclk(input realtime half);
+    @(posedge pclk);
+    pclk_half = half;
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic run_part_d();
+    part_begin("D");
+    icache_reset_skew_pkg::clear_skews();
+    for (int phase = 0; phase < PHASES; phase++) begin
+      for (int width = 1; width <= WIDTHS; width++) begin
+        part_d(PHASE_FIRST + phase * 2.0 * pclk_half / PHASES, width);
+      end
+    end
+    set_pclk(100.0);
+    for (int phase = 0; phase < PHASES; phase++) begin
+      part_d(PHASE_FIRST + phase * 2.0 * pclk_half / PHASES, 100.0);
+    end
+    set_pclk(250.0);
+    for (int phase = 0; phase < PHASES; phase++) begin
+      part_d(PHASE_FIRST + phase * 2.0 * pclk_half / PHASES, 400.0);
+    end
+    set_pclk(20.0);
+    part_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Part E: rst_n at the answer edge of a read
+  // ---------------------------------------------------------------------------
+
+  task automatic part_e(input logic [11:0] addr, input realtime offset);
+    logic [31:0]      rdata;
+    logic             slverr;
+    int               answer_edge;
+    int               disturbed_edge;
+    bit               abandoned;
+    bit               mapped = addr == OFFSET_CTRL;
+    bit               answered;
+    int unsigned      failures_before = failures;
+
+    // Undisturbed read, for its answer edge
+    apb_transfer(1'b0, addr, 32'h0, rdata, slverr, answer_edge, abandoned);
+    if (mapped && (slverr !== 1'b0 || rdata !== 32'h1)) begin
+      fail($sformatf("undisturbed read of CTRL gave 0x%08h with pslverr %b", rdata, slverr));
+    end
+    if (!mapped && (slverr !== 1'b1 || rdata !== 32'h0)) begin
+      fail($sformatf("undisturbed read of offset 0x%03h gave 0x%08h with pslverr %b", addr, rdata, slverr));
+    end
+    repeat (2) @(posedge pclk);
+
+    // Same read, rst_n falling offset before its answer edge
+    fork
+      apb_transfer(1'b0, addr, 32'h0, rdata, slverr, disturbed_edge, abandoned);
+      begin
+        @(posedge pclk);
+        repeat (answer_edge - 1) @(posedge pclk);
+        #(2.0 * pclk_half - offset);
+        rst_n = 1'b0;
+        #(RESET_LOW);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (8) @(posedge pclk);
+
+    // A missing answer is reported by apb_transfer
+    answered = disturbed_edge > 0;
+    if (answered && mapped && !((slverr === 1'b1 && rdata === 32'h0) || (slverr === 1'b0 && rdata === 32'h1))) begin
+      fail($sformatf("read of CTRL across rst_n answered 0x%08h with pslverr %b", rdata, slverr));
+    end
+    if (answered && !mapped && (slverr !== 1'b1 || rdata !== 32'h0)) begin
+      fail($sformatf("read of offset 0x%03h across rst_n answered 0x%08h with pslverr %b", addr, rdata, slverr));
+    end
+
+    case_end($sformatf("read of 0x%03h, offset %0.2f ns before its answer edge %0d", addr, offset, answer_edge),
+             failures_before);
+  endtask
+
+  task automatic run_part_e();
+    part_begin("E");
+    icache_reset_skew_pkg::clear_skews();
+    icache_reset_skew_pkg::clk_side_sync_skew = 0.3;
+    for (int step = 0; step < OFFSET_STEPS; step++) begin
+      part_e(OFFSET_CTRL, OFFSET_FIRST + step * OFFSET_STEP);
+    end
+    for (int step = 0; step < OFFSET_STEPS; step++) begin
+      part_e(OFFSET_UNMAPPED, OFFSET_FIRST + step * OFFSET_STEP);
+    end
+    part_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Part F: prst_n at the edge that performs a write
+  // ---------------------------------------------------------------------------
+
+  task automatic part_f(input realtime offset);
+    logic [31:0]      rdata;
+    logic             slverr;
+    int               answer_edge;
+    bit               abandoned;
+    int               change_edge;
+    logic [511:0]     saved;
+    int unsigned      invalidate_before;
+    int unsigned      window_before;
+    int unsigned      walk_before;
+    int unsigned      answers_before;
+    int unsigned      failures_before = failures;
+
+    // Undisturbed write, counting clk edges from the setup edge to the one
+    // that loads LOCK
+    fork
+      normal_write(OFFSET_LOCK, 32'h0000_000F);
+      begin
+        @(posedge pclk);
+        change_edge = 0;
+        do begin
+          @(posedge clk);
+          change_edge++;
+          @(negedge clk);
+        end while (cfg_lock !== 4'hF && change_edge < 100);
+      end
+    join
+    if (cfg_lock !== 4'hF) fail("undisturbed write of LOCK = 0xF not performed");
+    normal_write(OFFSET_LOCK, 32'h0000_0000);
+    repeat (2) @(posedge pclk);
+    saved             = outputs_except_lock();
+    invalidate_before = invalidate_pulses;
+    window_before     = window_pulses;
+    walk_before       = walk_pulses;
+
+    // Same write, prst_n falling offset before that edge
+    fork
+      apb_transfer(1'b1, OFFSET_LOCK, 32'h0000_000F, rdata, slverr, answer_edge, abandoned);
+      begin
+        @(posedge pclk);
+        repeat (change_edge - 1) @(posedge clk);
+        #(2.0 * CLK_HALF - offset);
+        prst_n = 1'b0;
+        answers_before = answers;
+        #(RESET_LOW);
+        prst_n = 1'b1;
+      end
+    join
+    repeat (10) @(posedge pclk);
+
+    if (cfg_lock !== 4'h0 && cfg_lock !== 4'hF) fail($sformatf("LOCK ended at 0x%h, not 0x0 or 0xF", cfg_lock));
+    if (outputs_except_lock() !== saved) fail("a register other than LOCK changed through prst_n");
+    if (invalidate_pulses != invalidate_before) fail("INVALIDATE pulsed through prst_n");
+    if (window_pulses != window_before) fail("a WINDOW write was performed through prst_n");
+    if (walk_pulses != walk_before) fail("the walker was started through prst_n");
+    if (answers != answers_before) fail("the bridge answered after prst_n fell");
+
+    normal_write(OFFSET_LOCK, 32'h0000_0000);
+    repeat (4) @(posedge pclk);
+    if (cfg_lock !== 4'h0) fail("LOCK = 0 after prst_n not performed");
+
+    case_end($sformatf("write of LOCK, offset %0.2f ns before clk edge %0d", offset, change_edge),
+             failures_before);
+  endtask
+
+  task automatic run_part_f();
+    part_begin("F");
+    icache_reset_skew_pkg::clear_skews();
+    icache_reset_skew_pkg::lock_data_skew = '{0.0, 0.1, 0.2, 0.3};
+    normal_write(OFFSET_LOCK, 32'h0000_0000);
+    for (int step = 0; step < LOCK_STEPS; step++) begin
+      part_f(OFFSET_FIRST + step * OFFSET_STEP);
+    end
+    part_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Part G: rst_n at the edge that takes a write
+  // ---------------------------------------------------------------------------
+
+  task automatic part_g(input realtime offset);
+    logic [31:0]      rdata;
+    logic             slverr;
+    int               answer_edge;
+    bit               abandoned;
+    int unsigned      invalidate_before;
+    int unsigned      window_before;
+    int unsigned      walk_before;
+    int unsigned      changes_before;
+    int unsigned      failures_before = failures;
+
+    invalidate_before = invalidate_pulses;
+    window_before     = window_pulses;
+    walk_before       = walk_pulses;
+
+    // Write, rst_n falling offset before the first edge with psel high
+    fork
+      apb_transfer(1'b1, OFFSET_LOCK, 32'h0000_0005, rdata, slverr, answer_edge, abandoned);
+      begin
+        @(posedge pclk);
+        #(2.0 * pclk_half - offset);
+        rst_n = 1'b0;
+        #(RESET_LOW);
+        rst_n = 1'b1;
+      end
+    join
+    if (answer_edge > 0 && (slverr !== 1'b1 || rdata !== 32'h0)) begin
+      fail($sformatf("write of LOCK during rst_n answered 0x%08h with pslverr %b", rdata, slverr));
+    end
+    repeat (8) @(posedge pclk);
+    if (cfg_lock !== 4'h0) fail($sformatf("LOCK is 0x%h after rst_n, not 0", cfg_lock));
+    if (invalidate_pulses != invalidate_before || window_pulses != window_before ||
+        walk_pulses != walk_before) begin
+      fail("a command pulsed through rst_n");
+    end
+
+    // The next write is performed once
+    changes_before = lock_changes;
+    normal_write(OFFSET_LOCK, 32'h0000_0005);
+    repeat (4) @(posedge pclk);
+    if (cfg_lock !== 4'h5) fail("LOCK = 0x5 after rst_n not performed");
+    normal_write(OFFSET_LOCK, 32'h0000_0000);
+    repeat (8) @(posedge pclk);
+    if (cfg_lock !== 4'h0 || lock_changes - changes_before != 2) begin
+      fail($sformatf("LOCK changed %0d times in two writes after rst_n and ended at 0x%h",
+                     lock_changes - changes_before, cfg_lock));
+    end
+
+    case_end($sformatf("write of LOCK, offset %0.2f ns before the edge that takes it", offset), failures_before);
+  endtask
+
+  task automatic run_part_g();
+    part_begin("G");
+    icache_reset_skew_pkg::clear_skews();
+    icache_reset_skew_pkg::slverr_data_skew = 0.2;
+    for (int step = 0; step < TAKE_STEPS; step++) begin
+      part_g(TAKE_FIRST + step * OFFSET_STEP);
+    end
+    part_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Run
+  // ---------------------------------------------------------------------------
+
+  function automatic bit has_part(string parts, string name);
+    for (int index = 0; index < parts.len(); index++) begin
+      if (parts.substr(index, index) == name) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  realtime run_command_skew = 0.30;
+  realtime run_request_skew = 0.0;
+
+  // The run's delays for parts A to C
+  task automatic set_run_skews();
+    icache_reset_skew_pkg::clear_skews();
+    icache_reset_skew_pkg::clk_side_skew  = 0.15;
+    icache_reset_skew_pkg::pclk_side_skew = 0.15;
+    icache_reset_skew_pkg::command_skew   = run_command_skew;
+    icache_reset_skew_pkg::request_skew   = run_request_skew;
   endtask
 
   initial begin : run
-    logic [31:0] rdata;
-    logic        slverr;
-    $display("RESET SKEW delays: clk side %0.2f ns, held command %0.2f ns, pclk side %0.2f ns, request %0.2f ns",
-             icache_reset_skew_pkg::clk_side_skew, icache_reset_skew_pkg::command_skew(),
-             icache_reset_skew_pkg::pclk_side_skew, icache_reset_skew_pkg::request_skew());
+    real   value;
+    string parts;
+
+    // +command_skew=NS delays the held command's reset, +request_skew=NS
+    // the pclk side's request register's (within the 8 ns that the
+    // constraints allow a reset's assertion)
+    if ($value$plusargs("command_skew=%f", value)) run_command_skew = value;
+    if ($value$plusargs("request_skew=%f", value)) run_request_skew = value;
+    if (!$value$plusargs("parts=%s", parts)) parts = "ABCDEFG";
+    set_run_skews();
+    $display("RESET SKEW run of parts %s, delays of parts A to C: clk side %0.2f ns, held command %0.2f ns, pclk side %0.2f ns, request %0.2f ns",
+             parts, icache_reset_skew_pkg::clk_side_skew, icache_reset_skew_pkg::command_skew,
+             icache_reset_skew_pkg::pclk_side_skew, icache_reset_skew_pkg::request_skew);
     #(50.0);
     rst_n  = 1'b1;
     prst_n = 1'b1;
     repeat (6) @(posedge pclk);
 
-    for (int step = 0; step < OFFSET_STEPS; step++) begin
-      for (int kind = 0; kind < 4; kind++) begin
-        part_a(OFFSET_FIRST + step * OFFSET_STEP, RESET_LOW, "A", kind);
+    // Part D last, since it changes the pclk period
+    if (has_part(parts, "A")) begin
+      part_begin("A");
+      set_run_skews();
+      for (int step = 0; step < OFFSET_STEPS; step++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          part_a(OFFSET_FIRST + step * OFFSET_STEP, RESET_LOW, kind);
+        end
       end
+      if (!has_part(parts, "C")) lock_read_check();
+      part_end();
     end
-    for (int step = 0; step < SHORT_STEPS; step++) begin
-      for (int kind = 0; kind < 4; kind++) begin
-        part_a(SHORT_FIRST + step * SHORT_STEP, SHORT_LOW, "C", kind);
+    if (has_part(parts, "C")) begin
+      part_begin("C");
+      set_run_skews();
+      for (int step = 0; step < SHORT_STEPS; step++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          part_a(SHORT_FIRST + step * SHORT_STEP, SHORT_LOW, kind);
+        end
       end
+      lock_read_check();
+      part_end();
     end
-    apb_access(1'b0, OFFSET_LOCK, 32'h0, rdata, slverr);
-    if (slverr !== 1'b0 || rdata[3:0] !== cfg_lock) fail("LOCK read after the prst_n steps does not match");
-    for (int step = 0; step < OFFSET_STEPS; step++) begin
-      for (int kind = 0; kind < 4; kind++) begin
-        part_b(step, kind);
+    if (has_part(parts, "B")) begin
+      part_begin("B");
+      set_run_skews();
+      for (int step = 0; step < OFFSET_STEPS; step++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          part_b(step, kind);
+        end
       end
+      part_end();
     end
+    if (has_part(parts, "E")) run_part_e();
+    if (has_part(parts, "F")) run_part_f();
+    if (has_part(parts, "G")) run_part_g();
+    if (has_part(parts, "D")) run_part_d();
 
     if (failures == 0) begin
-      $display("RESET SKEW PASS: %0d offsets of prst_n, %0d of rst_n and %0d of a short prst_n, four writes each",
-               OFFSET_STEPS, OFFSET_STEPS, SHORT_STEPS);
+      $display("RESET SKEW PASS: parts %s, %0d cases", parts, total_cases);
     end else begin
-      $display("RESET SKEW FAIL: %0d failures in %0d offsets of prst_n, %0d of rst_n and %0d of a short prst_n, four writes each",
-               failures, OFFSET_STEPS, OFFSET_STEPS, SHORT_STEPS);
+      $display("RESET SKEW FAIL: %0d failures in parts %s, %0d cases", failures, parts, total_cases);
       $error("reset skew bench failed");
     end
     $finish;
@@ -425,7 +933,7 @@ module icache_reset_skew_tb;
 
   // A bound on the run
   initial begin
-    #(2_000_000.0);
+    #(10_000_000.0);
     $display("RESET SKEW FAIL: time-out");
     $error("reset skew bench timed out");
     $finish;

@@ -2818,11 +2818,17 @@ module icache_tb;
           release_clk_reset();
         end
       join
-      // An access waiting when rst_n falls ends within three pclk cycles; the
-      // task returns one falling pclk edge after pready
-      if (done_time > fall_time + 4.5 * 40.13) begin
+      // rst_n falls before the edge that takes the access, so the bridge
+      // sends it before its view of rst_n is asserted and the clk domain
+      // answers it with an error, with the usual wait states; the task
+      // returns one falling pclk edge after pready
+      if (done_time > fall_time + 8.5 * 40.13) begin
         fail($sformatf("APB access ended %0.1f ns after rst_n fell (variant %0d)",
                        done_time - fall_time, variant));
+      end
+      if (!slverr || (variant >= 4 && data !== 32'h0)) begin
+        fail($sformatf("APB access cut by rst_n answered pslverr %b, data %08h (variant %0d)",
+                       slverr, data, variant));
       end
       cycles(150);
       reg_expect(REG_LOCK, 32'h0, $sformatf("LOCK after rst_n cut a transfer (variant %0d)", variant));
@@ -3251,13 +3257,15 @@ module icache_tb;
     apb_expect_reset();
     apb_expect_all("after back-to-back refusals");
 
-    // One burst across the end of rst_n. The bridge's view of rst_n is
-    // released at the second or third pclk edge after the rise, and refuses
-    // an access phase that begins at that edge or before it.
+    // One burst across the end of rst_n, from the first pclk edge after the
+    // bridge's view of rst_n is asserted. The view is released at the third
+    // or fourth pclk edge after the rise, and the bridge refuses an access
+    // phase that begins at that edge or before it.
     for (int variant = 0; variant < 6; variant++) begin
       @(posedge pclk);
       #7.0;
       rst_n = 1'b0;
+      @(posedge pclk);
       apb_expect_reset();
       apb_random_items(20);
       fork
@@ -3266,7 +3274,7 @@ module icache_tb;
           repeat (2 + variant / 2) @(posedge pclk);
           repeat (variant % 2 + 1) @(posedge clk);
           release_clk_reset();
-          repeat (2) @(posedge pclk);
+          repeat (3) @(posedge pclk);
           refused_until = $realtime;
           repeat (2) @(posedge pclk);
           performed_from = $realtime;

@@ -19,7 +19,7 @@ module icache_upset_tb;
   localparam int GROUP_BITS = 154;
   localparam int DATA_LSB   = 26;
 
-  localparam int TARGETS    = 118;
+  localparam int TARGETS    = 124;
   localparam int FLIP_BITS  = 2048;
 
   localparam int KIND_REG   = 0;
@@ -85,8 +85,9 @@ module icache_upset_tb;
       fail($sformatf("upset list has %0d targets, the bench %0d", targets_listed, TARGETS));
     end
     expect_target(TARGETS - 6, KIND_SYNC, "u_csr.u_request_sync");
-    expect_target(TARGETS - 4, KIND_RESET, "u_rst_sync");
-    expect_target(TARGETS - 3, KIND_RESET, "u_csr.u_prst_sync");
+    expect_target(TARGETS - 5, KIND_SYNC, "u_csr.u_link_sync");
+    expect_target(TARGETS - 4, KIND_SYNC, "u_csr.u_bridge.u_acknowledge_sync");
+    expect_target(TARGETS - 3, KIND_RESET, "u_rst_sync");
     expect_target(TARGETS - 2, KIND_RESET, "u_csr.u_bridge.u_prst_sync");
     expect_target(TARGETS - 1, KIND_RESET, "u_csr.u_bridge.u_clk_side_sync");
     $display("UPSET targets %0d", targets_listed);
@@ -341,8 +342,8 @@ module icache_upset_tb;
   // Each reset falls in mid-traffic, then with every port idle. Copy c of
   // every target is flipped before the first edge in reset, and again after
   // each edge while the reset is held. The bench checks that every output
-  // stays 0. A reset returns the register request toggle to 0, so the read
-  // before each later reset leaves it at 1 when the reset falls.
+  // stays 0. The read before each reset inverts the register request
+  // toggle, which a clk reset keeps, so the resets see both of its values.
   task automatic held_clk_reset(int copy);
     logic [31:0] status;
     u_bench.reg_read(u_bench.REG_STATUS, status);
@@ -420,19 +421,19 @@ module icache_upset_tb;
   task automatic release_upsets();
     int target;
     start_traffic(16'h60);
-    for (int index = 0; index < 4; index++) begin
-      target = TARGETS - 4 + index;
+    for (int index = 0; index < 3; index++) begin
+      target = TARGETS - 3 + index;
       for (int copy = 0; copy < 3; copy++) begin
         for (int stage = 1; stage <= 2; stage++) begin
           u_bench.cycles(150);
           // u_rst_sync and the bridge's view of rst_n follow rst_n, the
-          // other two prst_n
-          if (index == 0 || index == 3) begin
+          // bridge's own reset synchronizer prst_n
+          if (index != 1) begin
             @(posedge u_bench.clk);
             #(u_bench.clk_period_ns * 0.3);
             u_bench.rst_n = 1'b0;
             u_bench.cycles(6);
-            if (index == 3) begin
+            if (index == 2) begin
               repeat (3) @(posedge u_bench.pclk);
             end
             u_bench.release_clk_reset();
