@@ -207,39 +207,64 @@ bench-upset-mutant: $(BENCH_CELLS)
 # ------------------------------------------------------------------------------
 
 # tb/icache_reset_skew_tb.sv drives csr alone, in Poppy (timed delays), with
-# bench models of tmr_reg and sync_tmr (scripts/reset_skew_models.py) whose
-# reset pins see their reset late. Three runs, named held command delay and
-# request register delay in ns: the held command's reset 0.3 ns or 0.05 ns
-# after the request synchronizer's, and the pclk side's request register's
-# reset 6 ns late with the held command's 0.3 ns. reset-skew passes when
-# every run ends with RESET SKEW PASS; reset-skew-planted runs release 2.0's
-# handshake (tests/cases/reset_handshake_release20.patch, applied to a copy
-# of the RTL) and passes only when both runs end with the bench's own failure
-# summary, so a build error or crash is never taken as a caught fault, in
-# every run.
-RESET_SKEW_DIR   := build/reset_skew
-RESET_SKEW_PLANT := tests/cases/reset_handshake_release20.patch
-RESET_SKEW_RUNS  := 0.30_0.0 0.05_0.0 0.30_6.0
+# bench models of tmr_reg, sync_tmr and rst_sync (scripts/reset_skew_models.py)
+# whose reset pins, and a tmr_reg's d bits, see their inputs late. Three runs
+# of parts A to C, named held command delay and request register delay in
+# ns: the held command's reset 0.3 ns or 0.05 ns after the request
+# synchronizer's, and the pclk side's request register's reset 6 ns late
+# with the held command's 0.3 ns. One run of parts D to G, the handshake
+# run, in which each part sets its own delays: an rst_n pulse with the bus
+# idle after three writes (D), rst_n at the edge that registers a read's
+# answer with the bridge's copy of rst_n 0.3 ns late (E), prst_n at the clk
+# edge that performs a write of LOCK whose bits arrive 0 to 0.3 ns apart
+# (F), and rst_n at the edge that takes a write with the bridge's error flag
+# 0.2 ns late (G). reset-skew passes when every run ends with RESET SKEW
+# PASS. reset-skew-planted runs parts A to C on release 2.0's handshake
+# (tests/cases/reset_handshake_release20.patch, applied to a copy of the
+# RTL) and passes only when every run ends with the bench's own failure
+# summary, so a build error or crash is never taken as a caught fault.
+# reset-skew-planted-release21 runs the handshake run on release 2.1's
+# handshake (tests/cases/reset_handshake_release21.patch) and passes only
+# when each of parts D to G ends with its own failure summary.
+RESET_SKEW_DIR       := build/reset_skew
+RESET_SKEW_PLANT     := tests/cases/reset_handshake_release20.patch
+RESET_SKEW_RUNS      := 0.30_0.0 0.05_0.0 0.30_6.0
+RESET_SKEW_PLANT21   := tests/cases/reset_handshake_release21.patch
 
 # Arguments: run folder, RTL folder
-define reset_skew_runs
+define reset_skew_models
 rm -rf $(1)/models $(1)/runs; mkdir -p $(1)/runs; \
 python3 scripts/reset_skew_models.py $(2) $(1)/models || exit 1; \
 printf '%s\n' $(2)/icache_pkg.sv tb/icache_reset_skew_tb.sv $(1)/models/tmr_reg.sv \
-  $(1)/models/sync_tmr.sv $(2)/tmr_voter.sv $(2)/rst_sync.sv $(2)/apb_bridge.sv $(2)/csr.sv \
-  $(firstword $(BENCH_CELLS)) > $(1)/files.f; \
+  $(1)/models/sync_tmr.sv $(1)/models/rst_sync.sv $(2)/rst_sample.sv $(2)/tmr_voter.sv $(2)/apb_bridge.sv \
+  $(2)/csr.sv \
+  $(firstword $(BENCH_CELLS)) > $(1)/files.f
+endef
+
+# Arguments: run folder
+define reset_skew_runs
 for run in $(RESET_SKEW_RUNS); do \
-  poppy sim -f $(1)/files.f --top icache_reset_skew_tb +command_skew=$${run%_*} +request_skew=$${run#*_} \
-    > $(1)/runs/$$run.log 2>&1; \
+  poppy sim -f $(1)/files.f --top icache_reset_skew_tb +parts=ABC \
+    +command_skew=$${run%_*} +request_skew=$${run#*_} > $(1)/runs/$$run.log 2>&1; \
   echo $$? > $(1)/runs/$$run.rc; \
-  echo "held command $${run%_*} ns and request register $${run#*_} ns late: exit $$(cat $(1)/runs/$$run.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/$$run.log | tail -1)"; \
+  echo "parts A to C, held command $${run%_*} ns and request register $${run#*_} ns late: exit $$(cat $(1)/runs/$$run.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/$$run.log | tail -1)"; \
 done
 endef
 
-.PHONY: reset-skew reset-skew-planted
+# Arguments: run folder
+define reset_skew_handshake_run
+poppy sim -f $(1)/files.f --top icache_reset_skew_tb +parts=DEFG > $(1)/runs/handshake.log 2>&1; \
+echo $$? > $(1)/runs/handshake.rc; \
+grep -E '^RESET SKEW PART ' $(1)/runs/handshake.log; \
+echo "parts D to G: exit $$(cat $(1)/runs/handshake.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/handshake.log | tail -1)"
+endef
+
+.PHONY: reset-skew reset-skew-planted reset-skew-planted-release21
 reset-skew: $(firstword $(BENCH_CELLS))
-	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/design,rtl)
-	@for run in $(RESET_SKEW_RUNS); do \
+	@$(call reset_skew_models,$(RESET_SKEW_DIR)/design,rtl)
+	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/design)
+	@$(call reset_skew_handshake_run,$(RESET_SKEW_DIR)/design)
+	@for run in $(RESET_SKEW_RUNS) handshake; do \
 	  log=$(RESET_SKEW_DIR)/design/runs/$$run.log; \
 	  if [ "$$(cat $(RESET_SKEW_DIR)/design/runs/$$run.rc)" != 0 ] || \
 	     ! tail -3 $$log | grep -q '^RESET SKEW PASS:'; then \
@@ -247,13 +272,17 @@ reset-skew: $(firstword $(BENCH_CELLS))
 	    echo "reset skew FAIL: run $$run, log $$log"; exit 1; \
 	  fi; \
 	done; \
+	if [ "$$(grep -c '^RESET SKEW PART [DEFG] PASS:' $(RESET_SKEW_DIR)/design/runs/handshake.log)" != 4 ]; then \
+	  echo "reset skew FAIL: parts D to G did not all pass, log $(RESET_SKEW_DIR)/design/runs/handshake.log"; exit 1; \
+	fi; \
 	echo "reset skew PASS: every run"
 
 reset-skew-planted: $(firstword $(BENCH_CELLS))
 	@rm -rf $(RESET_SKEW_DIR)/planted/rtl; mkdir -p $(RESET_SKEW_DIR)/planted; \
 	cp -r rtl $(RESET_SKEW_DIR)/planted/rtl; \
 	patch -s -p1 -d $(RESET_SKEW_DIR)/planted < $(RESET_SKEW_PLANT) || exit 1
-	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/planted,$(RESET_SKEW_DIR)/planted/rtl)
+	@$(call reset_skew_models,$(RESET_SKEW_DIR)/planted,$(RESET_SKEW_DIR)/planted/rtl)
+	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/planted)
 	@for run in $(RESET_SKEW_RUNS); do \
 	  log=$(RESET_SKEW_DIR)/planted/runs/$$run.log; \
 	  if [ "$$(cat $(RESET_SKEW_DIR)/planted/runs/$$run.rc)" = 0 ] || \
@@ -264,3 +293,29 @@ reset-skew-planted: $(firstword $(BENCH_CELLS))
 	  grep -m2 '^RESET SKEW FAIL at' $$log; \
 	done; \
 	echo "planted case $(notdir $(RESET_SKEW_PLANT)): caught in every run, as expected"
+
+# Each part must print its own failure summary, with failure lines between
+# the summary of the part before and its own.
+reset-skew-planted-release21: $(firstword $(BENCH_CELLS))
+	@rm -rf $(RESET_SKEW_DIR)/release21/rtl; mkdir -p $(RESET_SKEW_DIR)/release21; \
+	cp -r rtl $(RESET_SKEW_DIR)/release21/rtl; \
+	patch -s -p1 -d $(RESET_SKEW_DIR)/release21 < $(RESET_SKEW_PLANT21) || exit 1
+	@$(call reset_skew_models,$(RESET_SKEW_DIR)/release21,$(RESET_SKEW_DIR)/release21/rtl)
+	@$(call reset_skew_handshake_run,$(RESET_SKEW_DIR)/release21)
+	@log=$(RESET_SKEW_DIR)/release21/runs/handshake.log; \
+	if [ "$$(cat $(RESET_SKEW_DIR)/release21/runs/handshake.rc)" = 0 ] || \
+	   ! grep -q '^RESET SKEW FAIL: [0-9]* failures' $$log; then \
+	  echo "planted case release 2.1: not caught, log $$log"; exit 1; \
+	fi; \
+	for part in D E F G; do \
+	  if ! grep -q "^RESET SKEW PART $$part FAIL: [0-9]* of [0-9]* cases failed" $$log; then \
+	    echo "planted case release 2.1: part $$part did not fail, log $$log"; exit 1; \
+	  fi; \
+	  lines=$$(awk -v part=$$part '/^RESET SKEW FAIL at/ { failed[count++] = $$0 } \
+	    /^RESET SKEW PART / { if ($$4 == part) for (line = 0; line < count && line < 2; line++) print failed[line]; count = 0 }' $$log); \
+	  if [ -z "$$lines" ]; then \
+	    echo "planted case release 2.1: part $$part has no failure line, log $$log"; exit 1; \
+	  fi; \
+	  echo "$$lines"; \
+	done; \
+	echo "planted case release 2.1: caught by parts D, E, F and G, as expected"
