@@ -1946,7 +1946,7 @@ paths can give it. The routed lead is planned between 0.45 and 0.5 ns: the
 trims are set on the tree's timing before routing, routing moves the
 arrivals by a few hundredths of a nanosecond (0.45 ns on ``icache_27``,
 0.42 ns on release 1.2's ECO layout, 0.474 ns on ``icache_38``, 0.427 ns on
-``icache_39``), and at
+``icache_39``, 0.401 ns on ``icache_40``), and at
 0.45 ns the cycle 4 budget still leaves 1.11 ns, while hold into the macros
 gains what the lead loses. Sign-off's slack check times the routed lead
 itself, so a lead inside the band needs no further trim. The constraints are then read again, so that the port
@@ -1955,7 +1955,7 @@ delays count from that mean, and setup and then hold are repaired.
 ``pclk`` feeds only the APB3 bridge, near the west edge. It runs as a trunk to
 one tap, under which the tree builder balances its 261 registers.
 
-The routed layout of release 2.1 (run ``icache_39``) gives the figures below, from the
+The routed layout of release 2.2 (run ``icache_40``) gives the figures below, from the
 corner-scaled extraction, as ``make clock-report`` measures them one corner
 at a time. Port registers are those that a fetch port reaches or is reached
 from; skew is the spread from the earliest to the latest sink of a region.
@@ -1963,18 +1963,19 @@ from; skew is the spread from the earliest to the latest sink of a region.
 ==================================  ==========  ==========  ==========
 Figure                              Slow        Typical     Fast
 ==================================  ==========  ==========  ==========
-Port register arrival, mean         3.368 ns    2.075 ns    1.354 ns
-Port register skew                  0.362 ns    0.224 ns    0.145 ns
-Macros ahead of the register mean   0.427 ns    0.241 ns    0.133 ns
-Skew of the middle band             0.542 ns    0.346 ns    0.213 ns
-``pclk`` register arrival, mean     0.803 ns    0.513 ns    0.351 ns
+Port register arrival, mean         3.340 ns    2.063 ns    1.350 ns
+Port register skew                  0.401 ns    0.237 ns    0.147 ns
+Macros ahead of the register mean   0.401 ns    0.219 ns    0.115 ns
+Skew of the middle band             0.470 ns    0.283 ns    0.166 ns
+``pclk`` register arrival, mean     1.938 ns    1.219 ns    0.829 ns
 ==================================  ==========  ==========  ==========
 
-The macros lead by 0.427 ns at the slow corner, 0.023 ns below the planned
-band of 0.45 to 0.5 ns, as release 1.2's ECO layout did (0.42 ns); no
+The macros lead by 0.401 ns at the slow corner, 0.049 ns below the planned
+band of 0.45 to 0.5 ns (``icache_39``: 0.427 ns, ``icache_38``: 0.474 ns); no
 further trim was made. Sign-off's slack check, which times the routed lead,
-passes every item on ``icache_39`` (run ``slack_39``). Release 2.0's layout
-``icache_38`` led by 0.474 ns.
+passes every item on ``icache_40`` (run ``rec5``). The ``pclk`` tree reaches
+273 registers, 1.1 ns later than on ``icache_39`` at slow, which the 40 ns
+period and the APB3 budgets of 18 ns absorb.
 
 
 Power grid
