@@ -198,9 +198,9 @@ cat "$LOG_DIR"/results_*.txt | tee "$LOG_DIR/results.txt"
 passed=$(grep -c '^PASS' "$LOG_DIR/results.txt")
 failed=$(grep -c '^FAIL' "$LOG_DIR/results.txt")
 listed=$(grep -c '^MISS' "$LOG_DIR/results.txt")
-# One step before the lanes, five in the function lane and twenty-three in
+# One step before the lanes, five in the function lane and twenty-four in
 # the layout lane: a lane that ended early leaves the count short
-expected=29
+expected=30
 total=$((passed + failed + listed))
 echo "$passed passed, $failed failed, $((SECONDS - ci_start)) s"
 if [ "$listed" -gt 0 ]; then
