@@ -10,21 +10,21 @@ cluster fabric on its south side. These notes give what the cluster top needs
 to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
-Release 2.1 goes out from layout ``icache_39`` (flow variant ``base``), a new
-layout of the release 2.1 RTL. It differs from release 2.0 only in the
-register handshake between ``clk`` and ``pclk``, where a reset of one domain
-alone now clears the other side's handshake flops at that side's clock
-edges. Each data bank's response bus takes a fill's group from a register
-in the bank, and the SRAM enable hold of release 1.2 is part of the RTL, so
-the release has no ECO stage. The layout was placed without placement
-regions. Its outline, layers and power grid are those of release 2.0. Its
-pins keep their names, edges and layers, but some of them lie at other
-positions along their edges (section 2), so the pin map is generated again
-from the abstract of ``icache_39``.
+Release 2.2 goes out from layout ``icache_40`` (flow variant ``base``), a new
+layout of the release 2.2 RTL. It differs from release 2.1 only in the
+register handshake between ``clk`` and ``pclk``, in which no flop that the
+other domain reads has a reset except the bridge's link flag. Each data
+bank's response bus takes a fill's group from a register in the bank, and
+the SRAM enable hold of release 1.2 is part of the RTL, so the release has no
+ECO stage. The layout was placed without placement regions. Its outline,
+layers and power grid are those of release 2.0. Its pins keep their names,
+edges and layers, but most of them lie at other positions along their edges
+(section 2), so the pin map is generated again from the abstract of
+``icache_40``.
 
-Every figure of these notes is taken from layout ``icache_39`` or from its
-hand-off views, which ``make views`` builds (views run ``views_39``). Each
-figure names its run, either a make target run on ``icache_39`` or the
+Every figure of these notes is taken from layout ``icache_40`` or from its
+hand-off views, which ``make views`` builds (views run ``views_40``). Each
+figure names its run, either a make target run on ``icache_40`` or the
 release sign-off run on it. Each kind of figure stands in one table, so that
 the tables can be refreshed from the final layout.
 
@@ -41,8 +41,8 @@ File                        Contents
 ==========================  =================================================================
 ``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
 ``icache.v``                Final netlist with scan and voter cells, without physical-only
-                            cells (151,063 filler cells and 46 antenna diodes left out,
-                            136,015 instances kept)
+                            cells (151,752 filler cells and 89 antenna diodes left out,
+                            135,290 instances kept)
 ``icache.lef``              Abstract: outline, signal and supply pins, obstructions
 ``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
 ``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
@@ -59,21 +59,21 @@ The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
 the platform's rules, which is how sign-off extracts it. Each corner's file
 scales that capacitance through its ``C_UNIT`` line (1.12 at slow, 1.0 at
 typical, 0.88 at fast), with resistance unchanged, as sign-off does. Each
-file of run ``views_39`` holds 136,790 nets. They were not compared with a
+file of run ``views_40`` holds 136,064 nets. They were not compared with a
 sign-off run's SPEF. The layout tool's own extraction differs from
 sign-off's and is not used.
 
-The SPEF holds the 46 antenna diodes (``ANTENNA_1`` to ``ANTENNA_46``) that
+The SPEF holds the 89 antenna diodes (``ANTENNA_1`` to ``ANTENNA_89``) that
 the netlist leaves out, so a timer that reads both warns about them and drops
-their pin load (about 1.1 fF each). Of the drivers, 35 have no parasitics,
+their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics,
 because their nets have no load. They are the 19 unused inputs
 (``fetchP_req_addr[3:0]``, ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``),
 read data bits 13 to 15 of each of the four companion macros, which are
-written as zero and never read, and four clock buffers (``clk_tree_4_5``,
-``clk_tree_4_9``, ``clk_tree_4_25`` and ``clk_tree_4_28``, each
-``sg13g2_buf_8``), found by a query of the final database for signal nets
+written as zero and never read, and five clock buffers (``clk_tree_4_5``,
+``clk_tree_4_9``, ``clk_tree_4_21``, ``clk_tree_4_25`` and ``clk_tree_4_28``,
+each ``sg13g2_buf_8``), found by a search of the final DEF for signal nets
 with a driver alone. Release 1.2 had removed four such clock buffers in its
-ECO, and releases 2.0 and 2.1 have no ECO stage.
+ECO, and releases 2.0 to 2.2 have no ECO stage.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -84,11 +84,10 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. On the views of run ``views_39``,
+and every other instance kept. On the views of run ``views_40``,
 ``make views-check`` passed all 62 items. ``make views-check-planted`` shows
-each kind of its checks failing on a planted fault; in the own checks of the
-release clone (README) each of its five planted cases failed as it should,
-naming the planted item.
+each kind of its checks failing on a planted fault; on the same views each of
+its five planted cases failed as it should, naming the planted item.
 
 Views scripts
 -------------
@@ -129,28 +128,27 @@ Instruction cache pin map, which ``make pin-table`` generates from the
 abstract.
 
 The flow places the pins within each interface's span once the macros are
-placed, so a new netlist moves them along the edge. Compared with release 2.0
-(final DEF of ``icache_38``, rebuilt from commit 0359640 with ``make
-layout`` to the same MD5), every pin of ``icache_39`` has the same name,
+placed, so a new netlist moves them along the edge. Compared with release 2.1
+(final DEF of ``icache_39``), every pin of ``icache_40`` has the same name,
 direction, layer, shape and edge, by a comparison of the two DEFs' pins (a
-short script, not committed). Of the 973 signal pins, 590 lie at another
-position; ``fetch0``, ``fetch1``, ``clk``, ``pclk`` and ``rst_n`` are where
-they were. The cluster's wiring to the block must therefore follow the pin
-map of release 2.1. The moves are listed below by interface.
+short script, not committed). Of the 973 signal pins, 717 lie at another
+position; ``fetch0``, ``clk`` and ``rst_n`` are where they were. The
+cluster's wiring to the block must therefore follow the pin map of release
+2.2. The moves are listed below by interface.
 
 ===========  =====  ==========================================  =================
-Interface    Moved  Span in release 2.1 (um)                    Largest move (um)
+Interface    Moved  Span in release 2.2 (um)                    Largest move (um)
 ===========  =====  ==========================================  =================
 ``fetch0``   0      x = 30.72 to 967.68, unchanged              0
-``fetch1``   0      x = 988.80 to 1925.76, unchanged            0
-``fetch2``   157    x = 1946.88 to 2883.84, unchanged           179.52
-``fetch3``   173    x = 2904.96 to 3841.92, unchanged           199.68
-``axi_*``    122    x = 1773.12 to 2103.36, unchanged           194.88
-``snoop_*``  30     x = 1769.28 to 2040.96                      255.36
-``apb_*``    74     y = 1055.88 to 1241.52, unchanged           85.68
-``scan_*``   33     y = 810.60 to 1120.56                       30.24
-``pclk``     0      y = 1121.40                                 0
-``prst_n``   1      y = 1118.88                                 53.76
+``fetch1``   169    x = 988.80 to 1925.76, unchanged            162.24
+``fetch2``   142    x = 1946.88 to 2883.84, unchanged           613.44
+``fetch3``   164    x = 2904.96 to 3841.92, unchanged           720.96
+``axi_*``    128    x = 1769.28 to 2103.36                      257.28
+``snoop_*``  30     x = 1776.00 to 2016.96                      209.28
+``apb_*``    80     y = 1055.88 to 1241.52, unchanged           101.64
+``scan_*``   2      y = 810.60 to 1215.48                       95.76
+``pclk``     1      y = 1170.96                                 49.56
+``prst_n``   1      y = 1196.16                                 77.28
 ===========  =====  ==========================================  =================
 
 The abstract blocks every layer over the whole die, except the gaps at the
@@ -158,12 +156,12 @@ supply strap ends (section 4), so the cluster's wires reach the block only at
 its pins. ``make views-check`` compares every pin of the abstract with the
 final DEF (name, direction, layer, shapes within 0.005 um and edge), the
 outline, and the obstructions at 18,164 sample points of each layer. The
-views of run ``views_39`` passed all 975 pins, the two supply pins included
+views of run ``views_40`` passed all 975 pins, the two supply pins included
 (696 on the north edge and 158 on the south edge on Metal2, 119 on the west
 edge on Metal3).
 
 The layout holds filler cells and the flow's metal fill on every layer from
-Metal1 to TopMetal2 (193,431 fill shapes in the final DEF of ``icache_39``).
+Metal1 to TopMetal2 (185,716 fill shapes in the final DEF of ``icache_40``).
 
 
 Clocks
@@ -175,7 +173,7 @@ The clocks enter on the west edge at the pins below, on Metal3.
 Pin         Position (um)  Frequency    Relation
 ==========  =============  ===========  ==============================================
 ``clk``     y = 1005.48    125 MHz      Core clock, twice the SDRAM clock
-``pclk``    y = 1121.40    25 MHz       Asynchronous to ``clk``
+``pclk``    y = 1170.96    25 MHz       Asynchronous to ``clk``
 ==========  =============  ===========  ==============================================
 
 Both clocks run at 20 MHz in scan shift. No port runs on a divided clock, so
@@ -184,7 +182,7 @@ to a fabric on the SDRAM clock belongs to the cluster.
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin and its spread are listed below by region, as ``make clock-report``
-measures them on layout ``icache_39`` with each corner's extraction. Each
+measures them on layout ``icache_40`` with each corner's extraction. Each
 entry gives the mean arrival and, in brackets, the spread from the earliest
 to the latest sink, in ns. Port registers are those that a fetch port
 reaches or is reached from.
@@ -192,14 +190,14 @@ reaches or is reached from.
 =======================  ======  ===============  ===============  ===============
 Region                   Sinks   Slow             Typical          Fast
 =======================  ======  ===============  ===============  ===============
-``clk`` port 0           1581    3.464 (0.369)    2.130 (0.226)    1.376 (0.128)
-``clk`` port 1           1581    3.372 (0.254)    2.079 (0.166)    1.352 (0.105)
-``clk`` port 2           1581    3.407 (0.214)    2.100 (0.144)    1.364 (0.093)
-``clk`` port 3           1581    3.388 (0.346)    2.086 (0.209)    1.350 (0.115)
-``clk`` port registers   7330    3.368 (0.362)    2.075 (0.224)    1.354 (0.145)
-``clk`` middle band      13945   3.399 (0.542)    2.097 (0.346)    1.369 (0.213)
-``clk`` macros           11      2.941 (0.197)    1.834 (0.188)    1.221 (0.156)
-``pclk``                 261     0.803 (0.013)    0.513 (0.009)    0.351 (0.008)
+``clk`` port 0           1581    3.354 (0.218)    2.072 (0.142)    1.357 (0.094)
+``clk`` port 1           1581    3.442 (0.297)    2.119 (0.176)    1.378 (0.107)
+``clk`` port 2           1581    3.362 (0.197)    2.073 (0.134)    1.354 (0.089)
+``clk`` port 3           1581    3.343 (0.237)    2.064 (0.137)    1.350 (0.071)
+``clk`` port registers   7330    3.340 (0.401)    2.063 (0.237)    1.350 (0.147)
+``clk`` middle band      13954   3.375 (0.470)    2.086 (0.283)    1.365 (0.166)
+``clk`` macros           11      2.939 (0.239)    1.844 (0.217)    1.235 (0.179)
+``pclk``                 273     1.938 (0.026)    1.219 (0.016)    0.829 (0.014)
 =======================  ======  ===============  ===============  ===============
 
 The macros are clocked ahead of the registers on purpose (Instruction cache
@@ -216,17 +214,19 @@ Plan                   0.45 to 0.5
 ``icache_eco`` (1.2)   0.42 ns
 ``icache_38`` (2.0)    0.474 ns     0.286 ns     0.177 ns
 ``icache_39`` (2.1)    0.427 ns     0.241 ns     0.133 ns
+``icache_40`` (2.2)    0.401 ns     0.219 ns     0.115 ns
 =====================  ===========  ===========  ===========
 
-At 0.427 ns (3.368 ns less 2.941 ns) the lead of ``icache_39`` lies 0.023 ns
-below the planned band, as release 1.2's ECO layout did at 0.42 ns; no
-further trim was made. Sign-off's slack check times the routed lead and
-passes every item on ``icache_39`` (section 8.2).
+At 0.401 ns (3.340 ns less 2.939 ns) the lead of ``icache_40`` lies 0.049 ns
+below the planned band, lower than release 1.2's ECO layout at 0.42 ns and
+``icache_39`` at 0.427 ns; no further trim was made. Sign-off's slack check
+times the routed lead, and section 8.2 gives its result on ``icache_40`` in
+the release run ``signoff_12``.
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
 the cluster's tree must reach the block's ``clk`` pin earlier than the cores'
-registers by the port register mean above (3.368 ns at slow, 1.354 ns at
+registers by the port register mean above (3.340 ns at slow, 1.350 ns at
 fast), within the skew that the cluster allows for a core-to-block path.
 ``pclk`` needs the same with its own figure, and no relation between ``clk``
 and ``pclk`` is assumed. The port arcs of the timing model already hold the
@@ -242,7 +242,7 @@ Power supply and IR drop
 The block's grid has a ring and straps on TopMetal1 (north-south) and
 TopMetal2 (east-west) over the whole core. The cluster's grid meets the block
 at the west and east ends of the TopMetal2 straps. The feed points are listed
-below, as ``make power-sources`` finds them on layout ``icache_39``. Each
+below, as ``make power-sources`` finds them on layout ``icache_40``. Each
 strap is 2.2 um wide and ends 3.66 um inside the west and east
 edges (x = 3.66 and 3868.98 um), and the points lie half a strap width in
 from its ends.
@@ -267,21 +267,21 @@ drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
 workload). The block's figures are those of sign-off's IR drop check in
-the release run ``signoff_11`` (static, ideal supplies at the 34 feed
+the release run ``signoff_12`` (static, ideal supplies at the 34 feed
 points of each rail); the project's own estimate (``make ir-estimate``,
-run ``views_39``, with the script's own activity) is given beside them.
+run ``views_40``, with the script's own activity) is given beside them.
 
 ======  ==============  =======================  ========================  ============================
-Rail    Limit           Block, ``signoff_11``    Estimate, ``views_39``    Left to the cluster's grid
+Rail    Limit           Block, ``signoff_12``    Estimate, ``views_40``    Left to the cluster's grid
 ======  ==============  =======================  ========================  ============================
-VDD     3% (36.0 mV)    1.36% (16.4 mV)          1.61% (19.3 mV)           1.64% (19.6 mV)
-VSS     3% (36.0 mV)    1.39% (16.7 mV)          1.64% (19.6 mV)           1.61% (19.3 mV)
+VDD     3% (36.0 mV)    1.43% (17.2 mV)          1.55% (18.6 mV)           1.57% (18.8 mV)
+VSS     3% (36.0 mV)    1.44% (17.3 mV)          1.55% (18.6 mV)           1.56% (18.7 mV)
 ======  ==============  =======================  ========================  ============================
 
 Neither figure includes the drop inside the eleven SRAM macros' own grids,
 which both analyses see through their LEF abstracts. The estimate draws
-170 mW; sign-off's power check, with the activity of the sustained
-workload, gives 172.6 mW at the typical corner (run ``signoff_11``).
+154 mW; sign-off's power check, with the activity of the sustained
+workload, gives 172.3 mW at the typical corner (run ``signoff_12``).
 
 Resets
 ======
@@ -342,7 +342,7 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
-ns of the cycle (0.71 to 0.82 ns in the slow timing model of run ``views_39``,
+ns of the cycle (0.71 to 0.87 ns in the slow timing model of run ``views_40``,
 as OpenSTA times it with the 5% derate, an ideal input edge and a 20 fF load).
 The core's side of that path must fit in the two budgets of 3.2 ns, from its
 own register to ``rsp_ready`` and from ``req_ready`` to its own register. The
@@ -382,10 +382,11 @@ Use
 Each ``icache_CORNER.lib`` models the block as one cell, ``icache``, with the
 pins of the abstract, for the functional mode. It holds setup and hold arcs to
 ``clk`` or ``pclk`` on 284 inputs, setup arcs to both clocks on ``rst_n`` and
-``prst_n``, clock-to-output arcs on 639 outputs, the combinational arc from
-``rsp_ready`` to ``req_ready`` of each fetch port, and the clock tree, pulse
-width and period arcs of both clocks. The tables are indexed by input
-transition and output load, and hold no driver or load of their own.
+to ``pclk`` on ``prst_n``, clock-to-output arcs on 639 outputs, the
+combinational arc from ``rsp_ready`` to ``req_ready`` of each fetch port, and
+the clock tree, pulse width and period arcs of both clocks. The tables are
+indexed by input transition and output load, and hold no driver or load of
+their own.
 
 The delay arcs leave out the constraints' on-chip variation, and the setup
 and hold arcs include it. The cluster must therefore derate cell delays as
@@ -398,7 +399,7 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (run ``views_39``).
+The clock arcs of the model, in ns, are listed below (run ``views_40``).
 The clock tree arcs give the earliest and latest arrival at a sink of the
 tree, the macros included, at the smallest input transition of each table
 (the first value), the earlier of rise and fall for the minimum and the
@@ -407,19 +408,19 @@ later for the maximum.
 ====================================  ========  ========  ========
 Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
-``clk`` min clock tree path           2.605     1.600     1.063
-``clk`` max clock tree path           3.451     2.145     1.407
-``clk`` minimum period                7.843     4.935     3.298
-``pclk`` min clock tree path          0.730     0.461     0.314
-``pclk`` max clock tree path          0.782     0.494     0.339
+``clk`` min clock tree path           2.582     1.590     1.060
+``clk`` max clock tree path           3.478     2.162     1.421
+``clk`` minimum period                7.877     4.943     3.285
+``pclk`` min clock tree path          1.809     1.132     0.768
+``pclk`` max clock tree path          1.950     1.245     0.844
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. In sign-off's slack check on ``icache_39`` (release run
-``signoff_11``) the block's internal timing gives a setup slack of
-0.148 ns at slow with 0.25 ns uncertainty and a hold slack of 0.132 ns at
-fast, and the check passes all 39 items. The top does not need to time inside the
-block.
+uncertainty. In sign-off's slack check on ``icache_40`` (release run
+``signoff_12``) the block's internal timing gives a setup slack of
+0.123 ns at slow with 0.25 ns uncertainty and a hold slack of
+0.134 ns at fast, and the check passes all 39 items. The top does
+not need to time inside the block.
 
 Check against flat timing
 -------------------------
@@ -431,39 +432,39 @@ ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
 the input's setup and hold arcs to its first register and the output's late
 and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
 20 ps optimistic, the error that would hide a miss at the top, and at most
-0.25 ns pessimistic. ``make views-check`` on run ``views_39`` gave the
+0.25 ns pessimistic. ``make views-check`` on run ``views_40`` gave the
 figures below, and every one passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
 ===============  ========================  ==========  ===============  ===============
-Fetch request    ``fetch0_req_addr[31]``   setup       -0.685/-0.685    -0.360/-0.361
-Fetch request    ``fetch0_req_addr[31]``   hold        1.559/1.560      0.697/0.698
-Fetch request    ``fetch0_req_ready``      late out    7.203/7.195      2.902/2.900
-Fetch request    ``fetch0_req_ready``      early out   5.076/5.077      2.032/2.032
-Fetch response   ``fetch3_rsp_ready``      setup       0.428/0.427      0.153/0.153
-Fetch response   ``fetch3_rsp_ready``      hold        2.036/2.037      0.821/0.822
-Fetch response   ``fetch3_rsp_data[127]``  late out    4.623/4.624      1.828/1.827
-Fetch response   ``fetch3_rsp_data[127]``  early out   4.027/4.028      1.583/1.583
-AXI4 address     ``axi_arready``           setup       0.060/0.060      0.015/0.015
-AXI4 address     ``axi_arready``           hold        2.405/2.405      0.975/0.975
-AXI4 address     ``axi_araddr[31]``        late out    5.151/5.146      2.062/2.062
-AXI4 address     ``axi_araddr[31]``        early out   4.155/4.159      1.673/1.674
-AXI4 data        ``axi_rdata[63]``         setup       -1.855/-1.858    -0.709/-0.710
-AXI4 data        ``axi_rdata[63]``         hold        2.421/2.422      0.946/0.947
-AXI4 data        ``axi_rready``            late out    4.973/4.973      1.974/1.973
-AXI4 data        ``axi_rready``            early out   4.154/4.156      1.646/1.647
-Snoop            ``snoop_addr[27]``        setup       -1.685/-1.686    -0.705/-0.705
-Snoop            ``snoop_addr[27]``        hold        2.252/2.252      0.943/0.943
-Snoop            ``snoop_ready``           late out    4.873/4.873      1.979/1.979
-Snoop            ``snoop_ready``           early out   4.135/4.139      1.667/1.668
-APB3             ``apb_pwdata[31]``        setup       0.086/0.086      0.013/0.013
-APB3             ``apb_pwdata[31]``        hold        0.211/0.211      0.107/0.107
-APB3             ``apb_prdata[31]``        late out    2.437/2.437      0.947/0.947
-APB3             ``apb_prdata[31]``        early out   1.668/1.667      0.663/0.663
+Fetch request    ``fetch0_req_addr[31]``   setup       -0.415/-0.416    -0.305/-0.305
+Fetch request    ``fetch0_req_addr[31]``   hold        1.375/1.376      0.655/0.655
+Fetch request    ``fetch0_req_ready``      late out    7.164/7.155      2.888/2.887
+Fetch request    ``fetch0_req_ready``      early out   4.925/4.926      1.977/1.978
+Fetch response   ``fetch3_rsp_ready``      setup       0.909/0.907      0.345/0.345
+Fetch response   ``fetch3_rsp_ready``      hold        1.877/1.879      0.801/0.801
+Fetch response   ``fetch3_rsp_data[127]``  late out    4.462/4.463      1.808/1.808
+Fetch response   ``fetch3_rsp_data[127]``  early out   3.925/3.929      1.581/1.582
+AXI4 address     ``axi_arready``           setup       0.013/0.012      0.012/0.012
+AXI4 address     ``axi_arready``           hold        2.309/2.310      0.956/0.957
+AXI4 address     ``axi_araddr[31]``        late out    5.044/5.039      2.063/2.062
+AXI4 address     ``axi_araddr[31]``        early out   4.289/4.289      1.751/1.751
+AXI4 data        ``axi_rdata[63]``         setup       -1.913/-1.917    -0.771/-0.774
+AXI4 data        ``axi_rdata[63]``         hold        2.481/2.484      1.014/1.015
+AXI4 data        ``axi_rready``            late out    4.859/4.859      1.954/1.953
+AXI4 data        ``axi_rready``            early out   4.060/4.061      1.623/1.624
+Snoop            ``snoop_addr[27]``        setup       -1.588/-1.589    -0.663/-0.663
+Snoop            ``snoop_addr[27]``        hold        2.192/2.192      0.917/0.917
+Snoop            ``snoop_ready``           late out    5.166/5.161      2.075/2.075
+Snoop            ``snoop_ready``           early out   4.345/4.349      1.737/1.739
+APB3             ``apb_pwdata[31]``        setup       -0.827/-0.829    -0.357/-0.359
+APB3             ``apb_pwdata[31]``        hold        1.264/1.264      0.544/0.544
+APB3             ``apb_prdata[31]``        late out    3.432/3.434      1.421/1.421
+APB3             ``apb_prdata[31]``        early out   2.899/2.900      1.191/1.191
 ===============  ========================  ==========  ===============  ===============
 
-Setup and hold arcs agree within 3 ps, and no figure is more than 1 ps
+Setup and hold arcs agree within 4 ps, and no figure is more than 3 ps
 optimistic or more than 9 ps pessimistic. The same check shows that the
 model's delay arcs carry no derate (section 8.1). Only these 12 ports were
 compared.
@@ -478,8 +479,8 @@ The model has these limits.
   at 0 and have no arcs, and shift timing at the top needs the flat netlist,
   its SPEF and ``icache_shift.sdc``.
 * The exceptions between ``clk`` and ``pclk`` are left out of the model. No
-  port path crosses between the clocks, except the reset inputs, which have
-  recovery arcs to both.
+  port path crosses between the clocks, except ``rst_n``, which has recovery
+  arcs to both. ``prst_n`` has arcs to ``pclk`` alone.
 * 46 pins have no arcs: inputs that no register reads (``fetchP_req_addr[3:0]``,
   ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``), outputs tied to
   constants (``axi_arlen``, ``axi_arsize``, ``axi_arburst``, ``axi_arcache``,
@@ -492,8 +493,8 @@ macro pin is registered inside the block. The only exception is the logic at
 each macro's enable, which also takes ``scan_en``, and the functional mode
 holds ``scan_en`` at 0. A query in OpenSTA of every input to every macro pin,
 and of every macro pin to every output, with the functional constraints of run
-``views_39`` on the netlist of ``icache_39`` found no path, while the same
-queries found paths from the inputs to 7,797 register inputs and from
+``views_40`` on the netlist of ``icache_40`` found no path, while the same
+queries found paths from the inputs to 7,798 register inputs and from
 registers to all 639 timed outputs. With the shift constraints the same query
 found one input, ``scan_en``, which reaches the enables of all eleven macros
 and is timed there by the shift constraints. The port arcs therefore rest on
@@ -522,7 +523,7 @@ Pin                Dir  Width  Use
 =================  ===  =====  ===================================================
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
-and the resets are driven directly. The chain lengths of layout ``icache_39``
+and the resets are driven directly. The chain lengths of layout ``icache_40``
 are given below, as the flow's stitching report of that layout counts them.
 The longest chain shifts in 67.60 us at 20 MHz.
 
@@ -530,7 +531,7 @@ The longest chain shifts in 67.60 us at 20 MHz.
 Chains     Clock      Flops in each chain
 =========  =========  ===================
 0 to 14    ``clk``    1,351 or 1,352
-15         ``pclk``   261
+15         ``pclk``   273
 =========  =========  ===================
 
 While ``scan_en`` is 1, the enable (``A_MEN``) of every one of the eleven SRAM
@@ -539,9 +540,9 @@ keep their contents through the shift. In the capture cycles of a scan test
 (``scan_en`` 0, ``scan_mode`` 1) the enables are the functional ones, and the
 macros run as in functional use, so a capture cycle can read or write a macro
 (Instruction cache specification, section 3.3). The shift simulation on
-the final netlist of ``icache_39`` (``make scan-enable-final``, own checks
-of the release clone) finds each of the 11 macro enables low at all 6,452 shift edges;
-its planted case, one enable tied high, is named by the check.
+the final netlist of ``icache_40`` (``make scan-enable-final``) finds each of
+the 11 macro enables low at all 6,500 shift edges; its planted case, one
+enable tied high, is named by the check.
 
 
 Approved cell list
@@ -572,9 +573,9 @@ Buffer or inverter of drive 16             ``buf_16``, ``inv_16``
 
 Every name carries the prefix ``sg13g2_``. The final netlist holds no
 instance of a removed cell, counting clock, hold, tie and filler cells
-(``make check-removed-cells``, which on layout ``icache_39`` found none of
-the 23 among the 136,015 instances of the final netlist and the 287,124 of
-the final DEF, own checks of the release clone).
+(``make check-removed-cells``, which on layout ``icache_40`` found none of
+the 23 among the 135,290 instances of the final netlist and the 287,131 of
+the final DEF).
 
 
 Estimates and open items

@@ -56,8 +56,9 @@ at that count, 0.8% over the plan. Depth 4 gave 3.0% under the plan and
 depth 6 3.5% over it (section 16). Depth 5 then gave 95,273 logic cells at
 RTL freeze, 96,746 after the three changes that followed it, 96,749 with
 the SRAM enable hold of release 1.2, 96,914 with the fill group
-register of release 2.0, and 97,357 with the register handshake of release
-2.1 (run ``signoff_11``), 2.5% over the plan (section 17.1).
+register of release 2.0, 97,357 with the register handshake of release
+2.1, and 97,212 with that of release 2.2 (run ``signoff_12``), 2.3% over the
+plan (section 17.1).
 
 The range follows from the throughput rules. A lookup takes 6 cycles from
 acceptance to delivery, so a port needs 6 requests in flight to receive one

@@ -1,3 +1,122 @@
+Release 2.2
+===========
+
+Release 2.2 is commit c037925. Its RTL (commit c92ab8c) changes only the
+register handshake of release 2.1: no flop that the other domain reads has
+a reset except the bridge's link flag, and no decision of the handshake
+takes a reset that changes between clock edges. The layout ``icache_40`` is
+made by ``make layout`` as for release 2.1. Its release run ``signoff_12``
+on commit 1a88ba1, whose build inputs equal those of c037925, ended SIGNOFF
+PASS, but the release is not signed off: the floorplan check and the port
+trace comparison, two of the project's own checks, fail on listed items.
+
+Faults and mend
+---------------
+
+Release 2.1 let the copy of one domain's reset in the other domain decide at
+one clock edge what that domain's flops loaded, and let the ``clk`` side
+leave its reset before the bridge had cleared its request toggle. Four new
+parts of the reset skew bench, in a fourth run of ``make reset-skew``, show
+the faults on release 2.1's handshake
+(``tests/cases/reset_handshake_release21.patch``, ``make
+reset-skew-planted-release21``, development build):
+
+==========================================  ==================================  ===============
+Part                                        Release 2.1                         Release 2.2
+==========================================  ==================================  ===============
+D, ``rst_n`` pulse after three writes,      79 of 216 cases fail: ``LOCK``      216 pass
+zero delay                                  reads 0x5 after the reset
+E, ``rst_n`` at the answer edge, bridge's   60 of 122 fail: answer 0 with       122 pass
+copy of ``rst_n`` 0.3 ns late               ``pslverr`` 0, unmapped too
+F, ``prst_n`` at a held ``LOCK`` write,     30 of 46 fail: ``LOCK`` ends at     46 pass
+bits 0 to 0.3 ns apart                      0xE, 0xC or 0x8
+G, ``rst_n`` at the edge that takes a       20 of 36 fail: ``pslverr`` 0,       36 pass
+write, error flag 0.2 ns late               write lost
+==========================================  ==================================  ===============
+
+Some failure lines of release 2.1::
+
+  RESET SKEW FAIL at 237821.300 ns: registers not at reset values after rst_n: ENABLE 1, BASE 0x00, LOCK 0x5, descriptor enables 0x00
+  RESET SKEW FAIL at 11301.300 ns: read of CTRL across rst_n answered 0x00000000 with pslverr 0
+  RESET SKEW FAIL at 131061.300 ns: LOCK ended at 0xe, not 0x0 or 0xF
+  RESET SKEW FAIL at 193561.290 ns: write of LOCK during rst_n answered 0x00000000 with pslverr 0
+
+In the mended RTL no flop that the other domain reads has a reset, except
+the bridge's link flag, which crosses through its own synchronizer; the
+bridge changes its request toggle only a ``pclk`` period away from a change
+of the flag, and the ``clk`` side acknowledges without performing while it
+sees the flag low. The bridge refuses new accesses on a sampled copy of
+``rst_n``, and the ``clk`` side turns a response into an error when its own
+sampled reset was low at the access edge or the next. Three APB3
+behaviours around a reset change with it (Instruction cache interface,
+section 5.2), and the testbench's ``reset`` and ``apb`` runs were changed to
+the new statements after they failed on the old ones: the ``reset`` run's
+eight accesses cut by ``rst_n`` ended 194 to 218 ns after the fall, beyond
+its bound of 4.5 ``pclk`` cycles, and the first transfer of each burst
+across the end of ``rst_n`` was answered with ``pslverr`` after three wait
+states, not refused at once. The port trace comparison with release 1.2
+therefore fails those two runs (listed); the other ten are identical.
+
+Sign-off's mutant check on the new RTL (run ``func_40``) drew two survivors
+in the handshake, 22 (stage 2 of copy 1 of the link synchronizer stuck at
+0) and, in the control draw, 109 (copy 1 of the acknowledge stuck at 0);
+both are single copies that the voters mask. The upset bench on sign-off's mutant netlist of
+that run (``make bench-upset-mutant``) fails with each of them switched on
+(7 and 5 errors), as it does with the older survivors 13 and 23 (19 and 30
+errors).
+
+Runs
+----
+
+* Development build at commit c92ab8c's RTL: ``icache_40`` by ``make
+  layout`` (6 minutes; setup +0.021 ns and fast hold +0.004 ns in the
+  flow's final report, placed setup -1.628 ns and 3 tracks of global route
+  overflow, both listed), ``e1_40`` (structure 7 of 7, equivalence 6 of 6,
+  crossings 8 of 8; its slack and electrical checks ran out of memory
+  beside other runs and were taken from ``rec5`` and the release run),
+  ``func_40`` (coverage 3 of 3, mutants 26 of 30 and 17 of 20; its bench
+  build ran out of memory, and the bench ran in the release run),
+  ``rec5`` (the record renewed from ``icache_40``), ``views_40``, the
+  twelve testbench runs in the four-state simulator (all pass), the port
+  trace comparison (ten runs identical, ``reset`` and ``apb`` differ), the
+  reset skew bench and both planted cases, the four-state reset run on the
+  RTL, and the upset bench on the RTL and the synthesized netlist with its
+  planted cases. The early run on the synthesized netlist fails its listed
+  ``tool:`` item as before, with signoff 1.6d.
+* Release clone of 1a88ba1: ``make signoff`` from 07:31 to 09:06 UTC on
+  2026-12-24, release command from 07:57 to 09:06 (``signoff_12.txt``)::
+
+    PASS  bench        16 of 16 items passed, 751 s
+    PASS  mutants      2 of 2 items passed, 2052 s
+    PASS  rtl          6 of 6 items passed, 4128 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS icache: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The layout was rebuilt with the development build's final DEF MD5
+  (``a181752a42a9b5888d2a47a765bbb4f5``). Its figures: 97,212 logic cells
+  and 20,551 registers of 100,066 synthesized cells, 135,368 placed cells,
+  setup slack 0.123 ns and hold slack 0.134 ns, ``clk`` port-register skew
+  0.193 ns at slow (0.274 ns in shift), clock latency 3.199 ns, IR drop
+  1.44% (17.3 mV), power 172.3 mW, 9.85 m of wire and 1,013,330 vias, no
+  router or DRC violation, line coverage 98.9% and branch coverage 96.1%,
+  mutants 26 of 30 and 17 of 20, 137,140 timed endpoints, 16 exceptions.
+  Own checks: the floorplan check (slice item) and the port trace
+  comparison (``reset`` and ``apb`` runs) fail on listed items, so ``make
+  signoff`` exited 2. The port trace comparison's ``apb`` run also fails
+  the testbench on release 1.2's RTL, whose view of ``rst_n`` is released
+  one edge earlier than the changed run now counts. The reset skew bench's
+  two planted cases failed at their patch step: the patches had been made
+  before a comment edit of ``apb_bridge.sv`` in commit c92ab8c, and the
+  development build had run them before that edit. Commit c037925 makes
+  them again; in a clean clone of it ``make reset-skew-planted`` and ``make
+  reset-skew-planted-release21`` passed.
+* CI: ``.ci/run`` in a clean clone of c037925 with an empty ``HOME`` ended
+  FAIL on its step count (30 steps reported against 29 expected; 28 passed,
+  none failed, two listed misses, 1,930 s), since the new planted step was
+  not counted; commit 94364b6 counts it. A run of 94364b6 stopped when the
+  machine's disk filled with the build folders of earlier release clones.
+  @@CI4@@
+
 Release 2.1
 ===========
 

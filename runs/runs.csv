@@ -129,3 +129,9 @@ func_39,commit ee763c6 bench coverage mutants (development build): 16 of 16; 3 o
 rec4,icache_39 size placement routing power slack constrained exceptions with --record,signoff,0.148,,0.132,,0,5.124,2359570,,icache_release.rst
 views_39,icache_39 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
 signoff_11,release 2.1 commit d3e9e4a make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_39,signoff,0.148,,0.132,0,0,5.124,2359571,69.9,icache_release.rst
+icache_40,release 2.2 RTL c92ab8c (100077 cells) make layout,6_final,0.021,0.0,0.004,3,0,5.124,2349990,69.7,icache_release.rst
+e1_40,icache_40 structure equiv crossings: 7 of 7; 6 of 6; 8 of 8 (slack and electrical killed for memory beside other runs),signoff,,,,,,5.124,,,icache_release.rst
+func_40,commit c92ab8c's RTL bench coverage mutants (development build): coverage 3 of 3; mutants pass (survivors 9 13 22 23 all; 90 98 109 control); bench build killed for memory,signoff,,,,,,,,,icache_release.rst
+rec5,icache_40 size placement routing power slack constrained exceptions with --record,signoff,0.123,,0.134,,0,5.124,2349990,,icache_release.rst
+views_40,icache_40 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
+signoff_12,release 2.2 commit 1a88ba1 make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_40,signoff,0.123,,0.134,3,0,5.124,2349987,69.7,icache_release.rst

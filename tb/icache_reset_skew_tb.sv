@@ -24,10 +24,9 @@
 // give no answer while the bus is idle, the clk registers take their reset
 // values, and the next write is performed once.
 //
-// Part C: a prst_n pulse of 1 ns that ends before the next clk edge, so that
-// the clk side's copy of prst_n is released two edges later, while the
-// request register, whose reset +request_skew delays, may still hold 1 at
-// the first edge. No register may change, as in part A.
+// Part C: a prst_n pulse of 1 ns that ends before the next clk edge, with
+// the reset of the bridge's request register, where it has one, delayed by
+// +request_skew. No register may change, as in part A.
 //
 // Part D: three writes (LOCK, CTRL, LOCK = 0x5) and an idle bus, then a pulse
 // of rst_n alone, 1 to 16 ns long at twelve phases across the pclk period,
