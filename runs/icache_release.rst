@@ -115,7 +115,9 @@ Runs
   none failed, two listed misses, 1,930 s), since the new planted step was
   not counted; commit 94364b6 counts it. A run of 94364b6 stopped when the
   machine's disk filled with the build folders of earlier release clones.
-  @@CI4@@
+  In a clean clone of 94364b6 with an empty ``HOME`` (10:41 to 11:14 UTC)
+  ``.ci/run`` passed: 30 steps, 28 passed, none failed, two listed misses
+  (``early_synth`` and ``floorplan_check``), 1,987 s.
 
 Release 2.1
 ===========
