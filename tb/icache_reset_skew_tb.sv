@@ -297,6 +297,27 @@ module icache_reset_skew_tb;
            desc_count === '0 && desc_way === '0 && desc_enable === '0;
   endfunction
 
+  // Command pulses seen so far, and the check that none came since
+  typedef struct {
+    int unsigned invalidate;
+    int unsigned window;
+    int unsigned walk;
+  } pulse_counts_t;
+
+  function automatic pulse_counts_t pulse_counts();
+    pulse_counts_t counts;
+    counts.invalidate = invalidate_pulses;
+    counts.window     = window_pulses;
+    counts.walk       = walk_pulses;
+    return counts;
+  endfunction
+
+  task automatic check_no_pulses(input pulse_counts_t counted, input string how);
+    if (invalidate_pulses != counted.invalidate) fail({"INVALIDATE pulsed ", how});
+    if (window_pulses != counted.window) fail({"a WINDOW write was performed ", how});
+    if (walk_pulses != counted.walk) fail({"the walker was started ", how});
+  endtask
+
   // ---------------------------------------------------------------------------
   // Verdicts
   // ---------------------------------------------------------------------------
@@ -476,18 +497,14 @@ module icache_reset_skew_tb;
   task automatic part_a(input realtime offset, input realtime low, input int kind);
     realtime          edge_at;
     logic [511:0]     saved;
-    int unsigned      invalidate_before;
-    int unsigned      window_before;
-    int unsigned      walk_before;
+    pulse_counts_t    pulses_before;
     int unsigned      answers_before;
     int unsigned      failures_before = failures;
 
     write_once(kind);
     repeat (8) @(posedge pclk);
     saved             = register_outputs();
-    invalidate_before = invalidate_pulses;
-    window_before     = window_pulses;
-    walk_before       = walk_pulses;
+    pulses_before     = pulse_counts();
     answers_before    = answers;
 
     edge_at = next_edge(CLK_HALF, 0.0, 20.0);
@@ -498,9 +515,7 @@ module icache_reset_skew_tb;
     repeat (6) @(posedge pclk);
 
     if (register_outputs() !== saved) fail("a register changed through prst_n");
-    if (invalidate_pulses != invalidate_before) fail("INVALIDATE pulsed again through prst_n");
-    if (window_pulses != window_before) fail("a WINDOW write was performed again through prst_n");
-    if (walk_pulses != walk_before) fail("the walker was started through prst_n");
+    check_no_pulses(pulses_before, "again through prst_n");
     if (answers != answers_before) fail("the bridge answered with no access");
 
     // The bridge works after the reset: the next step's write checks its
@@ -513,8 +528,7 @@ module icache_reset_skew_tb;
 
   task automatic part_b(input int step, input int kind);
     realtime          offset = OFFSET_FIRST + step * OFFSET_STEP;
-    int unsigned      invalidate_before;
-    int unsigned      window_before;
+    pulse_counts_t    pulses_before;
     int unsigned      answers_before;
     int unsigned      failures_before = failures;
 
@@ -531,14 +545,11 @@ module icache_reset_skew_tb;
     if (cfg_enable !== 1'b1 || cfg_window !== '0 || cfg_lock !== '0 || desc_enable !== '0) begin
       fail("the clk registers did not take their reset values");
     end
-    invalidate_before = invalidate_pulses;
-    window_before     = window_pulses;
+    pulses_before = pulse_counts();
     rst_n = 1'b1;
     repeat (6) @(posedge pclk);
     if (answers != answers_before) fail("the bridge answered with no access after rst_n");
-    if (invalidate_pulses != invalidate_before || window_pulses != window_before) begin
-      fail("a write was performed again through rst_n");
-    end
+    check_no_pulses(pulses_before, "again through rst_n");
 
     case_end($sformatf("write %0d, offset %0.2f ns before a pclk edge", kind, offset), failures_before);
   endtask
@@ -559,9 +570,7 @@ module icache_reset_skew_tb;
     logic             slverr;
     int               answer_edge;
     bit               abandoned;
-    int unsigned      invalidate_before;
-    int unsigned      window_before;
-    int unsigned      walk_before;
+    pulse_counts_t    pulses_before;
     int unsigned      answers_before;
     int unsigned      failures_before = failures;
 
@@ -583,18 +592,14 @@ module icache_reset_skew_tb;
     rst_n = 1'b0;
     #(width);
     rst_n = 1'b1;
-    invalidate_before = invalidate_pulses;
-    window_before     = window_pulses;
-    walk_before       = walk_pulses;
+    pulses_before = pulse_counts();
     repeat (8) @(posedge pclk);
 
     if (!reset_values()) begin
       fail($sformatf("registers not at reset values after rst_n: ENABLE %b, BASE 0x%02h, LOCK 0x%h, descriptor enables 0x%02h",
                      cfg_enable, cfg_window, cfg_lock, desc_enable));
     end
-    if (invalidate_pulses != invalidate_before) fail("INVALIDATE pulsed after rst_n rose");
-    if (window_pulses != window_before) fail("a WINDOW write was performed after rst_n rose");
-    if (walk_pulses != walk_before) fail("the walker was started after rst_n rose");
+    check_no_pulses(pulses_before, "after rst_n rose");
     if (answers != answers_before) fail("the bridge answered with the bus idle");
 
     apb_transfer(1'b0, OFFSET_LOCK, 32'h0, rdata, slverr, answer_edge, abandoned);
@@ -707,9 +712,7 @@ module icache_reset_skew_tb;
     bit               abandoned;
     int               change_edge;
     logic [511:0]     saved;
-    int unsigned      invalidate_before;
-    int unsigned      window_before;
-    int unsigned      walk_before;
+    pulse_counts_t    pulses_before;
     int unsigned      answers_before;
     int unsigned      failures_before = failures;
 
@@ -731,9 +734,7 @@ module icache_reset_skew_tb;
     normal_write(OFFSET_LOCK, 32'h0000_0000);
     repeat (2) @(posedge pclk);
     saved             = outputs_except_lock();
-    invalidate_before = invalidate_pulses;
-    window_before     = window_pulses;
-    walk_before       = walk_pulses;
+    pulses_before     = pulse_counts();
 
     // Same write, prst_n falling offset before that edge
     fork
@@ -752,9 +753,7 @@ module icache_reset_skew_tb;
 
     if (cfg_lock !== 4'h0 && cfg_lock !== 4'hF) fail($sformatf("LOCK ended at 0x%h, not 0x0 or 0xF", cfg_lock));
     if (outputs_except_lock() !== saved) fail("a register other than LOCK changed through prst_n");
-    if (invalidate_pulses != invalidate_before) fail("INVALIDATE pulsed through prst_n");
-    if (window_pulses != window_before) fail("a WINDOW write was performed through prst_n");
-    if (walk_pulses != walk_before) fail("the walker was started through prst_n");
+    check_no_pulses(pulses_before, "through prst_n");
     if (answers != answers_before) fail("the bridge answered after prst_n fell");
 
     normal_write(OFFSET_LOCK, 32'h0000_0000);
@@ -785,15 +784,11 @@ module icache_reset_skew_tb;
     logic             slverr;
     int               answer_edge;
     bit               abandoned;
-    int unsigned      invalidate_before;
-    int unsigned      window_before;
-    int unsigned      walk_before;
+    pulse_counts_t    pulses_before;
     int unsigned      changes_before;
     int unsigned      failures_before = failures;
 
-    invalidate_before = invalidate_pulses;
-    window_before     = window_pulses;
-    walk_before       = walk_pulses;
+    pulses_before = pulse_counts();
 
     // Write, rst_n falling offset before the first edge with psel high
     fork
@@ -811,10 +806,7 @@ module icache_reset_skew_tb;
     end
     repeat (8) @(posedge pclk);
     if (cfg_lock !== 4'h0) fail($sformatf("LOCK is 0x%h after rst_n, not 0", cfg_lock));
-    if (invalidate_pulses != invalidate_before || window_pulses != window_before ||
-        walk_pulses != walk_before) begin
-      fail("a command pulsed through rst_n");
-    end
+    check_no_pulses(pulses_before, "through rst_n");
 
     // The next write is performed once
     changes_before = lock_changes;
