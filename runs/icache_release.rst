@@ -118,6 +118,11 @@ Runs
   In a clean clone of 94364b6 with an empty ``HOME`` (10:41 to 11:14 UTC)
   ``.ci/run`` passed: 30 steps, 28 passed, none failed, two listed misses
   (``early_synth`` and ``floorplan_check``), 1,987 s.
+  Commit 5bc9082 then changed only the reset skew bench (one function and
+  one task take and compare the command pulse counts; part B also checks
+  the walker's start); in a clean clone of it ``.ci/run`` passed the same
+  way: 30 steps, 28 passed, none failed, the same two listed misses,
+  2,050 s.
 
 Release 2.1
 ===========
