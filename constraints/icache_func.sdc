@@ -155,3 +155,12 @@ set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk]  -to [get_clocks 
 set_max_delay -ignore_clock_latency 8.0 -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# The bridge's link flag falls with prst_n between pclk edges, and the bridge
+# can still change its request toggle at the next edge. The clk side passes
+# the toggle through one more stage than the link, which orders the two only
+# if the link's fall reaches its synchronizer within that stage less its
+# setup (Instruction cache specification, section Resets), so the link's
+# path is bounded to half a clk period. The bound is taken on its clocked
+# path, whose wires and buffers its clear-to-output path shares.
+set_max_delay -ignore_clock_latency 4.0 -from [get_cells {u_csr.u_bridge.u_link.copy*}] -to [get_clocks clk]

@@ -32,6 +32,8 @@ module apb_bridge (
 );
 
   logic        prst_sync_n;
+  logic        prst_seen_n;
+  logic        state_enable;
   logic        clk_side_async_rst_n;
   logic        clk_side_rst_n;
 
@@ -48,7 +50,8 @@ module apb_bridge (
   logic        pending_next;
   logic        ready;
   logic        ready_next;
-  logic        slverr;
+  logic        answer_ready;
+  logic        answer_slverr;
   logic        slverr_next;
   logic [31:0] rdata;
   logic [31:0] rdata_next;
@@ -71,7 +74,8 @@ module apb_bridge (
 
   // Copies needed only by the voters
   logic [2:0]       link_cleared_copies_unused;
-  logic [2:0][2:0]  state_copies_unused;
+  logic [2:0][1:0]  state_copies_unused;
+  logic [2:0][1:0]  answer_copies_unused;
   logic [2:0][31:0] rdata_copies_unused;
 
   // The transfer is taken on psel alone. Its answer always comes at least
@@ -88,6 +92,19 @@ module apb_bridge (
     .scan_mode   (scan_mode),
     .rst_n       (prst_sync_n)
   );
+
+  // The transfer state has no reset. It is cleared at each pclk edge at
+  // which prst_sync_n and its copy sampled at the edge before are both low.
+  // prst_n asserts between edges while the sampled copy is still high, so
+  // the gate changes only at the next edge, and it opens at the same edge
+  // as the reset of the other flops releases.
+  rst_sample u_prst_sample (
+    .clk           (pclk),
+    .rst_n         (prst_sync_n),
+    .sampled_rst_n (prst_seen_n)
+  );
+
+  assign state_enable = prst_seen_n | prst_sync_n;
 
   // clk reset seen in pclk
   rst_sync u_clk_side_sync (
@@ -114,10 +131,13 @@ module apb_bridge (
   //
   // For a defined start, the request toggle is cleared at each edge at which
   // link_seen shows link low one edge earlier, and link rises only at the
-  // edge after such an edge has passed outside this side's reset. The toggle
-  // thus never changes within one pclk period of a change of link, whatever
-  // the delays of the reset tree, and the clk side sees each change of link
-  // before the toggle's.
+  // edge after such an edge has passed outside this side's reset, so the
+  // toggle never changes within one pclk period before a rise of link. link
+  // falls with prst_n, between edges, and the toggle can still change at
+  // the next edge (a master reset with the bridge may hold psel a little
+  // longer). The clk side passes the toggle through one more stage than the
+  // link, so it sees the fall of link before any toggle change made at or
+  // after it, and performs no request sent at or after the assertion.
   tmr_reg #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -157,6 +177,9 @@ module apb_bridge (
   // A transfer is taken in its setup phase. One first seen in its access
   // phase, after the reset of this side ends, is taken the same way. It is
   // sent once link_seen is high and the last request has been acknowledged.
+  // Every input of send but the APB inputs comes from a flop that changes
+  // only at pclk edges, so a reset decides at no edge whether the request
+  // toggle and the held command are loaded.
   assign idle         = !pending & !ready;
   assign start        = idle & apb_psel;
   assign acknowledged = request_toggle == acknowledge_toggle;
@@ -283,18 +306,33 @@ module apb_bridge (
   // State and APB outputs
   // ---------------------------------------------------------------------------
 
-  // Every APB output comes from a flop of this side's own reset
+  // Transfer state, without reset: cleared through state_enable
   tmr_reg #(
-    .WIDTH       (3),
-    .RESET_VALUE (3'b000)
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
   ) u_state (
     .clk     (pclk),
-    .rst_n   (prst_sync_n),
-    .d       ({pending_next, ready_next, slverr_next}),
-    .q       ({pending, ready, slverr}),
+    .rst_n   (1'b1),
+    .d       (state_enable ? {pending_next, ready_next} : 2'b00),
+    .q       ({pending, ready}),
     .copy0_q (state_copies_unused[0]),
     .copy1_q (state_copies_unused[1]),
     .copy2_q (state_copies_unused[2])
+  );
+
+  // Every APB output comes from a flop of this side's own reset, which loads
+  // the same answer as the transfer state and is 0 from the fall of prst_n
+  tmr_reg #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_answer (
+    .clk     (pclk),
+    .rst_n   (prst_sync_n),
+    .d       (state_enable ? {ready_next, slverr_next} : 2'b00),
+    .q       ({answer_ready, answer_slverr}),
+    .copy0_q (answer_copies_unused[0]),
+    .copy1_q (answer_copies_unused[1]),
+    .copy2_q (answer_copies_unused[2])
   );
 
   tmr_reg #(
@@ -303,7 +341,7 @@ module apb_bridge (
   ) u_rdata (
     .clk     (pclk),
     .rst_n   (prst_sync_n),
-    .d       (rdata_next),
+    .d       (state_enable ? rdata_next : 32'h0000_0000),
     .q       (rdata),
     .copy0_q (rdata_copies_unused[0]),
     .copy1_q (rdata_copies_unused[1]),
@@ -312,8 +350,8 @@ module apb_bridge (
 
   assign penable_unused = apb_penable;
 
-  assign apb_pready  = ready;
-  assign apb_pslverr = slverr;
+  assign apb_pready  = answer_ready;
+  assign apb_pslverr = answer_slverr;
   assign apb_prdata  = rdata;
 
 endmodule

@@ -83,6 +83,7 @@ module csr
   logic [2:0]                               acknowledge_copies;
   logic [2:0]                               slverr_copies;
   logic [2:0][31:0]                         rdata_copies;
+  logic                                     request_synced;
   logic                                     request_toggle;
   logic                                     acknowledge_toggle;
   logic                                     access;
@@ -134,6 +135,7 @@ module csr
 
   // Copies needed only by the voters
   logic [2:0][1:0]                          response_age_copies_unused;
+  logic [2:0]                               request_copies_unused;
   logic [2:0]                               enable_copies_unused;
   logic [2:0]                               invalidate_copies_unused;
   logic [2:0]                               walker_start_copies_unused;
@@ -175,9 +177,15 @@ module csr
   // ---------------------------------------------------------------------------
 
   // The synchronizers, the acknowledge and the response have no reset, so
-  // that no reset changes what the other side reads. Each request is
-  // acknowledged at the edge after it passes its synchronizer, and performed
-  // at that edge only while the pclk side's link is high.
+  // that no reset changes what the other side reads. Each request passes its
+  // synchronizer and one more stage, and is acknowledged at the edge after
+  // that, and performed at that edge only while the pclk side's link, which
+  // passes its synchronizer alone, is high. The link falls with prst_n
+  // between pclk edges, and the bridge can still change the toggle at the
+  // next edge. The link's path is bounded to half a clk period (Instruction
+  // cache specification, section Resets), so its fall has passed its
+  // synchronizer by the edge at which the toggle has passed the extra stage,
+  // and a request sent at or after the fall is acknowledged unperformed.
   sync_tmr #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
@@ -199,7 +207,20 @@ module csr
     .async_copy0 (request_copies[0]),
     .async_copy1 (request_copies[1]),
     .async_copy2 (request_copies[2]),
-    .q           (request_toggle)
+    .q           (request_synced)
+  );
+
+  tmr_reg #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_request_delay (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .d       (request_synced),
+    .q       (request_toggle),
+    .copy0_q (request_copies_unused[0]),
+    .copy1_q (request_copies_unused[1]),
+    .copy2_q (request_copies_unused[2])
   );
 
   // One access per toggle

@@ -79,7 +79,7 @@ to     = [
   "u_csr.u_bridge.u_clk_side_sync.stage*",
 ]
 modes  = ["func"]
-reason = "each reset pin reaches only these rst_sync chains, three two-stage chains in each, which assert it asynchronously and release it two edges after it rises: rst_n into clk and into pclk, prst_n into pclk. In its own domain the reset clears the flops. No flop that the other domain reads has a reset but the bridge's link flag, a single signal that crosses through its own synchronizer, and rst_n's chain in pclk resets no flop: its output is sampled by one more stage at pclk edges and decides only whether the bridge refuses a new access by itself. No decision of the handshake takes a reset that changes between edges"
+reason = "each reset pin reaches only these rst_sync chains, three two-stage chains in each, which assert it asynchronously and release it two edges after it rises: rst_n into clk and into pclk, prst_n into pclk. In its own domain the reset clears the flops. No flop that the other domain reads has a reset but the bridge's link flag, a single signal that crosses through its own synchronizer, and rst_n's chain in pclk resets no flop: its output is sampled by one more stage at pclk edges and decides only whether the bridge refuses a new access by itself. The bridge's transfer state has no reset either: it is cleared at pclk edges through a gate of prst_n's chain output and of its copy sampled at the edge before, which the chain's assertion cannot change before the next edge, so every input of the bridge's decision to send, but the APB inputs, changes only at pclk edges. The link flag falls between edges, and a master reset with the bridge may still select it at the next edge: a request sent then passes one stage more than the flag on the clk side, whose path is bounded to 4.0 ns, so the clk side sees the flag low when it takes the request and acknowledges it without performing it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -19,7 +19,7 @@ module icache_upset_tb;
   localparam int GROUP_BITS = 154;
   localparam int DATA_LSB   = 26;
 
-  localparam int TARGETS    = 124;
+  localparam int TARGETS    = 127;
   localparam int FLIP_BITS  = 2048;
 
   localparam int KIND_REG   = 0;
