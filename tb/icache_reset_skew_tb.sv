@@ -4,14 +4,16 @@
 // The bench drives csr alone. Its handshake registers are compiled from bench
 // models of tmr_reg, sync_tmr and rst_sync, made from the RTL by
 // scripts/reset_skew_models.py, in which each instance sees its reset pin
-// after the delay that skew_of gives for its name, and each bit of a
-// tmr_reg's d input after the delay that data_skew_of gives for its name and
-// bit (Instruction cache specification, section Resets: nothing bounds the
-// skew of a reset tree's assertion). The models look the delays up at each
-// change, so each part sets its own. Parts A to C use the run's delays: the
-// clk side's acknowledge and response registers 0.15 ns after its request
+// after the delay that skew_of gives for its name, each bit of a tmr_reg's d
+// input after the delay that data_skew_of gives for its name and bit, and
+// each copy of a sync_tmr's asynchronous input after the delay that
+// input_skew_of gives for its name and copy (Instruction cache
+// specification, section Resets: nothing bounds the skew of a reset tree's
+// assertion). The models look the delays up at each change, so each part
+// sets its own. Parts A to C use the run's delays: the clk side's
+// acknowledge and response registers 0.15 ns after its request
 // synchronizer, the held command 0.3 ns after, and on the pclk side the
-// acknowledge synchronizer 0.15 ns after the request register. Parts D to G
+// acknowledge synchronizer 0.15 ns after the request register. Parts D to H
 // start from zero delay everywhere. +parts=LETTERS chooses the parts.
 //
 // Part A: after one APB3 write (an odd number of transfers, so both toggles
@@ -46,10 +48,24 @@
 // reset with the bridge, abandons the access. LOCK must end at 0x0 or 0xF,
 // no other register may change and the bridge must not answer.
 //
-// Part G: the bridge's error flag takes its next state 0.2 ns after its other
-// state bits. rst_n falls at offsets around the pclk edge that takes a write
-// of LOCK. The write must complete with an error and no effect, and the next
+// Part G: the bridge's error flag, bit 0 of u_answer, takes its next state
+// 0.2 ns after the bridge's other state bits. In the handshakes of releases
+// 2.0 to 2.2 the flag is bit 0 of the three-bit u_state, which gets the same
+// delay. rst_n falls at offsets around the pclk edge that takes a write of
+// LOCK. The write must complete with an error and no effect, and the next
 // write must be performed once.
+//
+// Part H: the APB master is reset with the bridge, and its psel and penable
+// fall 0.3 to 3 ns after prst_n, in some cases after its paddr has moved to
+// CTRL or DESC3_CTRL 0.15 ns after prst_n. The link flag reaches the clk
+// side's synchronizer 0.5 to 3 ns later than the request toggle, and a clk
+// edge follows each pclk edge by 0.2 to 6.7 ns. prst_n falls 0.05 to 2 ns
+// before the pclk edge that registers the answer to a write of CTRL = 0x3 or
+// LOCK = 0x6, before the edge after it, or before the edge that ends its
+// setup phase, each measured first by the same write undisturbed. A write
+// cut at its answer must be performed once, and one cut in its setup phase
+// not at all. No other register may change and no other command may pulse
+// (Instruction cache interface, sections 5.1 and 5.2).
 //
 // Every failure prints a line that starts with 'RESET SKEW FAIL at'. Each
 // part ends with 'RESET SKEW PART x PASS' or 'RESET SKEW PART x FAIL', and
@@ -69,6 +85,9 @@ package icache_reset_skew_pkg;
   // Delays of d in ns, for LOCK's four bits and the bridge's error flag
   realtime lock_data_skew [4] = '{0.0, 0.0, 0.0, 0.0};
   realtime slverr_data_skew   = 0.0;
+
+  // Delay of the link flag's copies into the clk side in ns
+  realtime link_input_skew    = 0.0;
 
   function automatic bit ends_with(string text, string tail);
     if (tail.len() > text.len()) begin
@@ -101,13 +120,26 @@ package icache_reset_skew_pkg;
     return 0.0;
   endfunction
 
-  // Delay of one bit of a tmr_reg's d, by instance name and bit
-  function automatic realtime data_skew_of(string path, int bit_index);
+  // Delay of one bit of a tmr_reg's d, by instance name, bit and width
+  function automatic realtime data_skew_of(string path, int bit_index, int width);
     if (ends_with(path, "u_dut.u_lock") && bit_index < 4) begin
       return lock_data_skew[bit_index];
     end
-    if (ends_with(path, "u_bridge.u_state") && bit_index == 0) begin
+    if (ends_with(path, "u_bridge.u_answer") && bit_index == 0) begin
       return slverr_data_skew;
+    end
+    // Error flag of releases 2.0 to 2.2
+    if (ends_with(path, "u_bridge.u_state") && width == 3 && bit_index == 0) begin
+      return slverr_data_skew;
+    end
+    return 0.0;
+  endfunction
+
+  // Delay of one copy of a sync_tmr's asynchronous input, by instance name
+  // and copy
+  function automatic realtime input_skew_of(string path, int copy_index);
+    if (ends_with(path, "u_dut.u_link_sync")) begin
+      return link_input_skew;
     end
     return 0.0;
   endfunction
@@ -120,6 +152,7 @@ package icache_reset_skew_pkg;
     clk_side_sync_skew = 0.0;
     lock_data_skew     = '{0.0, 0.0, 0.0, 0.0};
     slverr_data_skew   = 0.0;
+    link_input_skew    = 0.0;
   endfunction
 
 endpackage
@@ -172,14 +205,22 @@ module icache_reset_skew_tb;
   logic scan_mode = 1'b0;
   logic clk_rst_n;
 
-  // Part D changes the pclk period
-  realtime pclk_half = 20.0;
+  // Part D changes the pclk period, part H its phase
+  realtime pclk_half  = 20.0;
+  realtime pclk_shift = 0.0;
 
   always #(CLK_HALF) clk = !clk;
 
+  // pclk_shift lengthens the next half period once
   initial begin
+    realtime shift;
     #(PCLK_LAG);
-    forever #(pclk_half) pclk = !pclk;
+    forever begin
+      shift      = pclk_shift;
+      pclk_shift = 0.0;
+      #(pclk_half + shift);
+      pclk = !pclk;
+    end
   end
 
   logic        apb_psel    = 1'b0;
@@ -356,6 +397,9 @@ module icache_reset_skew_tb;
   // APB3 master
   // ---------------------------------------------------------------------------
 
+  // Set in part H
+  bit master_reset_late = 1'b0;
+
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr);
     int unsigned cycles = 0;
@@ -382,10 +426,11 @@ module icache_reset_skew_tb;
     apb_pwrite  <= 1'b0;
   endtask
 
-  // The same access, for parts D to G. answer_edge counts the pclk edges
+  // The same access, for parts D to H. answer_edge counts the pclk edges
   // after the one that starts the setup phase, up to the edge at which
   // apb_pready rose. The master is reset with the bridge, so a fall of
-  // prst_n abandons the access at once.
+  // prst_n abandons the access at once. In part H the outputs are then left
+  // to the master's reset, which drops them later.
   task automatic apb_transfer(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                               output logic [31:0] rdata, output logic slverr,
                               output int answer_edge, output bit abandoned);
@@ -408,9 +453,11 @@ module icache_reset_skew_tb;
         cycles++;
       end while (prst_n === 1'b1 && apb_pready !== 1'b1 && cycles < 50);
     end
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= 1'b0;
+    if (prst_n === 1'b1 || !master_reset_late) begin
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= 1'b0;
+    end
     if (prst_n !== 1'b1) begin
       abandoned = 1'b1;
       return;
@@ -834,6 +881,209 @@ module icache_reset_skew_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Part H: prst_n with the master reset late
+  // ---------------------------------------------------------------------------
+
+  // Delays in ns: clk edge after each pclk edge, link behind the request
+  // toggle, master's psel and penable behind prst_n, and prst_n's fall
+  // before the chosen pclk edge
+  realtime clock_leads [4]   = '{0.2, 1.0, 2.5, 6.7};
+  realtime link_delays [3]   = '{0.5, 1.0, 3.0};
+  realtime master_delays [4] = '{0.3, 0.5, 1.0, 3.0};
+  realtime reset_offsets [6] = '{0.05, 0.1, 0.3, 0.5, 1.0, 2.0};
+
+  // The master's paddr moves 0.15 ns after prst_n, off every offset, so that
+  // it never moves at the pclk edge itself
+  localparam realtime ADDRESS_DELAY = 0.15;
+
+  // Moves pclk so that a clk edge comes lead ns after each pclk edge
+  task automatic set_pclk_phase(input realtime lead);
+    realtime pclk_at;
+    @(posedge pclk);
+    pclk_at = $realtime;
+    @(posedge clk);
+    pclk_shift = $realtime - pclk_at - lead;
+    if (pclk_shift < 0.0) pclk_shift += 2.0 * CLK_HALF;
+    repeat (4) @(posedge pclk);
+    pclk_at = $realtime;
+    @(posedge clk);
+    if ($realtime - pclk_at < lead - 0.001 || $realtime - pclk_at > lead + 0.001) begin
+      fail($sformatf("clk edge %0.3f ns after a pclk edge, not %0.3f ns", $realtime - pclk_at, lead));
+    end
+  endtask
+
+  // The master's reset: paddr may move first, then psel and penable fall
+  task automatic master_reset(input realtime bus_delay, input bit address_moves, input logic [11:0] address_after);
+    if (address_moves) begin
+      #(ADDRESS_DELAY);
+      apb_paddr = address_after;
+      #(bus_delay - ADDRESS_DELAY);
+    end else begin
+      #(bus_delay);
+    end
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  function automatic string register_text();
+    return $sformatf("ENABLE %b, BASE 0x%02h, LOCK 0x%h, DESC3 %0d lines in way %0d enable %b",
+                     cfg_enable, cfg_window, cfg_lock, desc_count[3], desc_way[3], desc_enable[3]);
+  endfunction
+
+  // Registers before each write of a case
+  task automatic set_start(input logic [31:0] ctrl, input bit clear_descriptor);
+    normal_write(OFFSET_CTRL, ctrl);
+    normal_write(OFFSET_LOCK, 32'h0000_0000);
+    if (clear_descriptor) normal_write(OFFSET_DESC3_CTRL, 32'h0000_0000);
+    repeat (4) @(posedge pclk);
+  endtask
+
+  task automatic check_pulses(input pulse_counts_t counted, input pulse_counts_t expected, input string how);
+    if (invalidate_pulses - counted.invalidate != expected.invalidate) begin
+      fail($sformatf("%0d INVALIDATE pulses %s, not %0d", invalidate_pulses - counted.invalidate, how,
+                     expected.invalidate));
+    end
+    if (walk_pulses - counted.walk != expected.walk) begin
+      fail($sformatf("%0d walker starts %s, not %0d", walk_pulses - counted.walk, how, expected.walk));
+    end
+    if (window_pulses - counted.window != expected.window) begin
+      fail($sformatf("%0d WINDOW write pulses %s, not %0d", window_pulses - counted.window, how,
+                     expected.window));
+    end
+  endtask
+
+  // Write kind 0 writes CTRL = 0x3, and kinds 1 and 2 write LOCK = 0x6 with
+  // paddr moving to CTRL or DESC3_CTRL as the master's reset begins. Cuts 0,
+  // 1 and 2 drop prst_n before the answer edge, the edge after it and the
+  // edge that ends the setup phase.
+  task automatic part_h(input int write_kind, input int cut, input realtime offset, input realtime bus_delay,
+                        input string setting);
+    logic [11:0]      addr = write_kind == 0 ? OFFSET_CTRL : OFFSET_LOCK;
+    logic [31:0]      wdata = write_kind == 0 ? 32'h0000_0003 : 32'h0000_0006;
+    logic [31:0]      ctrl = write_kind == 0 ? 32'h0000_0000 : 32'h0000_0001;
+    logic [11:0]      address_after = write_kind == 1 ? OFFSET_CTRL : OFFSET_DESC3_CTRL;
+    bit               address_moves = write_kind != 0;
+    string            write_name;
+    string            edge_name;
+    logic [31:0]      rdata;
+    logic             slverr;
+    int               answer_edge;
+    int               disturbed_edge;
+    int               cut_edge;
+    bit               abandoned;
+    logic [511:0]     before_write;
+    logic [511:0]     after_write;
+    string            before_text;
+    string            after_text;
+    pulse_counts_t    pulses_before;
+    pulse_counts_t    pulses_written;
+    pulse_counts_t    pulses_expected;
+    int unsigned      answers_before;
+    int unsigned      failures_before = failures;
+
+    write_name = write_kind == 0 ? "CTRL = 0x3" :
+                 $sformatf("LOCK = 0x6 with paddr moving to 0x%03h", address_after);
+
+    // Undisturbed write, for its edges and its effect
+    set_start(ctrl, write_kind == 2);
+    before_write  = register_outputs();
+    before_text   = register_text();
+    pulses_before = pulse_counts();
+    apb_transfer(1'b1, addr, wdata, rdata, slverr, answer_edge, abandoned);
+    repeat (4) @(posedge pclk);
+    after_write = register_outputs();
+    after_text  = register_text();
+    pulses_written.invalidate = invalidate_pulses - pulses_before.invalidate;
+    pulses_written.walk       = walk_pulses - pulses_before.walk;
+    pulses_written.window     = window_pulses - pulses_before.window;
+    if (answer_edge == 0 || slverr !== 1'b0 ||
+        (write_kind == 0 && (cfg_enable !== 1'b1 || pulses_written.invalidate != 1)) ||
+        (write_kind != 0 && cfg_lock !== 4'h6) ||
+        pulses_written.walk != 0 || pulses_written.window != 0) begin
+      fail($sformatf("undisturbed write of %s gave %s with %0d INVALIDATE pulses", write_name, after_text,
+                     pulses_written.invalidate));
+    end
+
+    case (cut)
+      0: begin
+        cut_edge  = answer_edge;
+        edge_name = $sformatf("its answer edge %0d", answer_edge);
+      end
+      1: begin
+        cut_edge  = answer_edge + 1;
+        edge_name = "the edge after its answer edge";
+      end
+      default: begin
+        cut_edge  = 1;
+        edge_name = "the edge that ends its setup phase";
+      end
+    endcase
+
+    // Same write, prst_n falling offset before that edge
+    set_start(ctrl, write_kind == 2);
+    if (register_outputs() !== before_write) fail("registers not back at their values before the write");
+    pulses_before = pulse_counts();
+    fork
+      apb_transfer(1'b1, addr, wdata, rdata, slverr, disturbed_edge, abandoned);
+      begin
+        @(posedge pclk);
+        repeat (cut_edge - 1) @(posedge pclk);
+        #(2.0 * pclk_half - offset);
+        prst_n = 1'b0;
+        answers_before = answers;
+        master_reset(bus_delay, address_moves, address_after);
+        #(RESET_LOW - bus_delay);
+        prst_n = 1'b1;
+      end
+    join
+    repeat (10) @(posedge pclk);
+
+    if (answers != answers_before) fail("the bridge answered after prst_n fell");
+    if (cut == 2) begin
+      pulses_expected = '{invalidate: 0, window: 0, walk: 0};
+      if (register_outputs() !== before_write) begin
+        fail($sformatf("registers read %s after a write cut in its setup phase, not %s", register_text(), before_text));
+      end
+    end else begin
+      pulses_expected = pulses_written;
+      if (register_outputs() !== after_write) begin
+        fail($sformatf("registers read %s after a write cut at its answer, not %s", register_text(), after_text));
+      end
+    end
+    check_pulses(pulses_before, pulses_expected, "for one write");
+
+    case_end($sformatf("%s, prst_n %0.2f ns before %s, %s, master %0.1f ns late", write_name, offset, edge_name,
+                       setting, bus_delay), failures_before);
+  endtask
+
+  task automatic run_part_h();
+    part_begin("H");
+    icache_reset_skew_pkg::clear_skews();
+    master_reset_late = 1'b1;
+    foreach (clock_leads[lead]) begin
+      set_pclk_phase(clock_leads[lead]);
+      foreach (link_delays[link]) begin
+        icache_reset_skew_pkg::link_input_skew = link_delays[link];
+        foreach (master_delays[delay]) begin
+          for (int write_kind = 0; write_kind < 3; write_kind++) begin
+            for (int cut = 0; cut < 3; cut++) begin
+              foreach (reset_offsets[offset]) begin
+                part_h(write_kind, cut, reset_offsets[offset], master_delays[delay],
+                       $sformatf("clk %0.1f ns after pclk, link %0.1f ns late", clock_leads[lead], link_delays[link]));
+              end
+            end
+          end
+        end
+      end
+    end
+    master_reset_late = 1'b0;
+    icache_reset_skew_pkg::clear_skews();
+    set_pclk_phase(2.0 * CLK_HALF - PCLK_LAG);
+    part_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -865,7 +1115,7 @@ module icache_reset_skew_tb;
     // constraints allow a reset's assertion)
     if ($value$plusargs("command_skew=%f", value)) run_command_skew = value;
     if ($value$plusargs("request_skew=%f", value)) run_request_skew = value;
-    if (!$value$plusargs("parts=%s", parts)) parts = "ABCDEFG";
+    if (!$value$plusargs("parts=%s", parts)) parts = "ABCDEFGH";
     set_run_skews();
     $display("RESET SKEW run of parts %s, delays of parts A to C: clk side %0.2f ns, held command %0.2f ns, pclk side %0.2f ns, request %0.2f ns",
              parts, icache_reset_skew_pkg::clk_side_skew, icache_reset_skew_pkg::command_skew,
@@ -911,6 +1161,7 @@ module icache_reset_skew_tb;
     if (has_part(parts, "E")) run_part_e();
     if (has_part(parts, "F")) run_part_f();
     if (has_part(parts, "G")) run_part_g();
+    if (has_part(parts, "H")) run_part_h();
     if (has_part(parts, "D")) run_part_d();
 
     if (failures == 0) begin
