@@ -208,17 +208,22 @@ bench-upset-mutant: $(BENCH_CELLS)
 
 # tb/icache_reset_skew_tb.sv drives csr alone, in Poppy (timed delays), with
 # bench models of tmr_reg, sync_tmr and rst_sync (scripts/reset_skew_models.py)
-# whose reset pins, and a tmr_reg's d bits, see their inputs late. Three runs
-# of parts A to C, named held command delay and request register delay in
-# ns: the held command's reset 0.3 ns or 0.05 ns after the request
-# synchronizer's, and the pclk side's request register's reset 6 ns late
-# with the held command's 0.3 ns. One run of parts D to G, the handshake
-# run, in which each part sets its own delays: an rst_n pulse with the bus
-# idle after three writes (D), rst_n at the edge that registers a read's
-# answer with the bridge's copy of rst_n 0.3 ns late (E), prst_n at the clk
-# edge that performs a write of LOCK whose bits arrive 0 to 0.3 ns apart
-# (F), and rst_n at the edge that takes a write with the bridge's error flag
-# 0.2 ns late (G). reset-skew passes when every run ends with RESET SKEW
+# whose reset pins, a tmr_reg's d bits and a sync_tmr's asynchronous copies
+# see their inputs late. Three runs of parts A to C, named held command delay
+# and request register delay in ns: the held command's reset 0.3 ns or
+# 0.05 ns after the request synchronizer's, and the pclk side's request
+# register's reset 6 ns late with the held command's 0.3 ns. One run of
+# parts D to G, the handshake run, in which each part sets its own delays:
+# an rst_n pulse with the bus idle after three writes (D), rst_n at the edge
+# that registers a read's answer with the bridge's copy of rst_n 0.3 ns late
+# (E), prst_n at the clk edge that performs a write of LOCK whose bits
+# arrive 0 to 0.3 ns apart (F), and rst_n at the edge that takes a write
+# with the bridge's error flag 0.2 ns late (G). One run of part H, the
+# master reset run: prst_n just before the pclk edge that registers a
+# write's answer, the edge after it or the edge that ends its setup phase,
+# with the master's psel and penable falling 0.3 to 3 ns after prst_n and
+# the link flag reaching the clk side 0.5 to 3 ns after the request toggle,
+# at four clk phases. reset-skew passes when every run ends with RESET SKEW
 # PASS. reset-skew-planted runs parts A to C on release 2.0's handshake
 # (tests/cases/reset_handshake_release20.patch, applied to a copy of the
 # RTL) and passes only when every run ends with the bench's own failure
@@ -226,10 +231,14 @@ bench-upset-mutant: $(BENCH_CELLS)
 # reset-skew-planted-release21 runs the handshake run on release 2.1's
 # handshake (tests/cases/reset_handshake_release21.patch) and passes only
 # when each of parts D to G ends with its own failure summary.
+# reset-skew-planted-release22 runs the master reset run on release 2.2's
+# handshake (tests/cases/reset_handshake_release22.patch) and passes only
+# when part H ends with its own failure summary.
 RESET_SKEW_DIR       := build/reset_skew
 RESET_SKEW_PLANT     := tests/cases/reset_handshake_release20.patch
 RESET_SKEW_RUNS      := 0.30_0.0 0.05_0.0 0.30_6.0
 RESET_SKEW_PLANT21   := tests/cases/reset_handshake_release21.patch
+RESET_SKEW_PLANT22   := tests/cases/reset_handshake_release22.patch
 
 # Arguments: run folder, RTL folder
 define reset_skew_models
@@ -259,12 +268,21 @@ grep -E '^RESET SKEW PART ' $(1)/runs/handshake.log; \
 echo "parts D to G: exit $$(cat $(1)/runs/handshake.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/handshake.log | tail -1)"
 endef
 
-.PHONY: reset-skew reset-skew-planted reset-skew-planted-release21
+# Arguments: run folder
+define reset_skew_master_run
+poppy sim -f $(1)/files.f --top icache_reset_skew_tb +parts=H > $(1)/runs/master.log 2>&1; \
+echo $$? > $(1)/runs/master.rc; \
+grep -E '^RESET SKEW PART ' $(1)/runs/master.log; \
+echo "part H: exit $$(cat $(1)/runs/master.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/master.log | tail -1)"
+endef
+
+.PHONY: reset-skew reset-skew-planted reset-skew-planted-release21 reset-skew-planted-release22
 reset-skew: $(firstword $(BENCH_CELLS))
 	@$(call reset_skew_models,$(RESET_SKEW_DIR)/design,rtl)
 	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/design)
 	@$(call reset_skew_handshake_run,$(RESET_SKEW_DIR)/design)
-	@for run in $(RESET_SKEW_RUNS) handshake; do \
+	@$(call reset_skew_master_run,$(RESET_SKEW_DIR)/design)
+	@for run in $(RESET_SKEW_RUNS) handshake master; do \
 	  log=$(RESET_SKEW_DIR)/design/runs/$$run.log; \
 	  if [ "$$(cat $(RESET_SKEW_DIR)/design/runs/$$run.rc)" != 0 ] || \
 	     ! tail -3 $$log | grep -q '^RESET SKEW PASS:'; then \
@@ -274,6 +292,9 @@ reset-skew: $(firstword $(BENCH_CELLS))
 	done; \
 	if [ "$$(grep -c '^RESET SKEW PART [DEFG] PASS:' $(RESET_SKEW_DIR)/design/runs/handshake.log)" != 4 ]; then \
 	  echo "reset skew FAIL: parts D to G did not all pass, log $(RESET_SKEW_DIR)/design/runs/handshake.log"; exit 1; \
+	fi; \
+	if ! grep -q '^RESET SKEW PART H PASS:' $(RESET_SKEW_DIR)/design/runs/master.log; then \
+	  echo "reset skew FAIL: part H did not pass, log $(RESET_SKEW_DIR)/design/runs/master.log"; exit 1; \
 	fi; \
 	echo "reset skew PASS: every run"
 
@@ -319,3 +340,24 @@ reset-skew-planted-release21: $(firstword $(BENCH_CELLS))
 	  echo "$$lines"; \
 	done; \
 	echo "planted case release 2.1: caught by parts D, E, F and G, as expected"
+
+# Part H must print its own failure summary, after failure lines of its own
+reset-skew-planted-release22: $(firstword $(BENCH_CELLS))
+	@rm -rf $(RESET_SKEW_DIR)/release22/rtl; mkdir -p $(RESET_SKEW_DIR)/release22; \
+	cp -r rtl $(RESET_SKEW_DIR)/release22/rtl; \
+	patch -s -p1 -d $(RESET_SKEW_DIR)/release22 < $(RESET_SKEW_PLANT22) || exit 1
+	@$(call reset_skew_models,$(RESET_SKEW_DIR)/release22,$(RESET_SKEW_DIR)/release22/rtl)
+	@$(call reset_skew_master_run,$(RESET_SKEW_DIR)/release22)
+	@log=$(RESET_SKEW_DIR)/release22/runs/master.log; \
+	if [ "$$(cat $(RESET_SKEW_DIR)/release22/runs/master.rc)" = 0 ] || \
+	   ! grep -q '^RESET SKEW FAIL: [0-9]* failures' $$log || \
+	   ! grep -q '^RESET SKEW PART H FAIL: [0-9]* of [0-9]* cases failed' $$log; then \
+	  echo "planted case release 2.2: not caught by part H, log $$log"; exit 1; \
+	fi; \
+	lines=$$(awk '/^RESET SKEW FAIL at/ { failed[count++] = $$0 } \
+	  /^RESET SKEW PART / { if ($$4 == "H") for (line = 0; line < count && line < 2; line++) print failed[line]; count = 0 }' $$log); \
+	if [ -z "$$lines" ]; then \
+	  echo "planted case release 2.2: part H has no failure line, log $$log"; exit 1; \
+	fi; \
+	echo "$$lines"; \
+	echo "planted case release 2.2: caught by part H, as expected"
