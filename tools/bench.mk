@@ -240,6 +240,13 @@ RESET_SKEW_RUNS      := 0.30_0.0 0.05_0.0 0.30_6.0
 RESET_SKEW_PLANT21   := tests/cases/reset_handshake_release21.patch
 RESET_SKEW_PLANT22   := tests/cases/reset_handshake_release22.patch
 
+# Arguments: run folder, patch. A copy of the RTL with the patch applied.
+define reset_skew_planted_rtl
+rm -rf $(1)/rtl; mkdir -p $(1); \
+cp -r rtl $(1)/rtl; \
+patch -s -p1 -d $(1) < $(2) || exit 1
+endef
+
 # Arguments: run folder, RTL folder
 define reset_skew_models
 rm -rf $(1)/models $(1)/runs; mkdir -p $(1)/runs; \
@@ -299,9 +306,7 @@ reset-skew: $(firstword $(BENCH_CELLS))
 	echo "reset skew PASS: every run"
 
 reset-skew-planted: $(firstword $(BENCH_CELLS))
-	@rm -rf $(RESET_SKEW_DIR)/planted/rtl; mkdir -p $(RESET_SKEW_DIR)/planted; \
-	cp -r rtl $(RESET_SKEW_DIR)/planted/rtl; \
-	patch -s -p1 -d $(RESET_SKEW_DIR)/planted < $(RESET_SKEW_PLANT) || exit 1
+	@$(call reset_skew_planted_rtl,$(RESET_SKEW_DIR)/planted,$(RESET_SKEW_PLANT))
 	@$(call reset_skew_models,$(RESET_SKEW_DIR)/planted,$(RESET_SKEW_DIR)/planted/rtl)
 	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/planted)
 	@for run in $(RESET_SKEW_RUNS); do \
@@ -318,9 +323,7 @@ reset-skew-planted: $(firstword $(BENCH_CELLS))
 # Each part must print its own failure summary, with failure lines between
 # the summary of the part before and its own.
 reset-skew-planted-release21: $(firstword $(BENCH_CELLS))
-	@rm -rf $(RESET_SKEW_DIR)/release21/rtl; mkdir -p $(RESET_SKEW_DIR)/release21; \
-	cp -r rtl $(RESET_SKEW_DIR)/release21/rtl; \
-	patch -s -p1 -d $(RESET_SKEW_DIR)/release21 < $(RESET_SKEW_PLANT21) || exit 1
+	@$(call reset_skew_planted_rtl,$(RESET_SKEW_DIR)/release21,$(RESET_SKEW_PLANT21))
 	@$(call reset_skew_models,$(RESET_SKEW_DIR)/release21,$(RESET_SKEW_DIR)/release21/rtl)
 	@$(call reset_skew_handshake_run,$(RESET_SKEW_DIR)/release21)
 	@log=$(RESET_SKEW_DIR)/release21/runs/handshake.log; \
@@ -343,9 +346,7 @@ reset-skew-planted-release21: $(firstword $(BENCH_CELLS))
 
 # Part H must print its own failure summary, after failure lines of its own
 reset-skew-planted-release22: $(firstword $(BENCH_CELLS))
-	@rm -rf $(RESET_SKEW_DIR)/release22/rtl; mkdir -p $(RESET_SKEW_DIR)/release22; \
-	cp -r rtl $(RESET_SKEW_DIR)/release22/rtl; \
-	patch -s -p1 -d $(RESET_SKEW_DIR)/release22 < $(RESET_SKEW_PLANT22) || exit 1
+	@$(call reset_skew_planted_rtl,$(RESET_SKEW_DIR)/release22,$(RESET_SKEW_PLANT22))
 	@$(call reset_skew_models,$(RESET_SKEW_DIR)/release22,$(RESET_SKEW_DIR)/release22/rtl)
 	@$(call reset_skew_master_run,$(RESET_SKEW_DIR)/release22)
 	@log=$(RESET_SKEW_DIR)/release22/runs/master.log; \
