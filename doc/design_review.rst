@@ -126,14 +126,21 @@ The findings of the review of the architecture are listed below.
        reset decides at one edge what that domain's flops load, a short
        ``rst_n`` lets the ``clk`` side take the bridge's toggle before the
        bridge clears it, and an assertion near an edge leaves a register
-       partly written or an answer partly reset.
+       partly written or an answer partly reset. Where ``prst_n`` clears
+       the bridge's transfer state at once, an APB3 master reset with the
+       bridge that still selects it at the next ``pclk`` edge makes the
+       bridge send an answered write again, or one whose setup phase was
+       cut, as the link flag falls, and the ``clk`` side performs it when it
+       sees the toggle first.
      - No flop that the other domain reads has a reset, except the bridge's
        link flag, which crosses through its own synchronizer. While the
        ``clk`` side sees the flag low it acknowledges requests without
-       performing them, and the bridge changes its request toggle only at
-       least one ``pclk`` period away from a change of the flag. The bridge
-       refuses new accesses on a copy of ``rst_n`` sampled at ``pclk``
-       edges. A sent access is answered by the ``clk`` side, which makes the
+       performing them. The bridge's transfer state has no reset and is
+       cleared at ``pclk`` edges, and the ``clk`` side passes the request
+       toggle through one stage more than the flag, whose path is bounded
+       to 4.0 ns, so a request sent at or after the fall of ``prst_n`` is
+       not performed. The bridge refuses new accesses on a copy of
+       ``rst_n`` sampled at ``pclk`` edges. A sent access is answered by the ``clk`` side, which makes the
        response an error when its own reset, sampled at ``clk`` edges, was
        low at the access edge or the next (section 3.2).
      - ``reset``, with ``rst_n`` in the middle of an APB3 write and of a read
@@ -153,9 +160,15 @@ The findings of the review of the architecture are listed below.
        that registers a read's answer, with the bridge's copy of ``rst_n``
        0.3 ns late; ``prst_n`` across the edge that performs a held write of
        ``LOCK`` with its bits 0 to 0.3 ns apart; ``rst_n`` across the edge
-       that takes a write with the bridge's error flag 0.2 ns late. The
-       handshakes of releases 2.0 and 2.1 fail it (``make
-       reset-skew-planted``, ``make reset-skew-planted-release21``).
+       that takes a write with the bridge's error flag 0.2 ns late. With the
+       APB3 master reset with the bridge (``apb_psel`` and ``apb_penable``
+       0.3 to 3 ns after ``prst_n``, in some cases ``apb_paddr`` first) and
+       the link flag 0.5 to 3 ns later than the toggle, ``prst_n`` 0.05 to
+       2 ns before the edge that registers a write's answer, the edge after
+       it and the edge that ends its setup phase, at four ``clk`` phases.
+       The handshakes of releases 2.0, 2.1 and 2.2 fail it (``make
+       reset-skew-planted``, ``make reset-skew-planted-release21``, ``make
+       reset-skew-planted-release22``).
      - Passes
    * - DR-07
      - serious

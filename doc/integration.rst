@@ -10,23 +10,29 @@ cluster fabric on its south side. These notes give what the cluster top needs
 to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
-Release 2.2 goes out from layout ``icache_40`` (flow variant ``base``), a new
-layout of the release 2.2 RTL. It differs from release 2.1 only in the
-register handshake between ``clk`` and ``pclk``, in which no flop that the
-other domain reads has a reset except the bridge's link flag. Each data
-bank's response bus takes a fill's group from a register in the bank, and
-the SRAM enable hold of release 1.2 is part of the RTL, so the release has no
-ECO stage. The layout was placed without placement regions. Its outline,
-layers and power grid are those of release 2.0. Its pins keep their names,
-edges and layers, but most of them lie at other positions along their edges
-(section 2), so the pin map is generated again from the abstract of
-``icache_40``.
+Release 2.3 goes out from layout ``icache_41`` (flow variant ``base``), a new
+layout of the release 2.3 RTL. It differs from release 2.2 only in the
+register handshake between ``clk`` and ``pclk``, in which the bridge's
+transfer state has no reset and the ``clk`` side passes the request toggle
+through one stage more than the link flag, whose path is bounded to 4.0 ns.
+As in release 2.2, no flop that the other domain reads has a reset except
+the bridge's link flag. Each data bank's response bus takes a fill's group
+from a register in the bank, and the SRAM enable hold of release 1.2 is part
+of the RTL, so the release has no ECO stage. The layout was placed without
+placement regions. Its outline, layers and power grid are those of release
+2.0. Its pins keep their names, edges and layers, but most rows of the pin
+map give other positions along the edge (section 2), so the pin map is
+generated again from the abstract of ``icache_41``.
 
-Every figure of these notes is taken from layout ``icache_40`` or from its
-hand-off views, which ``make views`` builds (views run ``views_40``). Each
-figure names its run, either a make target run on ``icache_40`` or the
-release sign-off run on it. Each kind of figure stands in one table, so that
-the tables can be refreshed from the final layout.
+Every figure of these notes is taken from layout ``icache_41`` or from its
+hand-off views, which ``make views`` builds (views run ``views_41``), except
+those of the release run of sign-off. Each figure names its run, either a
+make target run on ``icache_41`` or the release run. The release run on
+``icache_41`` has not been made yet, so the figures of release run
+``signoff_12`` (slack, IR drop and power) are still those of release 2.2's
+layout ``icache_40``, and they are to be renewed from the release run on
+``icache_41``. Each kind of figure stands in one table, so that the tables
+can be refreshed from the final layout.
 
 
 Hand-off views
@@ -41,8 +47,8 @@ File                        Contents
 ==========================  =================================================================
 ``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
 ``icache.v``                Final netlist with scan and voter cells, without physical-only
-                            cells (151,752 filler cells and 89 antenna diodes left out,
-                            135,290 instances kept)
+                            cells (151,601 filler cells and 32 antenna diodes left out,
+                            134,589 instances kept)
 ``icache.lef``              Abstract: outline, signal and supply pins, obstructions
 ``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
 ``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
@@ -59,21 +65,21 @@ The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
 the platform's rules, which is how sign-off extracts it. Each corner's file
 scales that capacitance through its ``C_UNIT`` line (1.12 at slow, 1.0 at
 typical, 0.88 at fast), with resistance unchanged, as sign-off does. Each
-file of run ``views_40`` holds 136,064 nets. They were not compared with a
+file of run ``views_41`` holds 135,363 nets. They were not compared with a
 sign-off run's SPEF. The layout tool's own extraction differs from
 sign-off's and is not used.
 
-The SPEF holds the 89 antenna diodes (``ANTENNA_1`` to ``ANTENNA_89``) that
+The SPEF holds the 32 antenna diodes (``ANTENNA_1`` to ``ANTENNA_32``) that
 the netlist leaves out, so a timer that reads both warns about them and drops
 their pin load (about 1.1 fF each). Of the drivers, 36 have no parasitics,
 because their nets have no load. They are the 19 unused inputs
 (``fetchP_req_addr[3:0]``, ``apb_penable``, ``axi_rlast``, ``axi_rresp[0]``),
 read data bits 13 to 15 of each of the four companion macros, which are
-written as zero and never read, and five clock buffers (``clk_tree_4_5``,
-``clk_tree_4_9``, ``clk_tree_4_21``, ``clk_tree_4_25`` and ``clk_tree_4_28``,
+written as zero and never read, and five clock buffers (``clk_tap_19``,
+``clk_tree_4_5``, ``clk_tree_4_9``, ``clk_tree_4_21`` and ``clk_tree_4_25``,
 each ``sg13g2_buf_8``), found by a search of the final DEF for signal nets
 with a driver alone. Release 1.2 had removed four such clock buffers in its
-ECO, and releases 2.0 to 2.2 have no ECO stage.
+ECO, and releases 2.0 to 2.3 have no ECO stage.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -84,7 +90,7 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. On the views of run ``views_40``,
+and every other instance kept. On the views of run ``views_41``,
 ``make views-check`` passed all 62 items. ``make views-check-planted`` shows
 each kind of its checks failing on a planted fault; on the same views each of
 its five planted cases failed as it should, naming the planted item.
@@ -128,40 +134,45 @@ Instruction cache pin map, which ``make pin-table`` generates from the
 abstract.
 
 The flow places the pins within each interface's span once the macros are
-placed, so a new netlist moves them along the edge. Compared with release 2.1
-(final DEF of ``icache_39``), every pin of ``icache_40`` has the same name,
-direction, layer, shape and edge, by a comparison of the two DEFs' pins (a
-short script, not committed). Of the 973 signal pins, 717 lie at another
-position; ``fetch0``, ``clk`` and ``rst_n`` are where they were. The
-cluster's wiring to the block must therefore follow the pin map of release
-2.2. The moves are listed below by interface.
+placed, so a new netlist moves them along the edge. The pins of ``icache_41``
+were compared with those of ``icache_40`` through the Instruction cache pin
+map of each release, not pin by pin in the final DEFs. The pin map lists each
+single pin at its position and each bus by the span of its pins. Every pin of ``icache_41``
+keeps the name, direction, layer and edge that it had in release 2.2, and
+every interface keeps its number of pins. Of the 71 rows of the map, only
+``fetch0_flush``, ``fetch3_flush``, ``clk``, ``rst_n`` and ``apb_penable``
+are at the same position, and ``fetch3_req_addr`` spans the same range. The
+other 65 rows, which hold 936 of the 973 signal pins, lie at other positions
+or span other ranges. The map cannot show how many pins of a bus moved, or
+by how much. The cluster's wiring to the block must therefore follow the pin
+map of release 2.3. The spans are listed below by interface.
 
-===========  =====  ==========================================  =================
-Interface    Moved  Span in release 2.2 (um)                    Largest move (um)
-===========  =====  ==========================================  =================
-``fetch0``   0      x = 30.72 to 967.68, unchanged              0
-``fetch1``   169    x = 988.80 to 1925.76, unchanged            162.24
-``fetch2``   142    x = 1946.88 to 2883.84, unchanged           613.44
-``fetch3``   164    x = 2904.96 to 3841.92, unchanged           720.96
-``axi_*``    128    x = 1769.28 to 2103.36                      257.28
-``snoop_*``  30     x = 1776.00 to 2016.96                      209.28
-``apb_*``    80     y = 1055.88 to 1241.52, unchanged           101.64
-``scan_*``   2      y = 810.60 to 1215.48                       95.76
-``pclk``     1      y = 1170.96                                 49.56
-``prst_n``   1      y = 1196.16                                 77.28
-===========  =====  ==========================================  =================
+===========  =========  ===============================  ===============================
+Interface    Rows kept  Span in release 2.2 (um)         Span in release 2.3 (um)
+===========  =========  ===============================  ===============================
+``fetch0``   1 of 9     x = 30.72 to 967.68              unchanged
+``fetch1``   0 of 9     x = 988.80 to 1925.76            unchanged
+``fetch2``   0 of 9     x = 1946.88 to 2883.84           unchanged
+``fetch3``   2 of 9     x = 2904.96 to 3841.92           unchanged
+``axi_*``    0 of 16    x = 1769.28 to 2103.36           x = 1776.00 to 2103.36
+``snoop_*``  0 of 3     x = 1776.00 to 2016.96           x = 1769.28 to 2061.12
+``apb_*``    1 of 8     y = 1055.88 to 1241.52           unchanged
+``scan_*``   0 of 4     y = 810.60 to 1215.48            y = 895.44 to 1162.56
+``pclk``     0 of 1     y = 1170.96                      y = 1144.08
+``prst_n``   0 of 1     y = 1196.16                      y = 1149.96
+===========  =========  ===============================  ===============================
 
 The abstract blocks every layer over the whole die, except the gaps at the
 supply strap ends (section 4), so the cluster's wires reach the block only at
 its pins. ``make views-check`` compares every pin of the abstract with the
 final DEF (name, direction, layer, shapes within 0.005 um and edge), the
 outline, and the obstructions at 18,164 sample points of each layer. The
-views of run ``views_40`` passed all 975 pins, the two supply pins included
+views of run ``views_41`` passed all 975 pins, the two supply pins included
 (696 on the north edge and 158 on the south edge on Metal2, 119 on the west
 edge on Metal3).
 
 The layout holds filler cells and the flow's metal fill on every layer from
-Metal1 to TopMetal2 (185,716 fill shapes in the final DEF of ``icache_40``).
+Metal1 to TopMetal2 (203,294 fill shapes in the final DEF of ``icache_41``).
 
 
 Clocks
@@ -173,7 +184,7 @@ The clocks enter on the west edge at the pins below, on Metal3.
 Pin         Position (um)  Frequency    Relation
 ==========  =============  ===========  ==============================================
 ``clk``     y = 1005.48    125 MHz      Core clock, twice the SDRAM clock
-``pclk``    y = 1170.96    25 MHz       Asynchronous to ``clk``
+``pclk``    y = 1144.08    25 MHz       Asynchronous to ``clk``
 ==========  =============  ===========  ==============================================
 
 Both clocks run at 20 MHz in scan shift. No port runs on a divided clock, so
@@ -182,7 +193,7 @@ to a fabric on the SDRAM clock belongs to the cluster.
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin and its spread are listed below by region, as ``make clock-report``
-measures them on layout ``icache_40`` with each corner's extraction. Each
+measures them on layout ``icache_41`` with each corner's extraction. Each
 entry gives the mean arrival and, in brackets, the spread from the earliest
 to the latest sink, in ns. Port registers are those that a fetch port
 reaches or is reached from.
@@ -190,14 +201,14 @@ reaches or is reached from.
 =======================  ======  ===============  ===============  ===============
 Region                   Sinks   Slow             Typical          Fast
 =======================  ======  ===============  ===============  ===============
-``clk`` port 0           1581    3.354 (0.218)    2.072 (0.142)    1.357 (0.094)
-``clk`` port 1           1581    3.442 (0.297)    2.119 (0.176)    1.378 (0.107)
-``clk`` port 2           1581    3.362 (0.197)    2.073 (0.134)    1.354 (0.089)
-``clk`` port 3           1581    3.343 (0.237)    2.064 (0.137)    1.350 (0.071)
-``clk`` port registers   7330    3.340 (0.401)    2.063 (0.237)    1.350 (0.147)
-``clk`` middle band      13954   3.375 (0.470)    2.086 (0.283)    1.365 (0.166)
-``clk`` macros           11      2.939 (0.239)    1.844 (0.217)    1.235 (0.179)
-``pclk``                 273     1.938 (0.026)    1.219 (0.016)    0.829 (0.014)
+``clk`` port 0           1581    3.389 (0.339)    2.090 (0.210)    1.357 (0.121)
+``clk`` port 1           1581    3.403 (0.366)    2.096 (0.223)    1.359 (0.125)
+``clk`` port 2           1581    3.403 (0.316)    2.096 (0.192)    1.359 (0.106)
+``clk`` port 3           1581    3.362 (0.169)    2.074 (0.110)    1.349 (0.068)
+``clk`` port registers   7330    3.336 (0.319)    2.057 (0.191)    1.342 (0.112)
+``clk`` middle band      13957   3.365 (0.459)    2.076 (0.288)    1.355 (0.171)
+``clk`` macros           11      2.886 (0.132)    1.790 (0.136)    1.184 (0.115)
+``pclk``                 279     0.680 (0.009)    0.435 (0.007)    0.299 (0.006)
 =======================  ======  ===============  ===============  ===============
 
 The macros are clocked ahead of the registers on purpose (Instruction cache
@@ -215,18 +226,19 @@ Plan                   0.45 to 0.5
 ``icache_38`` (2.0)    0.474 ns     0.286 ns     0.177 ns
 ``icache_39`` (2.1)    0.427 ns     0.241 ns     0.133 ns
 ``icache_40`` (2.2)    0.401 ns     0.219 ns     0.115 ns
+``icache_41`` (2.3)    0.450 ns     0.267 ns     0.158 ns
 =====================  ===========  ===========  ===========
 
-At 0.401 ns (3.340 ns less 2.939 ns) the lead of ``icache_40`` lies 0.049 ns
-below the planned band, lower than release 1.2's ECO layout at 0.42 ns and
-``icache_39`` at 0.427 ns; no further trim was made. Sign-off's slack check
+At 0.450 ns (3.336 ns less 2.886 ns) the lead of ``icache_41`` lies at the
+lower end of the planned band and needs no further trim. That of
+``icache_40`` lay 0.049 ns below the band. Sign-off's slack check
 times the routed lead, and section 8.2 gives its result on ``icache_40`` in
 the release run ``signoff_12``.
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
 the cluster's tree must reach the block's ``clk`` pin earlier than the cores'
-registers by the port register mean above (3.340 ns at slow, 1.350 ns at
+registers by the port register mean above (3.336 ns at slow, 1.342 ns at
 fast), within the skew that the cluster allows for a core-to-block path.
 ``pclk`` needs the same with its own figure, and no relation between ``clk``
 and ``pclk`` is assumed. The port arcs of the timing model already hold the
@@ -242,7 +254,7 @@ Power supply and IR drop
 The block's grid has a ring and straps on TopMetal1 (north-south) and
 TopMetal2 (east-west) over the whole core. The cluster's grid meets the block
 at the west and east ends of the TopMetal2 straps. The feed points are listed
-below, as ``make power-sources`` finds them on layout ``icache_40``. Each
+below, as ``make power-sources`` finds them on layout ``icache_41``. Each
 strap is 2.2 um wide and ends 3.66 um inside the west and east
 edges (x = 3.66 and 3868.98 um), and the points lie half a strap width in
 from its ends.
@@ -268,19 +280,19 @@ its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
 workload). The block's figures are those of sign-off's IR drop check in
 the release run ``signoff_12`` (static, ideal supplies at the 34 feed
-points of each rail); the project's own estimate (``make ir-estimate``,
-run ``views_40``, with the script's own activity) is given beside them.
+points of each rail); the project's own estimate (``make ir-estimate`` on
+``icache_41``, with the script's own activity) is given beside them.
 
 ======  ==============  =======================  ========================  ============================
-Rail    Limit           Block, ``signoff_12``    Estimate, ``views_40``    Left to the cluster's grid
+Rail    Limit           Block, ``signoff_12``    Estimate, ``icache_41``   Left to the cluster's grid
 ======  ==============  =======================  ========================  ============================
-VDD     3% (36.0 mV)    1.43% (17.2 mV)          1.55% (18.6 mV)           1.57% (18.8 mV)
-VSS     3% (36.0 mV)    1.44% (17.3 mV)          1.55% (18.6 mV)           1.56% (18.7 mV)
+VDD     3% (36.0 mV)    1.43% (17.2 mV)          1.09% (13.1 mV)           1.57% (18.8 mV)
+VSS     3% (36.0 mV)    1.44% (17.3 mV)          1.08% (13.0 mV)           1.56% (18.7 mV)
 ======  ==============  =======================  ========================  ============================
 
 Neither figure includes the drop inside the eleven SRAM macros' own grids,
 which both analyses see through their LEF abstracts. The estimate draws
-154 mW; sign-off's power check, with the activity of the sustained
+145 mW; sign-off's power check, with the activity of the sustained
 workload, gives 172.3 mW at the typical corner (run ``signoff_12``).
 
 Resets
@@ -342,7 +354,7 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
-ns of the cycle (0.71 to 0.87 ns in the slow timing model of run ``views_40``,
+ns of the cycle (0.68 to 0.82 ns in the slow timing model of run ``views_41``,
 as OpenSTA times it with the 5% derate, an ideal input edge and a 20 fF load).
 The core's side of that path must fit in the two budgets of 3.2 ns, from its
 own register to ``rsp_ready`` and from ``req_ready`` to its own register. The
@@ -399,7 +411,7 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (run ``views_40``).
+The clock arcs of the model, in ns, are listed below (run ``views_41``).
 The clock tree arcs give the earliest and latest arrival at a sink of the
 tree, the macros included, at the smallest input transition of each table
 (the first value), the earlier of rise and fall for the minimum and the
@@ -408,11 +420,11 @@ later for the maximum.
 ====================================  ========  ========  ========
 Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
-``clk`` min clock tree path           2.582     1.590     1.060
-``clk`` max clock tree path           3.478     2.162     1.421
-``clk`` minimum period                7.877     4.943     3.285
-``pclk`` min clock tree path          1.809     1.132     0.768
-``pclk`` max clock tree path          1.950     1.245     0.844
+``clk`` min clock tree path           2.597     1.590     1.054
+``clk`` max clock tree path           3.465     2.156     1.414
+``clk`` minimum period                7.808     4.893     3.273
+``pclk`` min clock tree path          0.624     0.393     0.267
+``pclk`` max clock tree path          0.669     0.430     0.293
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
@@ -432,39 +444,39 @@ ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
 the input's setup and hold arcs to its first register and the output's late
 and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
 20 ps optimistic, the error that would hide a miss at the top, and at most
-0.25 ns pessimistic. ``make views-check`` on run ``views_40`` gave the
+0.25 ns pessimistic. ``make views-check`` on run ``views_41`` gave the
 figures below, and every one passed.
 
 ===============  ========================  ==========  ===============  ===============
 Interface        Port                      Figure      Slow model/flat  Fast model/flat
 ===============  ========================  ==========  ===============  ===============
-Fetch request    ``fetch0_req_addr[31]``   setup       -0.415/-0.416    -0.305/-0.305
-Fetch request    ``fetch0_req_addr[31]``   hold        1.375/1.376      0.655/0.655
-Fetch request    ``fetch0_req_ready``      late out    7.164/7.155      2.888/2.887
-Fetch request    ``fetch0_req_ready``      early out   4.925/4.926      1.977/1.978
-Fetch response   ``fetch3_rsp_ready``      setup       0.909/0.907      0.345/0.345
-Fetch response   ``fetch3_rsp_ready``      hold        1.877/1.879      0.801/0.801
-Fetch response   ``fetch3_rsp_data[127]``  late out    4.462/4.463      1.808/1.808
-Fetch response   ``fetch3_rsp_data[127]``  early out   3.925/3.929      1.581/1.582
-AXI4 address     ``axi_arready``           setup       0.013/0.012      0.012/0.012
-AXI4 address     ``axi_arready``           hold        2.309/2.310      0.956/0.957
-AXI4 address     ``axi_araddr[31]``        late out    5.044/5.039      2.063/2.062
-AXI4 address     ``axi_araddr[31]``        early out   4.289/4.289      1.751/1.751
-AXI4 data        ``axi_rdata[63]``         setup       -1.913/-1.917    -0.771/-0.774
-AXI4 data        ``axi_rdata[63]``         hold        2.481/2.484      1.014/1.015
-AXI4 data        ``axi_rready``            late out    4.859/4.859      1.954/1.953
-AXI4 data        ``axi_rready``            early out   4.060/4.061      1.623/1.624
-Snoop            ``snoop_addr[27]``        setup       -1.588/-1.589    -0.663/-0.663
-Snoop            ``snoop_addr[27]``        hold        2.192/2.192      0.917/0.917
-Snoop            ``snoop_ready``           late out    5.166/5.161      2.075/2.075
-Snoop            ``snoop_ready``           early out   4.345/4.349      1.737/1.739
-APB3             ``apb_pwdata[31]``        setup       -0.827/-0.829    -0.357/-0.359
-APB3             ``apb_pwdata[31]``        hold        1.264/1.264      0.544/0.544
-APB3             ``apb_prdata[31]``        late out    3.432/3.434      1.421/1.421
-APB3             ``apb_prdata[31]``        early out   2.899/2.900      1.191/1.191
+Fetch request    ``fetch0_req_addr[31]``   setup       -1.688/-1.689    -0.708/-0.708
+Fetch request    ``fetch0_req_addr[31]``   hold        2.281/2.282      0.956/0.957
+Fetch request    ``fetch0_req_ready``      late out    6.940/6.931      2.733/2.732
+Fetch request    ``fetch0_req_ready``      early out   4.344/4.348      1.725/1.726
+Fetch response   ``fetch3_rsp_ready``      setup       0.871/0.870      0.398/0.398
+Fetch response   ``fetch3_rsp_ready``      hold        1.853/1.855      0.770/0.770
+Fetch response   ``fetch3_rsp_data[127]``  late out    4.441/4.442      1.789/1.788
+Fetch response   ``fetch3_rsp_data[127]``  early out   3.899/3.900      1.562/1.562
+AXI4 address     ``axi_arready``           setup       -0.042/-0.043    -0.001/-0.001
+AXI4 address     ``axi_arready``           hold        2.393/2.394      0.977/0.977
+AXI4 address     ``axi_araddr[31]``        late out    5.045/5.046      2.010/2.009
+AXI4 address     ``axi_araddr[31]``        early out   4.371/4.372      1.726/1.726
+AXI4 data        ``axi_rdata[63]``         setup       -1.928/-1.931    -0.758/-0.760
+AXI4 data        ``axi_rdata[63]``         hold        2.482/2.484      0.992/0.992
+AXI4 data        ``axi_rready``            late out    5.432/5.423      2.180/2.179
+AXI4 data        ``axi_rready``            early out   4.482/4.483      1.807/1.807
+Snoop            ``snoop_addr[27]``        setup       -1.373/-1.374    -0.611/-0.611
+Snoop            ``snoop_addr[27]``        hold        1.977/1.978      0.866/0.866
+Snoop            ``snoop_ready``           late out    5.402/5.397      2.146/2.145
+Snoop            ``snoop_ready``           early out   4.367/4.367      1.744/1.744
+APB3             ``apb_pwdata[31]``        setup       0.107/0.106      0.023/0.024
+APB3             ``apb_pwdata[31]``        hold        0.143/0.143      0.077/0.077
+APB3             ``apb_prdata[31]``        late out    1.720/1.719      0.703/0.703
+APB3             ``apb_prdata[31]``        early out   1.358/1.358      0.552/0.552
 ===============  ========================  ==========  ===============  ===============
 
-Setup and hold arcs agree within 4 ps, and no figure is more than 3 ps
+Setup and hold arcs agree within 3 ps, and no figure is more than 2 ps
 optimistic or more than 9 ps pessimistic. The same check shows that the
 model's delay arcs carry no derate (section 8.1). Only these 12 ports were
 compared.
@@ -493,8 +505,8 @@ macro pin is registered inside the block. The only exception is the logic at
 each macro's enable, which also takes ``scan_en``, and the functional mode
 holds ``scan_en`` at 0. A query in OpenSTA of every input to every macro pin,
 and of every macro pin to every output, with the functional constraints of run
-``views_40`` on the netlist of ``icache_40`` found no path, while the same
-queries found paths from the inputs to 7,798 register inputs and from
+``views_41`` on the netlist of ``icache_41`` found no path, while the same
+queries found paths from the inputs to 7,794 register inputs and from
 registers to all 639 timed outputs. With the shift constraints the same query
 found one input, ``scan_en``, which reaches the enables of all eleven macros
 and is timed there by the shift constraints. The port arcs therefore rest on
@@ -523,15 +535,15 @@ Pin                Dir  Width  Use
 =================  ===  =====  ===================================================
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
-and the resets are driven directly. The chain lengths of layout ``icache_40``
+and the resets are driven directly. The chain lengths of layout ``icache_41``
 are given below, as the flow's stitching report of that layout counts them.
-The longest chain shifts in 67.60 us at 20 MHz.
+The longest chain shifts in 67.65 us at 20 MHz.
 
 =========  =========  ===================
 Chains     Clock      Flops in each chain
 =========  =========  ===================
-0 to 14    ``clk``    1,351 or 1,352
-15         ``pclk``   273
+0 to 14    ``clk``    1,352 or 1,353
+15         ``pclk``   279
 =========  =========  ===================
 
 While ``scan_en`` is 1, the enable (``A_MEN``) of every one of the eleven SRAM
@@ -540,8 +552,8 @@ keep their contents through the shift. In the capture cycles of a scan test
 (``scan_en`` 0, ``scan_mode`` 1) the enables are the functional ones, and the
 macros run as in functional use, so a capture cycle can read or write a macro
 (Instruction cache specification, section 3.3). The shift simulation on
-the final netlist of ``icache_40`` (``make scan-enable-final``) finds each of
-the 11 macro enables low at all 6,500 shift edges; its planted case, one
+the final netlist of ``icache_41`` (``make scan-enable-final``) finds each of
+the 11 macro enables low at all 6,528 shift edges, and its planted case, one
 enable tied high, is named by the check.
 
 
@@ -573,8 +585,8 @@ Buffer or inverter of drive 16             ``buf_16``, ``inv_16``
 
 Every name carries the prefix ``sg13g2_``. The final netlist holds no
 instance of a removed cell, counting clock, hold, tie and filler cells
-(``make check-removed-cells``, which on layout ``icache_40`` found none of
-the 23 among the 135,290 instances of the final netlist and the 287,131 of
+(``make check-removed-cells``, which on layout ``icache_41`` found none of
+the 23 among the 134,589 instances of the final netlist and the 286,222 of
 the final DEF).
 
 

@@ -57,8 +57,8 @@ depth 6 3.5% over it (section 16). Depth 5 then gave 95,273 logic cells at
 RTL freeze, 96,746 after the three changes that followed it, 96,749 with
 the SRAM enable hold of release 1.2, 96,914 with the fill group
 register of release 2.0, 97,357 with the register handshake of release
-2.1, and 97,212 with that of release 2.2 (run ``signoff_12``), 2.3% over the
-plan (section 17.1).
+2.1, 97,212 with that of release 2.2 (run ``signoff_12``) and 96,022 with
+that of release 2.3 (run ``rec6``), 1.1% over the plan (section 17.1).
 
 The range follows from the throughput rules. A lookup takes 6 cycles from
 acceptance to delivery, so a port needs 6 requests in flight to receive one
@@ -108,10 +108,17 @@ Resets
 ``rst_sync`` in their own domain, two edges after they rise. No flop that the
 other domain reads has a reset, except the bridge's link flag: the request
 toggle, the held command and the acknowledge synchronizer on the ``pclk``
-side, and the request and link synchronizers, the acknowledge toggle and the
-response registers on the ``clk`` side. No reset therefore changes a toggle,
+side, and the request and link synchronizers, the request's extra stage, the
+acknowledge toggle and the response registers on the ``clk`` side. No reset therefore changes a toggle,
 and no register is loaded from a handshake flop that a reset changes, whatever
-the skew of either reset tree, so no held command is performed again.
+the skew of either reset tree, so no held command is performed again. The
+bridge's transfer state has no reset either. It is cleared at each ``pclk``
+edge at which both the output of ``prst_n``'s synchronizer and its copy
+sampled at the edge before are low, so the assertion of ``prst_n``, which
+falls between edges, changes nothing before the next edge. Every input of the
+bridge's decision to send, apart from the APB3 inputs, thus changes only at
+``pclk`` edges, whatever the skew of the reset tree. The APB3 outputs come
+from separate registers that ``prst_n`` clears at once.
 
 The link flag tells the ``clk`` side that the bridge is out of reset. It is
 cleared by ``prst_n`` and crosses through its own synchronizer. While the
@@ -120,11 +127,21 @@ So that the toggles start from a known state, the bridge clears its request
 toggle at every ``pclk`` edge at which a sampled copy of the flag was low at
 the edge before, and it raises the flag only at the edge after such an edge
 has passed outside its reset. The toggle thus never changes within one
-``pclk`` period of a change of the flag, which the ``clk`` side's
-synchronizers resolve at the stated clock frequencies, so the ``clk`` side
-sees the flag fall before it sees the toggle cleared, and the toggle cleared
-before it sees the flag rise. The bridge sends a request only while the
-sampled flag is high and the last request is acknowledged.
+``pclk`` period before a rise of the flag, so the ``clk`` side sees the toggle
+cleared before it sees the flag rise. The bridge sends a request only while
+the sampled flag is high and the last request is acknowledged.
+
+The flag falls between ``pclk`` edges, and the bridge can still send a request
+at the next edge, because an APB3 master reset with it may hold ``apb_psel``
+for a little longer. The ``clk`` side therefore passes the request toggle
+through one stage more than the flag, and the flag's path to its
+synchronizer is bounded to 4.0 ns, half a ``clk`` period. By the edge at which
+a toggle changed at or after the fall of the flag has passed the extra stage,
+the fall has passed the flag's synchronizer with 4 ns, less the first
+stage's setup time, to spare, whatever the delay of the toggle's path, so a request sent at or after the
+assertion of ``prst_n`` is acknowledged without being performed. The extra
+stage adds one ``clk`` period to each access, which the wait states of the
+interface absorb at the stated clock frequencies.
 
 ``rst_n`` is also synchronized into ``pclk`` through a ``rst_sync`` that
 resets no flop. Its output is sampled at ``pclk`` edges by one more stage, and
@@ -1448,12 +1465,14 @@ the link flag into ``clk``, the acknowledge toggle into ``pclk``, one chain
 for each of the three copies) or at a register that loads the held command or
 response only after the toggle of that transfer has passed its synchronizer. Each of these paths
 is bounded to 8.0 ns from the launching register's clock pin, with clock
-latency ignored, and has no hold check.
+latency ignored, and has no hold check. The link flag's paths are bounded to
+4.0 ns, so that its fall is seen before a request sent at or after it
+(section Resets).
 
 The bound follows from the handshake. The command and its toggle leave the
 same ``pclk`` register edge. The ``clk`` side loads the command no earlier than
-two ``clk`` edges after the edge at which the toggle can first be captured,
-16 ns later. A bound of one ``clk`` period therefore leaves a full period of
+three ``clk`` edges after the edge at which the toggle can first be captured,
+24 ns later. A bound of one ``clk`` period therefore leaves at least a full period of
 margin for skew between the command bits and the toggle, and keeps the first
 stage's input short. In the other direction the ``pclk`` side waits at least
 80 ns, and the same bound is used. The response may change at the two
@@ -1469,8 +1488,8 @@ the domains that it resets. Its delay from the pin is bounded to 8.0 ns, and
 removal is not checked, because a first stage that sees the release late only
 delays the release by one cycle. The synchronized resets are timed as ordinary
 recovery and removal paths of their clock. Where a synchronized reset feeds
-a sampling stage (the bridge's view of ``rst_n``, the ``clk`` side's sample of
-its own reset) or the link flag's sampled copy, the path is an ordinary data
+a sampling stage (the bridge's view of ``rst_n``, the bridge's and the ``clk``
+side's samples of their own resets) or the link flag's sampled copy, the path is an ordinary data
 path of its clock. Its assertion takes the same path after a reset-to-output
 arc, and the stage that samples it has a whole period to settle before any
 flop reads it, so no decision of the handshake takes an assertion that
@@ -1752,6 +1771,19 @@ reset was low at the access edge or the next. The netlist starts placement at
 63.6% of the core (2,053,956 um2 of cells with the same macros, layout
 ``icache_40``), again above the band of 61% to 63%.
 
+RTL of release 2.3
+~~~~~~~~~~~~~~~~~~
+
+Release 2.3 changes only the register handshake of release 2.2 (section
+Resets): the bridge's transfer state has no reset and is cleared at ``pclk``
+edges, and the ``clk`` side passes the request toggle through one stage more
+than the link flag, whose path is bounded to 4.0 ns. Its RTL is that of
+commit fdd67ec (RTL ``506d669029d9``). The netlist starts placement at 63.6%
+of the core by the count above (2,053,183 um2 of cells with the same macros,
+layout ``icache_41``), again above the band of 61% to 63%. The figure is the
+design area that the floorplan stage reports after the scan swap (3,114,371
+um2, macros included) over the core of 4,896,325 um2.
+
 Pins
 ----
 
@@ -1947,36 +1979,46 @@ paths can give it. The routed lead is planned between 0.45 and 0.5 ns: the
 trims are set on the tree's timing before routing, routing moves the
 arrivals by a few hundredths of a nanosecond (0.45 ns on ``icache_27``,
 0.42 ns on release 1.2's ECO layout, 0.474 ns on ``icache_38``, 0.427 ns on
-``icache_39``, 0.401 ns on ``icache_40``), and at
+``icache_39``, 0.401 ns on ``icache_40``, 0.450 ns on ``icache_41``), and at
 0.45 ns the cycle 4 budget still leaves 1.11 ns, while hold into the macros
 gains what the lead loses. Sign-off's slack check times the routed lead
 itself, so a lead inside the band needs no further trim. The constraints are then read again, so that the port
 delays count from that mean, and setup and then hold are repaired.
 
 ``pclk`` feeds only the APB3 bridge, near the west edge. It runs as a trunk to
-one tap, under which the tree builder balances its 261 registers.
+one tap, under which the tree builder balances its registers (279 on ``icache_41``).
 
-The routed layout of release 2.2 (run ``icache_40``) gives the figures below, from the
-corner-scaled extraction, as ``make clock-report`` measures them one corner
-at a time. Port registers are those that a fetch port reaches or is reached
-from; skew is the spread from the earliest to the latest sink of a region.
+The routed layouts of release 2.2 (run ``icache_40``) and release 2.3 (run
+``icache_41``) give the figures below, from the corner-scaled extraction, as
+``make clock-report`` measures them one corner at a time. Port registers are
+those that a fetch port reaches or is reached from. Skew is the spread from
+the earliest to the latest sink of a region.
 
-==================================  ==========  ==========  ==========
-Figure                              Slow        Typical     Fast
-==================================  ==========  ==========  ==========
-Port register arrival, mean         3.340 ns    2.063 ns    1.350 ns
-Port register skew                  0.401 ns    0.237 ns    0.147 ns
-Macros ahead of the register mean   0.401 ns    0.219 ns    0.115 ns
-Skew of the middle band             0.470 ns    0.283 ns    0.166 ns
-``pclk`` register arrival, mean     1.938 ns    1.219 ns    0.829 ns
-==================================  ==========  ==========  ==========
+==================================  =============  ==========  ==========  ==========
+Figure                              Layout         Slow        Typical     Fast
+==================================  =============  ==========  ==========  ==========
+Port register arrival, mean         ``icache_40``  3.340 ns    2.063 ns    1.350 ns
+                                    ``icache_41``  3.336 ns    2.057 ns    1.342 ns
+Port register skew                  ``icache_40``  0.401 ns    0.237 ns    0.147 ns
+                                    ``icache_41``  0.319 ns    0.191 ns    0.112 ns
+Macros ahead of the register mean   ``icache_40``  0.401 ns    0.219 ns    0.115 ns
+                                    ``icache_41``  0.450 ns    0.267 ns    0.158 ns
+Skew of the middle band             ``icache_40``  0.470 ns    0.283 ns    0.166 ns
+                                    ``icache_41``  0.459 ns    0.288 ns    0.171 ns
+``pclk`` register arrival, mean     ``icache_40``  1.938 ns    1.219 ns    0.829 ns
+                                    ``icache_41``  0.680 ns    0.435 ns    0.299 ns
+==================================  =============  ==========  ==========  ==========
 
-The macros lead by 0.401 ns at the slow corner, 0.049 ns below the planned
-band of 0.45 to 0.5 ns (``icache_39``: 0.427 ns, ``icache_38``: 0.474 ns); no
-further trim was made. Sign-off's slack check, which times the routed lead,
-passes every item on ``icache_40`` (run ``rec5``). The ``pclk`` tree reaches
-273 registers, 1.1 ns later than on ``icache_39`` at slow, which the 40 ns
-period and the APB3 budgets of 18 ns absorb.
+On ``icache_40`` the macros lead by 0.401 ns at the slow corner, 0.049 ns
+below the planned band of 0.45 to 0.5 ns (``icache_39``: 0.427 ns,
+``icache_38``: 0.474 ns), and no further trim was made. Sign-off's slack
+check, which times the routed lead, passes every item on ``icache_40`` (run
+``rec5``). Its ``pclk`` tree reaches 273 registers, 1.1 ns later than on
+``icache_39`` at slow, which the 40 ns period and the APB3 budgets of 18 ns
+absorb. On ``icache_41`` the macros lead by 0.450 ns at slow, at the lower
+end of the band, and the ``pclk`` tree reaches 279 registers at 0.680 ns,
+1.258 ns earlier than on ``icache_40``. Sign-off's slack check passes every
+item on ``icache_41`` (run ``rec6``).
 
 
 Power grid
@@ -2066,7 +2108,7 @@ Run               Figures                                              Result
 
 Three benches outside sign-off wrap the testbench. The upset bench forces
 bit flips into flops that the sign-off testbench cannot reach. It inverts one
-copy of each of the 112 triplicated registers, 2 voted synchronizers and 4
+copy of each of the 121 triplicated registers, 3 voted synchronizers and 3
 reset synchronizers for one clock, in traffic, while either reset is held and,
 for the reset synchronizers, at the release. It also flips a data bit of each
 port's delivery register while ``rsp_ready`` is low, alone and on two ports at

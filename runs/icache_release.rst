@@ -1,3 +1,105 @@
+Release 2.3
+===========
+
+Release 2.3 changes only the register handshake of release 2.2 and is laid
+out again. Its RTL is that of commit fdd67ec, and its layout ``icache_41`` is
+made by ``make layout`` as for release 2.2.
+
+Fault and mend
+--------------
+
+In release 2.2 ``prst_n`` cleared the bridge's transfer state at once, and
+the bridge decided to send on a copy of the link flag sampled at the edge
+before. An APB3 master reset together with the bridge, whose ``apb_psel``
+falls a little after ``prst_n``, was still seen at the next ``pclk`` edge by
+a bridge that now looked idle, so the bridge sent the answered write again,
+or sent a write whose setup phase the reset had cut, within a fraction of a
+nanosecond of the link flag's fall. When the toggle reached the ``clk`` side
+before the flag's fall, the write was performed: two INVALIDATE pulses for
+one write of ``CTRL``, a write of ``CTRL`` that the master never made when
+its address changed first, or a write that had not crossed before
+``prst_n`` fell.
+
+Part H of the reset skew bench, a fifth run of ``make reset-skew``, resets
+the master with the bridge (``apb_psel`` and ``apb_penable`` 0.3, 0.5, 1 or
+3 ns after ``prst_n``, and in two of the three writes ``apb_paddr`` first),
+delays the link flag's copies 0.5, 1 or 3 ns more than the request toggle on
+their way to the ``clk`` side, and drops ``prst_n`` 0.05 to 2 ns before the
+edge that registers a write's answer, the edge after it and the edge that
+ends its setup phase, at four phases of ``clk`` against ``pclk`` (2,592
+cases). On release 2.2's handshake
+(``tests/cases/reset_handshake_release22.patch``, ``make
+reset-skew-planted-release22``, development build) 542 cases fail:
+
+====================================  ==============================  ===============
+Setting                               Release 2.2, failing cases      Release 2.3
+====================================  ==============================  ===============
+``clk`` edge 0.2 ns after ``pclk``,   76, 103 and 130 of 216          all pass
+link 0.5, 1 and 3 ns late
+``clk`` edge 1.0 ns after ``pclk``,   130 of 216                      all pass
+link 3 ns late
+``clk`` edge 2.5 ns after ``pclk``,   103 of 216                      all pass
+link 3 ns late
+Other settings                        none                            all pass
+====================================  ==============================  ===============
+
+Some failure lines of release 2.2::
+
+  RESET SKEW FAIL at 2827.800 ns: 2 INVALIDATE pulses for one write, not 1
+  RESET SKEW FAIL at 31267.800 ns: 1 INVALIDATE pulses for one write, not 0
+
+A run of part H on the mended bridge with release 2.2's ``csr.sv`` failed 234
+cases, all with the setup phase cut, and one on release 2.2's bridge with the
+mended ``csr.sv`` passed (development build, not committed as checks): the
+``clk`` side's extra stage removes every failure the bench can show, and the
+bridge's change removes the decision that a reset took between edges, which
+a bench of delays cannot show.
+
+In the mended RTL the bridge's transfer state has no reset. It is cleared
+at ``pclk`` edges through a gate of ``prst_n``'s synchronizer output and its
+copy sampled at the edge before, so the assertion changes nothing before the
+next edge, and the APB3 outputs come from a new register that ``prst_n``
+still clears at once. The ``clk`` side passes the request toggle through one
+more stage than the link flag, whose path is bounded to 4.0 ns by a new
+constraint, so a request sent at or after the fall of ``prst_n`` is
+acknowledged without being performed. The reset crossing waiver's reason now
+says so. The extra stage performs every access one ``clk`` edge later. The
+testbench's twelve runs pass; against release 2.2's RTL (a development
+comparison, not a committed check) the port traces of the ``workload``,
+``throughput``, ``latency``, ``axi_error``, ``reset``, ``apb`` and
+``replacement`` runs are identical, and those of ``snoop``, ``parity``,
+``preload``, ``flush`` and ``config`` differ from the first ``clk``-domain
+effect of a register write on, which comes one ``clk`` cycle later, after
+which their stimulus shifts. The port trace comparison with release 1.2
+therefore fails these five runs as well as ``reset`` and ``apb`` (listed).
+
+Runs
+----
+
+* Development build at commit fdd67ec's RTL: ``icache_41`` by ``make
+  layout`` (6 minutes, final DEF MD5 ``3162ec5b161dcf5a55f425218e839c96``;
+  a run before a comment edit of the RTL gave the same figures): placed setup
+  -0.788 ns (total -686 ns) and no overflow at the first global route,
+  against -1.628 ns and three tracks on ``icache_40``; setup +0.050 ns and
+  fast hold -0.024 ns in the flow's final report, the hold on the
+  feed-through path from ``fetch1_rsp_ready`` to ``fetch1_req_ready``
+  (listed as ``flow:hold``). ``rec6`` (size, placement, routing, power,
+  slack, constrained and exceptions with ``--record``, 37 minutes, all
+  passed): setup 0.193 ns, hold 0.135 ns, 96,022 logic cells of 99,821
+  synthesized, 9.20 m of wire, 170.7 mW, 17 exceptions (16 before, the
+  link flag's bound added), 38,616 excepted endpoints. ``views_41`` (62 of
+  62, planted cases caught). The twelve testbench runs in the two-state
+  simulator (all pass), the reset skew bench and its three planted cases,
+  the four-state reset run on the RTL (418 samples), the upset bench on the
+  RTL and on the final netlist (127 targets, 8,022 flips), the scan shift
+  and enable checks and the removed cell check on the final netlist, the
+  flow check (two listed items) and the floorplan check (its slice item
+  fails, listed).
+* Not run in the development build: coverage, mutants, DRC, LVS and the
+  other checks of the release run, the equivalence of the final netlist and
+  the proofs; the release run and the own checks of ``make signoff`` run
+  them.
+
 Release 2.2
 ===========
 

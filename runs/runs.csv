@@ -135,3 +135,6 @@ func_40,commit c92ab8c's RTL bench coverage mutants (development build): coverag
 rec5,icache_40 size placement routing power slack constrained exceptions with --record,signoff,0.123,,0.134,,0,5.124,2349990,,icache_release.rst
 views_40,icache_40 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
 signoff_12,release 2.2 commit 1a88ba1 make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_40,signoff,0.123,,0.134,3,0,5.124,2349987,69.7,icache_release.rst
+icache_41,release 2.3 RTL fdd67ec (99821 cells) make layout,6_final,0.050,0.0,-0.024,0,0,5.124,2347560,69.6,icache_release.rst
+views_41,icache_41 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
+rec6,icache_41 size placement routing power slack constrained exceptions with --record,signoff,0.193,,0.135,,0,5.124,2347560,,icache_release.rst
