@@ -13,7 +13,7 @@
 // sets its own. Parts A to C use the run's delays: the clk side's
 // acknowledge and response registers 0.15 ns after its request
 // synchronizer, the held command 0.3 ns after, and on the pclk side the
-// acknowledge synchronizer 0.15 ns after the request register. Parts D to H
+// acknowledge synchronizer 0.15 ns after the request register. Parts D to I
 // start from zero delay everywhere. +parts=LETTERS chooses the parts.
 //
 // Part A: after one APB3 write (an odd number of transfers, so both toggles
@@ -65,6 +65,14 @@
 // setup phase, each measured first by the same write undisturbed. A write
 // cut at its answer must be performed once, and one cut in its setup phase
 // not at all. No other register may change and no other command may pulse
+// (Instruction cache interface, sections 5.1 and 5.2).
+//
+// Part I: with the bus idle, rst_n alone is low for 100 ns and rises at the
+// twelve phases of part D. A write of LOCK = 0x5 then begins its access
+// phase at the first, second or third pclk edge after the rise. Each must
+// be refused with no wait state and pslverr, every register must keep its
+// reset value and no command may pulse. The same write begun at the sixth
+// edge must be performed, so the bench is seen to send the write
 // (Instruction cache interface, sections 5.1 and 5.2).
 //
 // Every failure prints a line that starts with 'RESET SKEW FAIL at'. Each
@@ -1084,6 +1092,103 @@ module icache_reset_skew_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Part I: an access just after rst_n rises
+  // ---------------------------------------------------------------------------
+
+  // Access edges after the rise
+  int refused_edges [3] = '{1, 2, 3};
+  localparam int PERFORMED_EDGE = 6;
+
+  // Edges since the rise, and the last setup end
+  int setup_end_edge = 0;
+  int edges_since_rise = 0;
+
+  always @(posedge rst_n) begin
+    edges_since_rise = 0;
+  end
+
+  always @(posedge pclk) begin
+    edges_since_rise++;
+    if (apb_psel === 1'b1 && apb_penable === 1'b0) setup_end_edge = edges_since_rise;
+  end
+
+  task automatic part_i(input realtime phase, input int access_edge);
+    realtime          period = 2.0 * pclk_half;
+    bit               performed = access_edge == PERFORMED_EDGE;
+    logic [31:0]      rdata;
+    logic             slverr;
+    int               answer_edge;
+    bit               abandoned;
+    pulse_counts_t    pulses_before;
+    int unsigned      answers_before;
+    int unsigned      changes_before;
+    int unsigned      failures_before = failures;
+
+    repeat (2) @(posedge pclk);
+    pulses_before  = pulse_counts();
+    answers_before = answers;
+
+    // rst_n rises phase ns after the third edge from here. The master
+    // drives psel after the edge before access_edge.
+    @(posedge pclk);
+    fork
+      begin
+        #(3.0 * period + phase - RESET_LOW);
+        rst_n = 1'b0;
+        #(RESET_LOW);
+        rst_n = 1'b1;
+        changes_before = lock_changes;
+      end
+      begin
+        repeat (access_edge + 1) @(posedge pclk);
+        apb_transfer(1'b1, OFFSET_LOCK, 32'h0000_0005, rdata, slverr, answer_edge, abandoned);
+      end
+    join
+    repeat (8) @(posedge pclk);
+
+    if (setup_end_edge != access_edge) begin
+      fail($sformatf("access phase began at pclk edge %0d after the rise, not %0d", setup_end_edge, access_edge));
+    end
+    if (answers - answers_before != 1) begin
+      fail($sformatf("the bridge gave %0d answers to one write", answers - answers_before));
+    end
+
+    if (performed) begin
+      if (answer_edge == 0 || slverr !== 1'b0) begin
+        fail($sformatf("write of LOCK = 0x5 at edge %0d answered with pslverr %b, not performed", access_edge, slverr));
+      end
+      if (cfg_lock !== 4'h5 || lock_changes - changes_before != 1) begin
+        fail($sformatf("LOCK is 0x%h after %0d changes, not 0x5 after one", cfg_lock, lock_changes - changes_before));
+      end
+    end else begin
+      if (answer_edge != 1 || slverr !== 1'b1 || rdata !== 32'h0) begin
+        fail($sformatf("write of LOCK = 0x5 at edge %0d answered 0x%08h with pslverr %b at edge %0d, not refused at once",
+                       access_edge, rdata, slverr, answer_edge));
+      end
+      if (!reset_values() || lock_changes != changes_before) begin
+        fail($sformatf("registers read %s after %0d changes of LOCK, not their reset values", register_text(),
+                       lock_changes - changes_before));
+      end
+    end
+    check_no_pulses(pulses_before, "through the write");
+
+    case_end($sformatf("write of LOCK = 0x5 with its access phase at pclk edge %0d, rst_n risen %0.2f ns after an edge",
+                       access_edge, phase), failures_before);
+  endtask
+
+  task automatic run_part_i();
+    part_begin("I");
+    icache_reset_skew_pkg::clear_skews();
+    for (int phase = 0; phase < PHASES; phase++) begin
+      foreach (refused_edges[index]) begin
+        part_i(PHASE_FIRST + phase * 2.0 * pclk_half / PHASES, refused_edges[index]);
+      end
+      part_i(PHASE_FIRST + phase * 2.0 * pclk_half / PHASES, PERFORMED_EDGE);
+    end
+    part_end();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -1115,7 +1220,7 @@ module icache_reset_skew_tb;
     // constraints allow a reset's assertion)
     if ($value$plusargs("command_skew=%f", value)) run_command_skew = value;
     if ($value$plusargs("request_skew=%f", value)) run_request_skew = value;
-    if (!$value$plusargs("parts=%s", parts)) parts = "ABCDEFGH";
+    if (!$value$plusargs("parts=%s", parts)) parts = "ABCDEFGHI";
     set_run_skews();
     $display("RESET SKEW run of parts %s, delays of parts A to C: clk side %0.2f ns, held command %0.2f ns, pclk side %0.2f ns, request %0.2f ns",
              parts, icache_reset_skew_pkg::clk_side_skew, icache_reset_skew_pkg::command_skew,
@@ -1162,6 +1267,7 @@ module icache_reset_skew_tb;
     if (has_part(parts, "F")) run_part_f();
     if (has_part(parts, "G")) run_part_g();
     if (has_part(parts, "H")) run_part_h();
+    if (has_part(parts, "I")) run_part_i();
     if (has_part(parts, "D")) run_part_d();
 
     if (failures == 0) begin
