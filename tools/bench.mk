@@ -223,8 +223,13 @@ bench-upset-mutant: $(BENCH_CELLS)
 # write's answer, the edge after it or the edge that ends its setup phase,
 # with the master's psel and penable falling 0.3 to 3 ns after prst_n and
 # the link flag reaching the clk side 0.5 to 3 ns after the request toggle,
-# at four clk phases. reset-skew passes when every run ends with RESET SKEW
-# PASS. reset-skew-planted runs parts A to C on release 2.0's handshake
+# at four clk phases. One run of part I, the refusal run: with the bus idle,
+# an rst_n pulse that rises at twelve phases, then a write of LOCK whose
+# access phase begins at the first, second or third pclk edge after the
+# rise, which must be refused, or at the sixth, which must be performed.
+# reset-skew passes when every run ends with RESET SKEW PASS and each of
+# parts D to I prints its own pass summary. reset-skew-planted runs parts A
+# to C on release 2.0's handshake
 # (tests/cases/reset_handshake_release20.patch, applied to a copy of the
 # RTL) and passes only when every run ends with the bench's own failure
 # summary, so a build error or crash is never taken as a caught fault.
@@ -234,11 +239,17 @@ bench-upset-mutant: $(BENCH_CELLS)
 # reset-skew-planted-release22 runs the master reset run on release 2.2's
 # handshake (tests/cases/reset_handshake_release22.patch) and passes only
 # when part H ends with its own failure summary.
+# reset-skew-planted-bypass runs the refusal run with the bridge's
+# synchronizer of rst_n bypassed as in scan mode
+# (tests/cases/reset_view_bypassed.patch), so its view of rst_n is released
+# one or two pclk edges early, and passes only when part I ends with its own
+# failure summary after failure lines of its own.
 RESET_SKEW_DIR       := build/reset_skew
 RESET_SKEW_PLANT     := tests/cases/reset_handshake_release20.patch
 RESET_SKEW_RUNS      := 0.30_0.0 0.05_0.0 0.30_6.0
 RESET_SKEW_PLANT21   := tests/cases/reset_handshake_release21.patch
 RESET_SKEW_PLANT22   := tests/cases/reset_handshake_release22.patch
+RESET_SKEW_BYPASS    := tests/cases/reset_view_bypassed.patch
 
 # Arguments: run folder, patch. A copy of the RTL with the patch applied.
 define reset_skew_planted_rtl
@@ -283,13 +294,23 @@ grep -E '^RESET SKEW PART ' $(1)/runs/master.log; \
 echo "part H: exit $$(cat $(1)/runs/master.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/master.log | tail -1)"
 endef
 
+# Arguments: run folder
+define reset_skew_refusal_run
+poppy sim -f $(1)/files.f --top icache_reset_skew_tb +parts=I > $(1)/runs/refusal.log 2>&1; \
+echo $$? > $(1)/runs/refusal.rc; \
+grep -E '^RESET SKEW PART ' $(1)/runs/refusal.log; \
+echo "part I: exit $$(cat $(1)/runs/refusal.rc), $$(grep -E '^RESET SKEW (PASS|FAIL):' $(1)/runs/refusal.log | tail -1)"
+endef
+
 .PHONY: reset-skew reset-skew-planted reset-skew-planted-release21 reset-skew-planted-release22
+.PHONY: reset-skew-planted-bypass
 reset-skew: $(firstword $(BENCH_CELLS))
 	@$(call reset_skew_models,$(RESET_SKEW_DIR)/design,rtl)
 	@$(call reset_skew_runs,$(RESET_SKEW_DIR)/design)
 	@$(call reset_skew_handshake_run,$(RESET_SKEW_DIR)/design)
 	@$(call reset_skew_master_run,$(RESET_SKEW_DIR)/design)
-	@for run in $(RESET_SKEW_RUNS) handshake master; do \
+	@$(call reset_skew_refusal_run,$(RESET_SKEW_DIR)/design)
+	@for run in $(RESET_SKEW_RUNS) handshake master refusal; do \
 	  log=$(RESET_SKEW_DIR)/design/runs/$$run.log; \
 	  if [ "$$(cat $(RESET_SKEW_DIR)/design/runs/$$run.rc)" != 0 ] || \
 	     ! tail -3 $$log | grep -q '^RESET SKEW PASS:'; then \
@@ -302,6 +323,9 @@ reset-skew: $(firstword $(BENCH_CELLS))
 	fi; \
 	if ! grep -q '^RESET SKEW PART H PASS:' $(RESET_SKEW_DIR)/design/runs/master.log; then \
 	  echo "reset skew FAIL: part H did not pass, log $(RESET_SKEW_DIR)/design/runs/master.log"; exit 1; \
+	fi; \
+	if ! grep -q '^RESET SKEW PART I PASS:' $(RESET_SKEW_DIR)/design/runs/refusal.log; then \
+	  echo "reset skew FAIL: part I did not pass, log $(RESET_SKEW_DIR)/design/runs/refusal.log"; exit 1; \
 	fi; \
 	echo "reset skew PASS: every run"
 
@@ -362,3 +386,22 @@ reset-skew-planted-release22: $(firstword $(BENCH_CELLS))
 	fi; \
 	echo "$$lines"; \
 	echo "planted case release 2.2: caught by part H, as expected"
+
+# Part I must print its own failure summary, after failure lines of its own
+reset-skew-planted-bypass: $(firstword $(BENCH_CELLS))
+	@$(call reset_skew_planted_rtl,$(RESET_SKEW_DIR)/bypass,$(RESET_SKEW_BYPASS))
+	@$(call reset_skew_models,$(RESET_SKEW_DIR)/bypass,$(RESET_SKEW_DIR)/bypass/rtl)
+	@$(call reset_skew_refusal_run,$(RESET_SKEW_DIR)/bypass)
+	@log=$(RESET_SKEW_DIR)/bypass/runs/refusal.log; \
+	if [ "$$(cat $(RESET_SKEW_DIR)/bypass/runs/refusal.rc)" = 0 ] || \
+	   ! grep -q '^RESET SKEW FAIL: [0-9]* failures' $$log || \
+	   ! grep -q '^RESET SKEW PART I FAIL: [0-9]* of [0-9]* cases failed' $$log; then \
+	  echo "planted case $(notdir $(RESET_SKEW_BYPASS)): not caught by part I, log $$log"; exit 1; \
+	fi; \
+	lines=$$(awk '/^RESET SKEW FAIL at/ { failed[count++] = $$0 } \
+	  /^RESET SKEW PART / { if ($$4 == "I") for (line = 0; line < count && line < 2; line++) print failed[line]; count = 0 }' $$log); \
+	if [ -z "$$lines" ]; then \
+	  echo "planted case $(notdir $(RESET_SKEW_BYPASS)): part I has no failure line, log $$log"; exit 1; \
+	fi; \
+	echo "$$lines"; \
+	echo "planted case $(notdir $(RESET_SKEW_BYPASS)): caught by part I, as expected"
