@@ -163,7 +163,7 @@ ci:
 # figures with runs/signoff.csv and cannot renew it, so it takes no
 # SIGNOFF_FLAGS; make signoff-full SIGNOFF_FLAGS=--record renews the record.
 OWN_CHECKS := checks scan-enable-final upset-final xprop-final flow-check clock-report check-floorplan \
-  xprop-rtl reset-skew reset-skew-planted reset-skew-planted-release21 reset-skew-planted-release22 model slot-order-proof slot-order-proof-planted fill-register-proof fill-register-proof-planted
+  xprop-rtl reset-skew reset-skew-planted reset-skew-planted-release21 reset-skew-planted-release22 reset-skew-planted-bypass model slot-order-proof slot-order-proof-planted fill-register-proof fill-register-proof-planted
 OWN_BENCH_CHECKS := own-bench-builds fill-check fill-check-planted port-trace-compare port-trace-compare-planted
 
 # The five Verilator builds of those checks, two at a time: each takes

@@ -154,6 +154,7 @@ run_step reset_skew make reset-skew
 run_step planted_reset_skew make reset-skew-planted
 run_step planted_reset_skew_release21 make reset-skew-planted-release21
 run_step planted_reset_skew_release22 make reset-skew-planted-release22
+run_step planted_reset_skew_bypass make reset-skew-planted-bypass
 
 # Own checks on planted faults
 run_step planted_checks make check-planted
@@ -199,9 +200,9 @@ cat "$LOG_DIR"/results_*.txt | tee "$LOG_DIR/results.txt"
 passed=$(grep -c '^PASS' "$LOG_DIR/results.txt")
 failed=$(grep -c '^FAIL' "$LOG_DIR/results.txt")
 listed=$(grep -c '^MISS' "$LOG_DIR/results.txt")
-# One step before the lanes, five in the function lane and twenty-five in
+# One step before the lanes, five in the function lane and twenty-six in
 # the layout lane: a lane that ended early leaves the count short
-expected=31
+expected=32
 total=$((passed + failed + listed))
 echo "$passed passed, $failed failed, $((SECONDS - ci_start)) s"
 if [ "$listed" -gt 0 ]; then
