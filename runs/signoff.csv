@@ -2,7 +2,7 @@ name,figure,value
 icache,bench_fetch_queue_depth,5
 icache,bench_hit_latency_cycles,6
 icache,bench_shared_groups_per_kcycle,2000
-icache,bench_snoop_stale_cycles,2
+icache,bench_snoop_stale_cycles,3
 icache,bench_solo_groups_per_kcycle,833
 icache,cell_area_um2,2.34756e+06
 icache,core_area_um2,4.89633e+06
