@@ -27,12 +27,9 @@ generated again from the abstract of ``icache_41``.
 Every figure of these notes is taken from layout ``icache_41`` or from its
 hand-off views, which ``make views`` builds (views run ``views_41``), except
 those of the release run of sign-off. Each figure names its run, either a
-make target run on ``icache_41`` or the release run. The release run on
-``icache_41`` has not been made yet, so the figures of release run
-``signoff_12`` (slack, IR drop and power) are still those of release 2.2's
-layout ``icache_40``, and they are to be renewed from the release run on
-``icache_41``. Each kind of figure stands in one table, so that the tables
-can be refreshed from the final layout.
+make target run on ``icache_41`` or the release run ``signoff_14`` on it.
+Each kind of figure stands in one table, so that the tables can be
+refreshed from the final layout.
 
 
 Hand-off views
@@ -232,8 +229,8 @@ Plan                   0.45 to 0.5
 At 0.450 ns (3.336 ns less 2.886 ns) the lead of ``icache_41`` lies at the
 lower end of the planned band and needs no further trim. That of
 ``icache_40`` lay 0.049 ns below the band. Sign-off's slack check
-times the routed lead, and section 8.2 gives its result on ``icache_40`` in
-the release run ``signoff_12``.
+times the routed lead, and section 8.2 gives its result on ``icache_41`` in
+the release run ``signoff_14``.
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
@@ -279,21 +276,21 @@ drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
 workload). The block's figures are those of sign-off's IR drop check in
-the release run ``signoff_12`` (static, ideal supplies at the 34 feed
+the release run ``signoff_14`` (static, ideal supplies at the 34 feed
 points of each rail); the project's own estimate (``make ir-estimate`` on
 ``icache_41``, with the script's own activity) is given beside them.
 
 ======  ==============  =======================  ========================  ============================
-Rail    Limit           Block, ``signoff_12``    Estimate, ``icache_41``   Left to the cluster's grid
+Rail    Limit           Block, ``signoff_14``    Estimate, ``icache_41``   Left to the cluster's grid
 ======  ==============  =======================  ========================  ============================
-VDD     3% (36.0 mV)    1.43% (17.2 mV)          1.09% (13.1 mV)           1.57% (18.8 mV)
-VSS     3% (36.0 mV)    1.44% (17.3 mV)          1.08% (13.0 mV)           1.56% (18.7 mV)
+VDD     3% (36.0 mV)    1.27% (15.2 mV)          1.09% (13.1 mV)           1.73% (20.8 mV)
+VSS     3% (36.0 mV)    1.29% (15.5 mV)          1.08% (13.0 mV)           1.71% (20.5 mV)
 ======  ==============  =======================  ========================  ============================
 
 Neither figure includes the drop inside the eleven SRAM macros' own grids,
 which both analyses see through their LEF abstracts. The estimate draws
 145 mW; sign-off's power check, with the activity of the sustained
-workload, gives 172.3 mW at the typical corner (run ``signoff_12``).
+workload, gives 170.7 mW at the typical corner (run ``signoff_14``).
 
 Resets
 ======
@@ -428,10 +425,10 @@ Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. In sign-off's slack check on ``icache_40`` (release run
-``signoff_12``) the block's internal timing gives a setup slack of
-0.123 ns at slow with 0.25 ns uncertainty and a hold slack of
-0.134 ns at fast, and the check passes all 39 items. The top does
+uncertainty. In sign-off's slack check on ``icache_41`` (release run
+``signoff_14``) the block's internal timing gives a setup slack of
+0.193 ns at slow with 0.25 ns uncertainty and a hold slack of
+0.135 ns at fast, and the check passes all 39 items. The top does
 not need to time inside the block.
 
 Check against flat timing

@@ -1,9 +1,12 @@
 Release 2.3
 ===========
 
-Release 2.3 changes only the register handshake of release 2.2 and is laid
-out again. Its RTL is that of commit fdd67ec, and its layout ``icache_41`` is
-made by ``make layout`` as for release 2.2.
+Release 2.3 is commit 81ca750. It changes only the register handshake of
+release 2.2 and is laid out again. Its RTL is that of commit fdd67ec, and
+its layout ``icache_41`` is made by ``make layout`` as for release 2.2. Its
+release run ``signoff_14`` ended SIGNOFF PASS, but the release is not signed
+off: the floorplan check and the port trace comparison, two of the
+project's own checks, fail on listed items.
 
 Fault and mend
 --------------
@@ -99,6 +102,52 @@ Runs
   other checks of the release run, the equivalence of the final netlist and
   the proofs; the release run and the own checks of ``make signoff`` run
   them.
+* First release clone, of 98904aa (``make signoff`` from 17:58 to 19:50
+  UTC on 2026-12-24, ``runs/signoff_13.txt``): the layout was rebuilt with
+  the same final DEF, and the release command ended SIGNOFF FAIL with 28
+  checks passed. Its record check failed on one figure, the snoop stale
+  cycles, 3 against the 2 recorded from release 2.2 (the snoop run's
+  stimulus shifts with the one-cycle later register writes; the target is
+  at most 4), and its lock check was not applicable, because the clone
+  stood where it found no locked limits. Of the own checks, ``checks`` and
+  ``scan-enable-final`` failed besides the two listed ones: the planted case
+  of the routed equivalence check left the netlist unchanged, since the
+  driver of ``axi_arvalid`` is now a hold delay cell that its script did not
+  handle, so ``make checks`` stopped before the scan shift run that the
+  scan enable check reads. Commit 9a50db9 mends the script; in the same
+  clone, updated to it, ``make equivalence-planted`` then caught the
+  planted fault. Run ``rec7`` (lock, design and bench with ``--record``)
+  renewed the bench figures of ``runs/signoff.csv``. Sign-off's mutant
+  check drew survivor 18 (the bridge's ``rst_n`` synchronizer bypassed as
+  in scan mode), which part I of the reset skew bench now catches on a
+  planted copy (commit e649e5a). The upset bench on this run's mutant
+  netlist fails with mutants 12 and 23 switched on (19 and 7 errors) but
+  gives with 18 and 109 the same five errors as with no mutant, which come
+  from two replacement-state upsets that find no flop in that netlist.
+* Release clone of 81ca750 (``make signoff`` from 20:02 to 22:02 UTC on
+  2026-12-24, release command from 20:34 to 22:02, ``signoff_14.txt``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 2462 s
+    PASS  rtl          6 of 6 items passed, 5294 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS icache: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The layout was rebuilt with the development build's final DEF MD5. Its
+  figures equal those of ``signoff_13``: 96,022 logic cells and 20,560
+  registers of 99,821 synthesized cells, 134,610 placed cells, setup slack
+  0.193 ns and hold slack 0.135 ns, ``clk`` port-register skew 0.184 ns at
+  slow (0.247 ns in shift), clock latency 3.213 ns, IR drop 1.27% on VDD
+  and 1.29% (15.5 mV) on VSS, power 170.7 mW, 9.20 m of wire and 1,003,451
+  vias, no router or DRC violation, line coverage 98.9% and branch
+  coverage 96.1%, mutants 26 of 30 and 17 of 20, 137,180 timed endpoints,
+  17 exceptions. Own checks: all passed but the floorplan check (slice
+  item) and the port trace comparison (seven runs), both listed, so ``make
+  signoff`` exited 2 and the release is not signed off.
+* CI: ``.ci/run`` in a clean clone of 81ca750 with an empty ``HOME``
+  (21:19 to 21:56 UTC, beside the release run's last checks) passed: 32
+  steps, 30 passed, none failed, two listed misses (``early_synth`` and
+  ``floorplan_check``), 2,238 s.
 
 Release 2.2
 ===========

@@ -138,5 +138,6 @@ signoff_12,release 2.2 commit 1a88ba1 make signoff in a clean clone: SIGNOFF PAS
 icache_41,release 2.3 RTL fdd67ec (99821 cells) make layout,6_final,0.050,0.0,-0.024,0,0,5.124,2347560,69.6,icache_release.rst
 views_41,icache_41 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
 rec6,icache_41 size placement routing power slack constrained exceptions with --record,signoff,0.193,,0.135,,0,5.124,2347560,,icache_release.rst
-signoff_13,commit 98904aa make signoff in a clean clone outside the project folder: SIGNOFF FAIL (28 passed; record failed on snoop stale cycles 3 against 2; lock not applicable) on icache_41,signoff,0.193,,0.135,0,0,5.124,2347556,69.6,icache_release.rst
+signoff_13,commit 98904aa make signoff in a clean clone in the cache folder: SIGNOFF FAIL (28 passed; record failed on snoop stale cycles 3 against 2; lock not applicable) on icache_41,signoff,0.193,,0.135,0,0,5.124,2347556,69.6,icache_release.rst
 rec7,icache_41 lock design bench with --record (snoop stale cycles 3),signoff,,,,,,,,,icache_release.rst
+signoff_14,release 2.3 commit 81ca750 make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_41,signoff,0.193,,0.135,0,0,5.124,2347556,69.6,icache_release.rst
