@@ -168,9 +168,10 @@ The findings of the review of the architecture are listed below.
        it and the edge that ends its setup phase, at four ``clk`` phases.
        The handshakes of releases 2.0, 2.1 and 2.2 fail these (``make
        reset-skew-planted``, ``make reset-skew-planted-release21``, ``make
-       reset-skew-planted-release22``). After an ``rst_n`` pulse at twelve
-       phases, a write whose access phase begins at one of the first three
-       ``pclk`` edges after the rise must be refused, which a bridge with its
+       reset-skew-planted-release22``). After a 100 ns ``rst_n`` pulse that
+       rises at twelve phases, a write whose access phase begins at one of
+       the first three ``pclk`` edges after the rise must be refused, which a
+       bridge with its
        ``rst_n`` synchronizer bypassed fails (``make
        reset-skew-planted-bypass``).
      - Passes

@@ -310,10 +310,12 @@ Reset       Effect alone                                 The cluster holds durin
             at reset values. ``req_ready``,              or snoop issued before is answered after.
             ``rsp_valid``, ``snoop_ready``,              ``pclk`` and ``clk`` running, so that
             ``axi_arvalid`` and ``axi_rready`` are 0.    APB accesses are refused or answered.
-            New APB accesses complete at once with       No response is to be expected for any
-            ``apb_pslverr`` = 1 and no effect. One       fetch request made before or during the
-            already sent gets an error if the ``clk``    reset
-            domain takes it in reset
+            While the bridge's view of ``rst_n`` is      No response is to be expected for any
+            asserted, new APB accesses complete at once  fetch request made before or during the
+            with ``apb_pslverr`` = 1 and no effect.      reset
+            Others are sent, and get an error if the
+            ``clk`` domain takes them in reset or at
+            the edge before it
 ``prst_n``  The APB3 bridge alone is reset and takes no  The APB master in reset or idle, since an
             access. Fetch, AXI4 and snoop go on, and     access is held with ``apb_pready`` low
             the registers keep their values              until the bridge is released
@@ -321,8 +323,9 @@ Reset       Effect alone                                 The cluster holds durin
 
 After ``rst_n`` rises, ``req_ready``, ``snoop_ready`` and ``axi_rready`` rise
 at the third ``clk`` edge, or at the fourth when the rise falls close to an
-edge. The APB3 bridge refuses accesses until its copy of ``rst_n`` is released
-at the third or fourth ``pclk`` edge after the rise. After ``prst_n`` rises,
+edge. The APB3 bridge's view of ``rst_n`` is released at the third or fourth
+``pclk`` edge after the rise, and accesses whose access phase begins after
+that edge are performed normally. After ``prst_n`` rises,
 the bridge takes accesses from the second or third ``pclk`` edge and sends
 the first to the ``clk`` domain at the sixth or seventh. The
 Instruction cache specification, section 3.2, and the Instruction cache

@@ -278,9 +278,9 @@ and back. At the stated clock frequencies an access has three wait states, or
 four when a synchronizer resolves late, and a testbench must accept any number.
 An access to an offset that is not in the register map completes with
 ``apb_pslverr`` = 1, reads 0 and has no effect. A write to a read-only register
-is ignored and completes without error. While the ``clk`` domain is in reset,
-the bridge refuses every new access by itself, with no wait state and
-``apb_pslverr`` = 1 (section 5.2). ``apb_prdata`` is 0 on writes and errors.
+is ignored and completes without error. While its view of ``rst_n`` is
+asserted (section 5.2), the bridge refuses every new access by itself, with no
+wait state and ``apb_pslverr`` = 1. ``apb_prdata`` is 0 on writes and errors.
 
 A write is performed once, at one ``clk`` edge, before ``apb_pready`` rises.
 A read returns the register's value at one ``clk`` edge during the access.
@@ -299,21 +299,21 @@ the APB master is in reset or idle (Instruction cache integration notes,
 section Resets). An access that begins while the bridge is in reset is held
 with ``apb_pready`` low until it is sent and is then performed once.
 
-While ``rst_n`` is low, every access completes with ``apb_pslverr`` = 1 and no
-effect. The bridge's view of ``rst_n`` is asserted at the first or second
-``pclk`` edge after ``rst_n`` falls, and the bridge refuses by itself every
-access whose access phase begins after that edge. An access that the bridge
-had already sent is answered by the ``clk`` domain with the usual wait
-states. It completes with
-``apb_pslverr`` = 1 and no effect if the ``clk`` domain's reset was asserted
+The bridge's view of ``rst_n`` is asserted at the first or second ``pclk``
+edge after ``rst_n`` falls and released at the third or fourth edge after it
+rises. The bridge refuses by itself, with no wait state and
+``apb_pslverr`` = 1, every access whose access phase begins after the edge at
+which its view is asserted and no later than the edge at which it is released.
+It sends every other access, and the ``clk`` domain answers it with the usual
+wait states: with ``apb_pslverr`` = 1 and no effect if its reset was asserted
 at the ``clk`` edge that took it or at the next edge, and otherwise with its
-answer, since it was performed before the reset. A testbench cannot tell
-which near the fall of ``rst_n``, and must accept both. The bridge's view of
-``rst_n`` is released at the third or fourth ``pclk`` edge after ``rst_n``
-rises. An access whose access phase begins at that edge or earlier is
-refused, so one that begins at one of the first three ``pclk`` edges after
-the rise always is. From the next edge on accesses are performed normally,
-and every register reads its reset value until written.
+answer, the access having been performed once with the ``clk`` domain out of
+reset, before the reset or, after a pulse that ended before that edge, after
+it. A write performed before the reset is undone by it, and one performed
+after it keeps its effect. A testbench cannot tell which when ``rst_n`` falls
+or rises near that edge, and must accept both. Accesses whose access phase
+begins after the release edge are performed normally, and every register reads
+its reset value until written.
 
 
 Test, clock and reset ports
@@ -635,9 +635,10 @@ edge of the snoop, flush or write named in the first column, which is edge 0.
    * - Two errors at one edge
      - Both are counted. With the log empty, the error whose source comes
        first in section 8.3 is logged and the other sets OVERFLOW.
-   * - An APB access while ``rst_n`` is low
-     - Completed by the bridge with ``apb_pslverr`` = 1 and no effect
-       (section 5.2).
+   * - An APB access near or during ``rst_n``
+     - Refused by the bridge with ``apb_pslverr`` = 1 and no effect if its
+       access phase begins while the bridge's view of ``rst_n`` is asserted,
+       and otherwise answered by the ``clk`` domain (section 5.2).
    * - A snoop while ``rst_n`` is low
      - Not accepted. The cache is empty when it leaves reset.
    * - ``rst_n`` alone in mid-traffic

@@ -144,18 +144,25 @@ stage adds one ``clk`` period to each access, which the wait states of the
 interface absorb at the stated clock frequencies.
 
 ``rst_n`` is also synchronized into ``pclk`` through a ``rst_sync`` that
-resets no flop. Its output is sampled at ``pclk`` edges by one more stage, and
-while that copy is low the bridge refuses every access that begins by itself.
-A request already sent is answered by the ``clk`` side, which acknowledges it
+resets no flop. Its output is sampled at ``pclk`` edges by one more stage, the
+bridge's view of ``rst_n``, which is asserted at the first or second ``pclk``
+edge after ``rst_n`` falls and released at the third or fourth edge after it
+rises. The bridge decides at each edge on its view sampled at the edge before,
+so it refuses by itself, with no wait state and ``apb_pslverr`` = 1, every
+access whose access phase begins after the edge at which its view is asserted
+and no later than the edge at which it is released. It sends every other
+access. A request sent is answered by the ``clk`` side, which acknowledges it
 whether or not its own reset is asserted. The ``clk`` side samples its own
 reset at each edge, and turns the response into an error at either of the two
-edges after the access if the reset was low at the access edge or at the
-next one. A reset that reaches any register before the access edge is seen
-by then, because the sample's path from the reset synchronizer is timed
-within one ``clk`` period and the synchronizer stays asserted for at least
-one more edge. A register read while its reset arrives therefore never
-reaches the bus, and a write answered without an error was performed with the
-registers out of reset. The bridge reads the response no earlier than two
+edges after the access if the reset was low at the access edge or at the next
+one. A reset that reaches any register before the access edge is seen by then,
+because the sample's path from the reset synchronizer is timed within one
+``clk`` period and the synchronizer stays asserted for at least one more edge.
+A register read while its reset arrives therefore never reaches the bus, and a
+write answered without an error was performed with the registers out of reset:
+before the reset or, after a pulse that ended before the access edge, after
+it. A write performed before the reset is undone by it, and one performed
+after it keeps its effect. The bridge reads the response no earlier than two
 ``pclk`` edges after the acknowledge, so it never sees it change. The effect
 of each reset alone is given below.
 
@@ -170,10 +177,12 @@ Registers                  Reset values                                  Kept
 SRAM contents              Kept but unused until written                 Kept
 Fetch, AXI4, snoop ports   Idle, ready again from the third or fourth    Kept running
                            edge after ``rst_n`` rises
-APB3 bridge                Refuses new accesses with ``apb_pslverr``.    Reset, no access taken
-                           Sent accesses are answered with an error
+APB3 bridge                Refuses new accesses with ``apb_pslverr``     Reset, no access taken
+                           while its view of ``rst_n`` is asserted.
+                           Sends the others to the ``clk`` side
 Handshake flops            Kept. Requests are acknowledged, and those    Kept, but the request toggle is cleared.
-                           taken in reset are answered with an error     Requests are acknowledged, not performed
+                           taken in reset or at the edge before it are   Requests are acknowledged, not performed
+                           answered with an error
 =========================  ============================================  =========================================
 
 No port takes a transfer while the logic behind it is in reset. While
@@ -183,11 +192,9 @@ leave reset one edge after the synchronizer releases the domain, so
 ``req_ready``, ``snoop_ready`` and ``axi_rready`` rise at the third ``clk``
 edge after ``rst_n`` rises, or at the fourth when the rise falls close to an
 edge. The APB3 bridge runs on ``pclk``, but the registers behind it are in the
-``clk`` domain. From the first or second ``pclk`` edge after ``rst_n`` falls
-until the bridge's own copy of it is released three or four ``pclk`` edges
-after the rise, the bridge therefore answers every new access by itself with
-``apb_pslverr`` and performs nothing, and the ``clk`` side answers an access
-that it takes in reset with an error. While ``prst_n`` is low the bridge
+``clk`` domain, so the bridge refuses accesses by itself while its view of
+``rst_n`` is asserted, and the ``clk`` side answers each access that the
+bridge sends as given above. While ``prst_n`` is low the bridge
 takes no access, and the ports on ``clk`` go on working. The
 port outputs during and after each reset are given in the Instruction cache
 interface, sections 5.2 and 6.
