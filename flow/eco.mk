@@ -11,7 +11,21 @@ ifndef FLOW_MAKE
 include flow/flow.mk
 endif
 
-ECO_ROUNDS ?= 2
+ECO_ROUNDS ?= 4
+
+# Edits of a round in place of the repair, as ROUND:FILE: the last two
+# rounds mend hold on the fetch ports' ready loops, with buffers and then
+# with sizes on the buffers' routed wires
+ECO_ROUND_EDITS ?= 3:$(CURDIR)/flow/eco_port_hold.tcl 4:$(CURDIR)/flow/eco_port_size.tcl
+# Hold slack (ns) at the fast corner below which a fetch port's ready loop
+# is edited, and the setup slack (ns) at the slow corner that the other
+# loads of a gate on it need to be put behind a buffer
+export PORT_HOLD_MARGIN  ?= 0.01
+export PORT_HOLD_ISOLATE ?= 0.25
+
+# First round to run; a later one starts from the round before it, which
+# must have run
+ECO_FROM ?= 1
 
 ECO_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk
@@ -33,21 +47,28 @@ flow-finish:
 # ECO rounds
 # ------------------------------------------------------------------------------
 
-# Each round extracts the layout that it starts from, repairs on sign-off's
-# corner parasitics, routes the touched nets and runs the final report. The
-# tool's run target hides a failed script, so each step's output is checked.
+# Each round extracts the layout that it starts from, repairs (or makes its
+# edits) on sign-off's corner parasitics, routes the touched nets and runs
+# the final report. The tool's run target hides a failed script, so each
+# step's output is checked.
 flow-eco:
 	start=$(FLOW_RESULTS_DIR); \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	if [ $(ECO_FROM) -gt 1 ]; then start=$(ECO_RESULTS_DIR)/$(FLOW_VARIANT)_eco$$(($(ECO_FROM) - 1)); fi; \
+	for round in $$(seq $(ECO_FROM) $(ECO_ROUNDS)); do \
 	  variant=$(FLOW_VARIANT)_eco$$round; \
 	  results=$(ECO_RESULTS_DIR)/$$variant; \
+	  edits=""; \
+	  for pair in $(ECO_ROUND_EDITS); do \
+	    test "$${pair%%:*}" = "$$round" && edits="$${pair#*:}"; \
+	  done; \
 	  rm -f $$results/eco_base.spef $$results/6_1_fill.odb $$results/6_final.odb; \
 	  $(ECO_MAKE) FLOW_VARIANT=$$variant ECO_BASE=$$start run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=eco_extract > /dev/null; \
 	  test -f $$results/eco_base.spef || { echo "ECO round $$round: no extraction"; exit 1; }; \
-	  $(ECO_MAKE) FLOW_VARIANT=$$variant ECO_BASE=$$start run \
+	  $(ECO_MAKE) FLOW_VARIANT=$$variant ECO_BASE=$$start ECO_EDITS="$$edits" run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null; \
 	  test -f $$results/6_1_fill.odb || { echo "ECO round $$round failed"; exit 1; }; \
+	  test -z "$$edits" || grep -h "^eco_port_\|^eco:" $(ECO_LOGS_DIR)/$$variant/eco.log; \
 	  $(ECO_MAKE) FLOW_VARIANT=$$variant do-6_final.sdc do-6_report > /dev/null || exit 1; \
 	  test -f $$results/6_final.odb || { echo "ECO round $$round: no final report"; exit 1; }; \
 	  grep -h "^final " $(abspath $(FLOW_WORK))/logs/ihp-sg13g2/icache/$$variant/6_report.log; \
