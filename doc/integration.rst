@@ -10,24 +10,25 @@ cluster fabric on its south side. These notes give what the cluster top needs
 to place, connect, power and time the block without its RTL. The ports and
 their behaviour are specified in the Instruction cache interface.
 
-Release 2.3 goes out from layout ``icache_41`` (flow variant ``base``), a new
-layout of the release 2.3 RTL. It differs from release 2.2 only in the
-register handshake between ``clk`` and ``pclk``, in which the bridge's
-transfer state has no reset and the ``clk`` side passes the request toggle
-through one stage more than the link flag, whose path is bounded to 4.0 ns.
-As in release 2.2, no flop that the other domain reads has a reset except
-the bridge's link flag. Each data bank's response bus takes a fill's group
-from a register in the bank, and the SRAM enable hold of release 1.2 is part
-of the RTL, so the release has no ECO stage. The layout was placed without
-placement regions. Its outline, layers and power grid are those of release
-2.0. Its pins keep their names, edges and layers, but most rows of the pin
-map give other positions along the edge (section 2), so the pin map is
-generated again from the abstract of ``icache_41``.
+Release 2.4 goes out from layout ``icache_42`` (flow variant ``base``). Its
+RTL is that of release 2.3, in which the bridge's transfer state has no
+reset and the ``clk`` side passes the request toggle through one stage more
+than the link flag, whose path is bounded to 4.0 ns. As in release 2.2, no
+flop that the other domain reads has a reset except the bridge's link flag.
+Each data bank's response bus takes a fill's group from a register in the
+bank, and the SRAM enable hold of release 1.2 is part of the RTL. Layout
+``icache_42`` is release 2.3's layout ``icache_41`` with two more timing ECO
+rounds on its routed database, which add two buffers and resize one gate on
+the ready loop of fetch port 1 for hold at the fast corner; placement, clock
+tree, pins and the wires of all but eight nets are those of ``icache_41``.
+The layout was placed without placement regions. Its outline, layers and
+power grid are those of release 2.0, and its pins those of release 2.3
+(section 2).
 
-Every figure of these notes is taken from layout ``icache_41`` or from its
-hand-off views, which ``make views`` builds (views run ``views_41``), except
+Every figure of these notes is taken from layout ``icache_42`` or from its
+hand-off views, which ``make views`` builds (views run ``views_42``), except
 those of the release run of sign-off. Each figure names its run, either a
-make target run on ``icache_41`` or the release run ``signoff_14`` on it.
+make target run on ``icache_42`` or the release run ``signoff_15`` on it.
 Each kind of figure stands in one table, so that the tables can be
 refreshed from the final layout.
 
@@ -45,7 +46,7 @@ File                        Contents
 ``icache.gds``              Final layout, merged with the standard cell and SRAM layouts
 ``icache.v``                Final netlist with scan and voter cells, without physical-only
                             cells (151,601 filler cells and 32 antenna diodes left out,
-                            134,589 instances kept)
+                            134,591 instances kept)
 ``icache.lef``              Abstract: outline, signal and supply pins, obstructions
 ``icache_CORNER.lib``       Timing model of the block, one for each corner (section 8)
 ``icache_CORNER.spef``      Parasitics of each corner, as sign-off extracts them
@@ -62,7 +63,7 @@ The SPEF comes from one nominal extraction of the final DEF in OpenROAD with
 the platform's rules, which is how sign-off extracts it. Each corner's file
 scales that capacitance through its ``C_UNIT`` line (1.12 at slow, 1.0 at
 typical, 0.88 at fast), with resistance unchanged, as sign-off does. Each
-file of run ``views_41`` holds 135,363 nets. They were not compared with a
+file of run ``views_42`` holds 135,365 nets. They were not compared with a
 sign-off run's SPEF. The layout tool's own extraction differs from
 sign-off's and is not used.
 
@@ -76,7 +77,7 @@ written as zero and never read, and five clock buffers (``clk_tap_19``,
 ``clk_tree_4_5``, ``clk_tree_4_9``, ``clk_tree_4_21`` and ``clk_tree_4_25``,
 each ``sg13g2_buf_8``), found by a search of the final DEF for signal nets
 with a driver alone. Release 1.2 had removed four such clock buffers in its
-ECO, and releases 2.0 to 2.3 have no ECO stage.
+ECO; the ECO rounds of later layouts touch no clock net.
 
 The two SDC files are written from the constraints of the repository with
 the final clock tree in place. Their port delays count from the clock pin of
@@ -87,7 +88,7 @@ section 6.
 ``make views-check`` checks the views against the layout: the timing model
 against flat timing (section 8.3), the abstract's pins (section 2), and the
 netlist's instances against the DEF, with every physical-only cell left out
-and every other instance kept. On the views of run ``views_41``,
+and every other instance kept. On the views of run ``views_42``,
 ``make views-check`` passed all 62 items. ``make views-check-planted`` shows
 each kind of its checks failing on a planted fault; on the same views each of
 its five planted cases failed as it should, naming the planted item.
@@ -131,7 +132,9 @@ Instruction cache pin map, which ``make pin-table`` generates from the
 abstract.
 
 The flow places the pins within each interface's span once the macros are
-placed, so a new netlist moves them along the edge. The pins of ``icache_41``
+placed, so a new netlist moves them along the edge. The pins of ``icache_42``
+are those of ``icache_41`` (release 2.3): the ECO rounds move no pin, and the
+PINS sections of the two final DEFs are identical. The pins of ``icache_41``
 were compared with those of ``icache_40`` through the Instruction cache pin
 map of each release, not pin by pin in the final DEFs. The pin map lists each
 single pin at its position and each bus by the span of its pins. Every pin of ``icache_41``
@@ -142,10 +145,11 @@ are at the same position, and ``fetch3_req_addr`` spans the same range. The
 other 65 rows, which hold 936 of the 973 signal pins, lie at other positions
 or span other ranges. The map cannot show how many pins of a bus moved, or
 by how much. The cluster's wiring to the block must therefore follow the pin
-map of release 2.3. The spans are listed below by interface.
+map of release 2.3, which release 2.4 keeps. The spans are listed below by
+interface.
 
 ===========  =========  ===============================  ===============================
-Interface    Rows kept  Span in release 2.2 (um)         Span in release 2.3 (um)
+Interface    Rows kept  Span in release 2.2 (um)         Span in releases 2.3, 2.4 (um)
 ===========  =========  ===============================  ===============================
 ``fetch0``   1 of 9     x = 30.72 to 967.68              unchanged
 ``fetch1``   0 of 9     x = 988.80 to 1925.76            unchanged
@@ -164,12 +168,12 @@ supply strap ends (section 4), so the cluster's wires reach the block only at
 its pins. ``make views-check`` compares every pin of the abstract with the
 final DEF (name, direction, layer, shapes within 0.005 um and edge), the
 outline, and the obstructions at 18,164 sample points of each layer. The
-views of run ``views_41`` passed all 975 pins, the two supply pins included
+views of run ``views_42`` passed all 975 pins, the two supply pins included
 (696 on the north edge and 158 on the south edge on Metal2, 119 on the west
 edge on Metal3).
 
 The layout holds filler cells and the flow's metal fill on every layer from
-Metal1 to TopMetal2 (203,294 fill shapes in the final DEF of ``icache_41``).
+Metal1 to TopMetal2 (203,294 fill shapes in the final DEF of ``icache_42``).
 
 
 Clocks
@@ -190,7 +194,9 @@ to a fabric on the SDRAM clock belongs to the cluster.
 
 Each clock has its own tree inside the block. The insertion delay from the
 pin and its spread are listed below by region, as ``make clock-report``
-measures them on layout ``icache_41`` with each corner's extraction. Each
+measures them on layout ``icache_42`` with each corner's extraction; the
+figures equal those of ``icache_41``, whose clock nets the ECO rounds left
+alone. Each
 entry gives the mean arrival and, in brackets, the spread from the earliest
 to the latest sink, in ns. Port registers are those that a fetch port
 reaches or is reached from.
@@ -224,13 +230,14 @@ Plan                   0.45 to 0.5
 ``icache_39`` (2.1)    0.427 ns     0.241 ns     0.133 ns
 ``icache_40`` (2.2)    0.401 ns     0.219 ns     0.115 ns
 ``icache_41`` (2.3)    0.450 ns     0.267 ns     0.158 ns
+``icache_42`` (2.4)    0.450 ns     0.267 ns     0.158 ns
 =====================  ===========  ===========  ===========
 
-At 0.450 ns (3.336 ns less 2.886 ns) the lead of ``icache_41`` lies at the
+At 0.450 ns (3.336 ns less 2.886 ns) the lead of ``icache_42`` lies at the
 lower end of the planned band and needs no further trim. That of
 ``icache_40`` lay 0.049 ns below the band. Sign-off's slack check
-times the routed lead, and section 8.2 gives its result on ``icache_41`` in
-the release run ``signoff_14``.
+times the routed lead, and section 8.2 gives its result on ``icache_42`` in
+the release run ``signoff_15``.
 
 The block's port budgets (section 6) count from the mean arrival of its own
 registers, not from the clock pin. For the budgets to hold as they stand,
@@ -251,7 +258,7 @@ Power supply and IR drop
 The block's grid has a ring and straps on TopMetal1 (north-south) and
 TopMetal2 (east-west) over the whole core. The cluster's grid meets the block
 at the west and east ends of the TopMetal2 straps. The feed points are listed
-below, as ``make power-sources`` finds them on layout ``icache_41``. Each
+below, as ``make power-sources`` finds them on layout ``icache_42``. Each
 strap is 2.2 um wide and ends 3.66 um inside the west and east
 edges (x = 3.66 and 3868.98 um), and the points lie half a strap width in
 from its ends.
@@ -278,10 +285,10 @@ to the cluster's grid, as below (1.20 V supply, activity of the sustained
 workload). The block's figures are those of sign-off's IR drop check in
 the release run ``signoff_14`` (static, ideal supplies at the 34 feed
 points of each rail); the project's own estimate (``make ir-estimate`` on
-``icache_41``, with the script's own activity) is given beside them.
+``icache_42``, with the script's own activity) is given beside them.
 
 ======  ==============  =======================  ========================  ============================
-Rail    Limit           Block, ``signoff_14``    Estimate, ``icache_41``   Left to the cluster's grid
+Rail    Limit           Block, ``signoff_14``    Estimate, ``icache_42``   Left to the cluster's grid
 ======  ==============  =======================  ========================  ============================
 VDD     3% (36.0 mV)    1.27% (15.2 mV)          1.09% (13.1 mV)           1.73% (20.8 mV)
 VSS     3% (36.0 mV)    1.29% (15.5 mV)          1.08% (13.0 mV)           1.71% (20.5 mV)
@@ -290,7 +297,7 @@ VSS     3% (36.0 mV)    1.29% (15.5 mV)          1.08% (13.0 mV)           1.71%
 Neither figure includes the drop inside the eleven SRAM macros' own grids,
 which both analyses see through their LEF abstracts. The estimate draws
 145 mW; sign-off's power check, with the activity of the sustained
-workload, gives 170.7 mW at the typical corner (run ``signoff_14``).
+workload, gives 170.7 mW at the typical corner (run ``rec8``).
 
 Resets
 ======
@@ -354,7 +361,7 @@ Ports               Clock       Delay        Note
 
 At the default ``FQ_DEPTH`` of 5, each fetch port has a combinational path
 from ``rsp_ready`` to ``req_ready`` through the block, planned at about 1.35
-ns of the cycle (0.68 to 0.82 ns in the slow timing model of run ``views_41``,
+ns of the cycle (0.76 to 0.85 ns in the slow timing model of run ``views_42``,
 as OpenSTA times it with the 5% derate, an ideal input edge and a 20 fF load).
 The core's side of that path must fit in the two budgets of 3.2 ns, from its
 own register to ``rsp_ready`` and from ``req_ready`` to its own register. The
@@ -411,7 +418,7 @@ both for hold and the latest for setup, as OpenSTA does.
 Clock arcs
 ----------
 
-The clock arcs of the model, in ns, are listed below (run ``views_41``).
+The clock arcs of the model, in ns, are listed below (run ``views_42``).
 The clock tree arcs give the earliest and latest arrival at a sink of the
 tree, the macros included, at the smallest input transition of each table
 (the first value), the earlier of rise and fall for the minimum and the
@@ -428,8 +435,8 @@ Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. In sign-off's slack check on ``icache_41`` (release run
-``signoff_14``) the block's internal timing gives a setup slack of
+uncertainty. In sign-off's slack check on ``icache_42`` (run ``rec8``)
+the block's internal timing gives a setup slack of
 0.193 ns at slow with 0.25 ns uncertainty and a hold slack of
 0.135 ns at fast, and the check passes all 39 items. The top does
 not need to time inside the block.
@@ -444,7 +451,7 @@ ideal edge and no clock uncertainty, and outputs a 20 fF load. The figures are
 the input's setup and hold arcs to its first register and the output's late
 and early delay from ``clk`` or ``pclk``, in ns. A model figure may be at most
 20 ps optimistic, the error that would hide a miss at the top, and at most
-0.25 ns pessimistic. ``make views-check`` on run ``views_41`` gave the
+0.25 ns pessimistic. ``make views-check`` on run ``views_42`` gave the
 figures below, and every one passed.
 
 ===============  ========================  ==========  ===============  ===============
@@ -509,7 +516,9 @@ and of every macro pin to every output, with the functional constraints of run
 queries found paths from the inputs to 7,794 register inputs and from
 registers to all 639 timed outputs. With the shift constraints the same query
 found one input, ``scan_en``, which reaches the enables of all eleven macros
-and is timed there by the shift constraints. The port arcs therefore rest on
+and is timed there by the shift constraints. The query was not repeated on
+``icache_42``, whose ECO rounds change only port 1's ready loop from
+``fetch1_rsp_ready`` to ``fetch1_req_ready``, which reaches no macro pin. The port arcs therefore rest on
 standard cell views alone. The clock tree and period arcs include the macros.
 At the fast corner they rest on the kit's fast SRAM views, which are
 characterized at -55 C rather than -40 C, so those figures are estimates. The
@@ -535,7 +544,7 @@ Pin                Dir  Width  Use
 =================  ===  =====  ===================================================
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, both clocks run at 20 MHz
-and the resets are driven directly. The chain lengths of layout ``icache_41``
+and the resets are driven directly. The chain lengths of layout ``icache_42``
 are given below, as the flow's stitching report of that layout counts them.
 The longest chain shifts in 67.65 us at 20 MHz.
 
@@ -552,7 +561,7 @@ keep their contents through the shift. In the capture cycles of a scan test
 (``scan_en`` 0, ``scan_mode`` 1) the enables are the functional ones, and the
 macros run as in functional use, so a capture cycle can read or write a macro
 (Instruction cache specification, section 3.3). The shift simulation on
-the final netlist of ``icache_41`` (``make scan-enable-final``) finds each of
+the final netlist of ``icache_42`` (``make scan-enable-final``) finds each of
 the 11 macro enables low at all 6,528 shift edges, and its planted case, one
 enable tied high, is named by the check.
 
@@ -585,8 +594,8 @@ Buffer or inverter of drive 16             ``buf_16``, ``inv_16``
 
 Every name carries the prefix ``sg13g2_``. The final netlist holds no
 instance of a removed cell, counting clock, hold, tie and filler cells
-(``make check-removed-cells``, which on layout ``icache_41`` found none of
-the 23 among the 134,589 instances of the final netlist and the 286,222 of
+(``make check-removed-cells``, which on layout ``icache_42`` found none of
+the 23 among the 134,591 instances of the final netlist and the 286,224 of
 the final DEF).
 
 

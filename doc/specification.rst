@@ -2025,7 +2025,11 @@ check, which times the routed lead, passes every item on ``icache_40`` (run
 absorb. On ``icache_41`` the macros lead by 0.450 ns at slow, at the lower
 end of the band, and the ``pclk`` tree reaches 279 registers at 0.680 ns,
 1.258 ns earlier than on ``icache_40``. Sign-off's slack check passes every
-item on ``icache_41`` (run ``rec6``).
+item on ``icache_41`` (run ``rec6``). Release 2.4's layout ``icache_42`` is
+``icache_41`` with two ECO rounds on the ready loop of fetch port 1 that
+touch no clock net; ``make clock-report`` gives it the figures of
+``icache_41`` above, and sign-off's slack check passes every item on it
+(run ``rec8``).
 
 
 Power grid

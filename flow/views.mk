@@ -246,7 +246,7 @@ views-check-planted: $(VIEWS_CHECK_DIR)/flat_$(VIEWS_PLANTED_CORNER).tsv $(VIEWS
 
 # doc/pin_map.rst is generated from the abstract and committed with this
 # rule; PIN_MAP_SOURCE names the layout in its first line
-PIN_MAP_SOURCE ?= the abstract of layout icache_41
+PIN_MAP_SOURCE ?= the abstract of layout icache_42
 
 .PHONY: pin-table
 pin-table: $(VIEWS_DIR)/icache.lef scripts/pin_table.tcl

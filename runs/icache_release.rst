@@ -1,3 +1,38 @@
+Release 2.4
+===========
+
+Release 2.4's RTL is that of release 2.3 (commit
+fdd67ec), and its layout ``icache_42`` is ``icache_41`` with two more ECO
+rounds, which ``make layout`` runs as rounds 3 and 4, on the ready loop of
+fetch port 1 (record ``runs/icache_port_hold.rst``).
+
+Runs
+----
+
+* Development build: ``make layout`` at commit 7c4d489 rebuilt
+  ``icache_41`` with its final DEF MD5 (7.5 minutes), and ``make flow-eco
+  ECO_FROM=3`` and ``make flow-final`` with the scripts of commit 9c72bb7
+  made ``icache_42`` from it (final DEF MD5
+  ``759de3c716a35522e091bc091c146d4f``). ``make layout`` in a clean clone of
+  9c72bb7 gave the same MD5 (9 minutes). Flow's final report: setup +0.034 ns at slow, hold +0.013 ns
+  at fast, no slew, capacitance or fanout miss; flow check 9 passed, one
+  listed (placed), none failed. ``views_42``: 62 of 62 items and the five
+  planted cases caught, with the figures of ``views_41``. ``make
+  clock-report``, ``make power-sources``, ``make ir-estimate`` (1.09% on
+  VDD, 1.08% on VSS, 145 mW), ``make check-removed-cells`` (134,591
+  netlist and 286,224 DEF instances, none removed), ``make check-tmr``,
+  ``make scan-shift-final`` and ``make scan-enable-final`` (16 chains,
+  20,560 flops, 11 enables low at all 6,528 shift edges) and ``make
+  equivalence-final`` (equivalent) on ``icache_42``, all passed. ``rec8``
+  (size, placement, routing, power, slack, constrained and exceptions with
+  ``--record``, 58 minutes, all passed): setup 0.193 ns and hold 0.135 ns,
+  as on ``icache_41``, 99,821 synthesized cells, 2,347,570 um2 of cells,
+  9.20 m of wire, 170.7 mW, 17 exceptions, 38,616 excepted endpoints and
+  137,180 timed endpoints; of the record's figures only the cell area and
+  the wire length's last digit changed.
+* Release clone: not made at this commit.
+
+
 Release 2.3
 ===========
 

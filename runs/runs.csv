@@ -141,3 +141,6 @@ rec6,icache_41 size placement routing power slack constrained exceptions with --
 signoff_13,commit 98904aa make signoff in a clean clone in the cache folder: SIGNOFF FAIL (28 passed; record failed on snoop stale cycles 3 against 2; lock not applicable) on icache_41,signoff,0.193,,0.135,0,0,5.124,2347556,69.6,icache_release.rst
 rec7,icache_41 lock design bench with --record (snoop stale cycles 3),signoff,,,,,,,,,icache_release.rst
 signoff_14,release 2.3 commit 81ca750 make signoff in a clean clone: SIGNOFF PASS (30 passed) on icache_41,signoff,0.193,,0.135,0,0,5.124,2347556,69.6,icache_release.rst
+icache_42,release 2.3 RTL fdd67ec make layout with ECO rounds 3 and 4 (port hold) on icache_41,6_final,0.034,0.0,0.013,0,0,5.124,2347570,69.6,icache_port_hold.rst
+views_42,icache_42 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
+rec8,icache_42 size placement routing power slack constrained exceptions with --record,signoff,0.193,,0.135,,0,5.124,2347570,,icache_release.rst
