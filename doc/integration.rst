@@ -283,12 +283,12 @@ drop in the block behind them, because the two add. The block's own share is
 its measured drop from ideal sources at the feed points, and the rest is left
 to the cluster's grid, as below (1.20 V supply, activity of the sustained
 workload). The block's figures are those of sign-off's IR drop check in
-the release run ``signoff_14`` (static, ideal supplies at the 34 feed
+the release run ``signoff_15`` (static, ideal supplies at the 34 feed
 points of each rail); the project's own estimate (``make ir-estimate`` on
 ``icache_42``, with the script's own activity) is given beside them.
 
 ======  ==============  =======================  ========================  ============================
-Rail    Limit           Block, ``signoff_14``    Estimate, ``icache_42``   Left to the cluster's grid
+Rail    Limit           Block, ``signoff_15``    Estimate, ``icache_42``   Left to the cluster's grid
 ======  ==============  =======================  ========================  ============================
 VDD     3% (36.0 mV)    1.27% (15.2 mV)          1.09% (13.1 mV)           1.73% (20.8 mV)
 VSS     3% (36.0 mV)    1.29% (15.5 mV)          1.08% (13.0 mV)           1.71% (20.5 mV)
@@ -297,7 +297,7 @@ VSS     3% (36.0 mV)    1.29% (15.5 mV)          1.08% (13.0 mV)           1.71%
 Neither figure includes the drop inside the eleven SRAM macros' own grids,
 which both analyses see through their LEF abstracts. The estimate draws
 145 mW; sign-off's power check, with the activity of the sustained
-workload, gives 170.7 mW at the typical corner (run ``rec8``).
+workload, gives 170.7 mW at the typical corner (run ``signoff_15``).
 
 Resets
 ======
@@ -435,8 +435,8 @@ Arc                                   Slow      Typical   Fast
 ====================================  ========  ========  ========
 
 The minimum period is the layout tool's own figure, without clock
-uncertainty. In sign-off's slack check on ``icache_42`` (run ``rec8``)
-the block's internal timing gives a setup slack of
+uncertainty. In sign-off's slack check on ``icache_42`` (release run
+``signoff_15``) the block's internal timing gives a setup slack of
 0.193 ns at slow with 0.25 ns uncertainty and a hold slack of
 0.135 ns at fast, and the check passes all 39 items. The top does
 not need to time inside the block.

@@ -144,3 +144,6 @@ signoff_14,release 2.3 commit 81ca750 make signoff in a clean clone: SIGNOFF PAS
 icache_42,release 2.3 RTL fdd67ec make layout with ECO rounds 3 and 4 (port hold) on icache_41,6_final,0.034,0.0,0.013,0,0,5.124,2347570,69.6,icache_port_hold.rst
 views_42,icache_42 hand-off views and views check (62 of 62),views,,,,,,5.124,,,icache_release.rst
 rec8,icache_42 size placement routing power slack constrained exceptions with --record,signoff,0.193,,0.135,,0,5.124,2347570,,icache_release.rst
+signoff_15,release 2.4 commit 6e0f935 make signoff in a clean clone: SIGNOFF FAIL (29 passed; rtl failed on six synchronizer registers) on icache_42,signoff,0.193,,0.135,0,0,5.124,2347567,69.6,icache_release.rst
+rtl41,icache_41 final netlist signoff run --only rtl (same signoff 1.6d that passed it in signoff_14): FAIL on six synchronizer registers,signoff,,,,,,,,,icache_release.rst
+rtl42,icache_42 final netlist signoff run --only rtl: FAIL on the same six synchronizer registers,signoff,,,,,,,,,icache_release.rst
