@@ -147,3 +147,5 @@ rec8,icache_42 size placement routing power slack constrained exceptions with --
 signoff_15,release 2.4 commit 6e0f935 make signoff in a clean clone: SIGNOFF FAIL (29 passed; rtl failed on six synchronizer registers) on icache_42,signoff,0.193,,0.135,0,0,5.124,2347567,69.6,icache_release.rst
 rtl41,icache_41 final netlist signoff run --only rtl (same signoff 1.6d that passed it in signoff_14): FAIL on six synchronizer registers,signoff,,,,,,,,,icache_release.rst
 rtl42,icache_42 final netlist signoff run --only rtl: FAIL on the same six synchronizer registers,signoff,,,,,,,,,icache_release.rst
+rtl42b,icache_42 final netlist signoff run --only rtl (replaced machine): FAIL on the same six synchronizer registers,signoff,,,,,,,,,icache_release.rst
+signoff_16,release 2.4 clean clone of 56e5b0d (build inputs of 6e0f935) make signoff: SIGNOFF PASS (30 passed) on icache_42,signoff,0.193,,0.135,0,0,5.124,2347567,69.6,icache_release.rst
